@@ -1,0 +1,177 @@
+Limpopo-RTI interface
+=====================
+
+Limpopo-RTI (module ``rti_top``) tests leaves of triangles against up to eight rays. Software loads rays over the ray port, streams leaves over the fill port and takes one result per ray slot at the end of each leaf from the result port. Settings and counters are reached over AHB-Lite on the fabric clock. This document gives everything that is seen at the ports and registers. The number formats and the arithmetic that decides a hit are defined in the plan (section "Arithmetic").
+
+Clocks and resets
+-----------------
+
+======== ========= =====================================================================
+port     dir       function
+======== ========= =====================================================================
+clk      in        compute clock, 943 ps; every port but ``ahb_*`` is timed on it
+rst_n    in        compute reset, active low, asserted asynchronously, released through a
+                   synchronizer on ``clk``
+hclk     in        fabric clock, 2.5 ns, asynchronous to ``clk``
+hresetn  in        fabric reset, active low, released synchronously to ``hclk`` as AHB-Lite
+                   requires; the slave uses it directly
+======== ========= =====================================================================
+
+The reset of the ``clk`` domain takes effect within two ``clk`` cycles of ``rst_n`` falling. From the first ``clk`` edge at which the domain is in reset until the second ``clk`` edge after ``rst_n`` rises, ``ray_ready`` and ``fill_ready`` are low and ``res_valid`` is low. Leaves, rays and results in flight are lost.
+
+Ray port
+--------
+
+A ray is transferred on a rising edge of ``clk`` at which ``ray_valid`` and ``ray_ready`` are both high. ``ray_valid`` must stay high, with the data stable, until the transfer.
+
+============== ===== ==========================================================
+port           dir   function
+============== ===== ==========================================================
+ray_valid      in    a ray is offered
+ray_ready      out   the ray setup can take a ray
+ray_origin     in    [95:0], origin as three FP32 values, x in [31:0], y in [63:32], z in [95:64]
+ray_dir        in    [95:0], direction, same layout
+ray_tmax       in    [31:0], FP32 upper bound of t
+ray_slot       in    [2:0], slot and tile that the ray replaces
+============== ===== ==========================================================
+
+The ray setup takes at most one ray every 8 cycles. ``ray_ready`` falls in the cycle after a transfer and rises again once the ray has been loaded into its slot, which happens only while no leaf is in flight (see "Order of requests").
+
+A ray stays in its slot until a later ray names the same slot. After a reset of ``clk`` every slot holds no ray, and a slot without a ray never hits.
+
+Fill port
+---------
+
+A fill transfer writes one triangle word. The transfers of one leaf are consecutive transfers up to the one with ``fill_last`` high.
+
+============== ===== ==========================================================
+port           dir   function
+============== ===== ==========================================================
+fill_valid     in    a triangle word is offered
+fill_ready     out   the triangle buffer can take it
+fill_data      in    [511:0], the triangle word
+fill_last      in    the word is the last of its leaf
+============== ===== ==========================================================
+
+A leaf holds 1 to 256 triangles. The 256th transfer of a leaf ends it whether ``fill_last`` is high or not, and the next transfer starts a new leaf. Leaves are tested in the order of their first transfers. ``fill_ready`` is low while both banks hold leaves that have not started streaming, while the addresses that the next transfer would overwrite may still be read, and for one cycle at most when a read and a write meet on one bank.
+
+Triangle word
+~~~~~~~~~~~~~
+
+The word is used as it is written. Software precomputes the edge lines and the plane.
+
+=========== ================================================================
+bits        field
+=========== ================================================================
+55:0        edge 0 direction, block vector
+111:56      edge 0 moment, block vector
+167:112     edge 1 direction
+223:168     edge 1 moment
+279:224     edge 2 direction
+335:280     edge 2 moment
+391:336     plane normal, block vector
+447:392     plane offset: exponent [447:440], mantissa [439:392] (48-bit two's complement)
+479:448     triangle ID
+511:480     not read
+=========== ================================================================
+
+A block vector is 56 bits: x mantissa [15:0], y mantissa [31:16], z mantissa [47:32], each 16-bit two's complement, and the shared exponent [55:48]. Its components are M x 2^(E - 141). The plane offset is M x 2^(E - 173). An edge line through the points p and q has direction e = q - p and moment f = p x e. The plane is the set of points x with n · x = offset.
+
+Result port
+-----------
+
+A result is transferred on a rising edge of ``clk`` at which ``res_valid`` and ``res_ready`` are both high. ``res_valid`` and the data stay unchanged until the transfer.
+
+============== ===== ==========================================================
+port           dir   function
+============== ===== ==========================================================
+res_valid      out   a result is offered
+res_ready      in    the traversal can take it
+res_slot       out   [2:0], ray slot
+res_hit        out   the ray hit a triangle of the leaf
+res_id         out   [31:0], ID of the closest hit, zero without a hit
+res_t          out   [31:0], FP32 t of the closest hit, zero without a hit
+============== ===== ==========================================================
+
+Every leaf gives exactly eight results, slots 0 to 7 in that order, whether the slot has a ray, its tile is enabled or not. Results of one leaf come before those of the next. While ``res_ready`` is low the block goes on testing until the results of two more leaves are waiting, and then the stream waits.
+
+AHB-Lite port
+-------------
+
+The slave follows AHB-Lite with a 32-bit data bus. Timing is against the ``hclk`` pin.
+
+=============== ===== ==========================================================
+port            dir   function
+=============== ===== ==========================================================
+ahb_hsel        in    slave select
+ahb_haddr       in    [7:0], byte address; the fabric decoder selects the slave by ``ahb_hsel``
+ahb_htrans      in    [1:0], transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite      in    write
+ahb_hsize       in    [2:0], transfer size
+ahb_hready      in    the previous transfer on the bus has ended
+ahb_hwdata      in    [31:0], write data
+ahb_hreadyout   out   the slave ends the data phase
+ahb_hresp       out   always OKAY (0)
+ahb_hrdata      out   [31:0], read data
+=============== ===== ==========================================================
+
+Only word accesses (``ahb_hsize`` = 2) to word-aligned addresses change a register. Narrower writes are completed with OKAY and change nothing, and narrower reads return the whole word. Writes complete without wait states. Reads of the settings and the status complete without wait states, and reads of the counters with wait states (see "Counters").
+
+Registers
+~~~~~~~~~
+
+======= ============ ====== =========== ==========================================================
+offset  name         access reset       function
+======= ============ ====== =========== ==========================================================
+0x00    CONTROL      RW     0x00000001  bit 0 ENABLE: leaves start only while set; other bits read zero
+0x04    TILE_ENABLE  RW     0x000000FF  bits 7:0, one per tile; a cleared tile reads as a miss
+0x08    TMIN         RW     0x00000000  FP32 lower bound of t for every slot
+0x0C    STATUS       RO     see below   bit 0 SETTINGS_BUSY: a settings copy to ``clk`` is in flight or
+                                        not yet applied; bit 1 COMPUTE_RESET: the ``clk`` domain is in
+                                        reset; bit 2 COUNT_ZEROED: the last counter read completed during a
+                                        ``clk`` reset and returned zero
+0x10    TEST_COUNT   RO     0           tests of accepted verdicts (see "Counters")
+0x14    AMBIG_COUNT  RO     0           ambiguous verdicts among those tests
+======= ============ ====== =========== ==========================================================
+
+Other offsets read zero and ignore writes. Writing a read-only register changes nothing. The settings are CONTROL, TILE_ENABLE and TMIN. A write to one of them is copied to the ``clk`` domain together with the other two and applied there between leaves (see "Order of requests"). Reads return the value last written.
+
+Counters
+~~~~~~~~
+
+TEST_COUNT grows by the number of enabled tiles holding a ray for each triangle whose verdicts are accepted at the candidate queue, and AMBIG_COUNT by the number of ambiguous verdicts among them. A triangle that is dropped and read again is counted once. Both wrap at 2^32 and return to zero on a ``clk`` reset only.
+
+A read of either counter takes a snapshot of both in the ``clk`` domain: the slave holds ``ahb_hreadyout`` low while a request crosses to ``clk`` and the snapshot crosses back, typically 5 to 7 ``hclk`` cycles. A read of TEST_COUNT followed by AMBIG_COUNT returns one snapshot taken for the first read when no other access comes between them. A counter that is incremented in the cycle of the snapshot is read with the increment. While the ``clk`` domain is in reset a counter read completes at once with zero, and STATUS bit 2 is set until the next counter read that completes normally.
+
+Scan
+----
+
+============== ===== ==========================================================
+port           dir   function
+============== ===== ==========================================================
+scan_en        in    shift enable; low in functional operation
+scan_in        in    [95:0], chain inputs
+scan_out       out   [95:0], chain outputs
+============== ===== ==========================================================
+
+Chains 0 to 31 run through the tiles (tile *i* holds chains 4 *i* to 4 *i* + 3), chains 32 to 91 through the ``clk`` registers of the top and chains 92 to 95 through the ``hclk`` registers. A chain holds at most 512 flops, never mixes clocks and inverts an odd number of times where its flops have only an inverted output; the chain list in the release notes gives each chain's length and polarity. In the ``shift`` mode both clocks run at 10 ns.
+
+Order of requests
+-----------------
+
+The block has one sequencer on ``clk`` that orders ray loads, setting changes and leaves.
+
+* A leaf is tested with the rays accepted before its first fill transfer. A ray accepted after the first fill transfer of a leaf is loaded after that leaf and every earlier one have left the exact unit, and before the next leaf starts. A ray and a first fill transfer on the same edge: the ray is older.
+* A setting change is applied when it has reached ``clk`` and no leaf is in flight. A leaf that has not started when the change reaches ``clk`` waits for it. Which leaf first uses a change is not fixed by the ports, since the two clocks are unrelated. The settings in force when a leaf starts hold for the whole leaf, replays included.
+* After a reset of ``clk`` alone the settings are copied again from the AHB registers, and no leaf starts until the copy has been applied. If ``hresetn`` is low at that time, the reset values apply.
+* After a reset of ``hclk`` alone the reset values are copied to ``clk`` and applied between leaves as a change.
+* The first transfer after either reset ends is taken: on the ray and fill ports once ``ray_ready`` or ``fill_ready`` is high, which is on the second ``clk`` edge after ``rst_n`` rises; on AHB-Lite in the first ``hclk`` cycle after ``hresetn`` rises.
+* A counter read and an increment on the same ``clk`` edge: the read returns the incremented value.
+* A fill write and a stream read on the same bank in the same cycle: the read goes first and the write waits one cycle.
+* A fill transfer and a replay of the leaf that used the same bank: the write to address *a* waits until every read of the old leaf at or below *a* has been accepted at the candidate queue, so a replay never reads new data.
+* A leaf whose results cannot leave (``res_ready`` low) keeps its results in the output buffer. The exact unit goes on with the next leaf, and waits only when a leaf ends while the buffer still holds an earlier leaf's results.
+
+Throughput
+----------
+
+With ``fill_valid`` and ``res_ready`` held high, a leaf of N triangles, N of at least 8, streams in N cycles, and leaves follow each other without a gap, as long as the exact unit keeps up. It keeps up when, in every window of 64 cycles, c times the number of candidates (one for each ray that a triangle hits or may hit) plus the number of leaf ends is at most 64. Here c is the exact unit's cycles per candidate, 4 at six multipliers. Above that rate the candidate queue may fill; a triangle that meets a full queue is dropped and read again, which costs time and never a result.

@@ -1,0 +1,193 @@
+Limpopo-RTI plan
+================
+
+Limpopo-RTI is the ray-triangle intersection unit of the ray-tracing core. It tests a leaf of triangles against eight rays at once. A leaf is written into one SRAM bank over the fill port while the other bank streams one triangle per cycle to eight tester tiles. Each tile holds one ray, tests the broadcast triangle with short mantissas and reports a miss, a hit or an ambiguous verdict. Triangles with a hit or an ambiguous verdict are queued to the exact unit, which repeats the test with full mantissas, computes t and updates the closest hit of each ray. At the end of each leaf one result per ray leaves over the result port. What is seen at the ports and registers is specified in the interface document.
+
+The block is built in ASAP7 and closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with hold also met at FF. It has two levels: ``rti_tile``, hardened once and placed eight times (``u_tile0`` to ``u_tile7``, tile *i* holding ray slot *i*), and ``rti_top``, which holds everything else.
+
+Clocks and modes
+----------------
+
+======== ========== ======================================================================
+name     period     domain
+======== ========== ======================================================================
+clk      943 ps     every register of both levels but the AHB-Lite slave
+hclk     2.5 ns     AHB-Lite slave and its half of each crossing, asynchronous to ``clk``
+======== ========== ======================================================================
+
+The ``func`` mode has ``scan_en`` low and both clocks at speed. The ``shift`` mode has ``scan_en`` high and both clocks at 10 ns. Uncertainty is 28 ps for setup and 8 ps for hold on every clock in every mode, and derates are 5% early and late on cells and nets, 10% on the SRAMs, which have only a typical view.
+
+Both resets are active low. ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk``. ``hresetn`` is released synchronously to ``hclk`` by the fabric, so the slave uses it directly and meets setup and hold on it like any ``hclk`` input; only its copy into ``clk`` goes through a synchronizer. Every register after a synchronizer uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+Arithmetic
+----------
+
+Block vectors
+~~~~~~~~~~~~~
+
+A block vector holds a 3-vector as one 8-bit exponent E and three 16-bit two's-complement mantissas M. A component is M x 2^(E - 141), so with the largest magnitude in [2^14, 2^15) the exponent is that of an FP32 number of the same size. The zero vector is E = 0 with all mantissas zero. The plane offset has a 48-bit mantissa and is M x 2^(E - 173). Triangle words are used as written, so their vectors need not be normalized.
+
+Conversion of the ray
+~~~~~~~~~~~~~~~~~~~~~
+
+Each FP32 component with a biased exponent of 0 is taken as zero (denormals are flushed). A component with exponent 255 makes the ray void. For a vector that is not all zero, let e be the largest biased exponent among its components and try E = e. Each component x gives M = x x 2^(141 - E), rounded to the nearest integer, ties to even, with the sign applied to the rounded magnitude. If a magnitude reaches 2^15, E becomes e + 1 and every component is rounded again from its exact value. E may reach 255.
+
+The moment m = o x d is formed exactly from the block vectors of origin and direction. Its components are I x 2^(Eo + Ed - 282), with I a 33-bit integer such as Mo_y Md_z - Mo_z Md_y. If every I is zero, m is the zero vector. Otherwise let L be the bit length of the largest |I|. The moment takes E = Eo + Ed + L - 156 and M = I x 2^(15 - L), rounded to nearest even, and a magnitude that reaches 2^15 raises E by one with every component rounded again. A moment whose E is above 255 makes the ray void. A moment whose E is below 1 becomes the zero vector.
+
+The ray is also void when its direction is the zero vector or t-max is a NaN. A void ray never hits. Infinite t-max is allowed.
+
+The tie axis of a ray is the index c of the direction mantissa with the largest magnitude (x before y before z on equal magnitudes). Then i = c + 1 and j = c + 2, modulo 3.
+
+Test in the tile
+~~~~~~~~~~~~~~~~
+
+The tile uses the leading 10 bits of each mantissa, q = floor(M / 64), in [-512, 511]. For each edge it forms the permuted inner product of the ray line (d, m) and the edge line (e, f) in two halves:
+
+* h1 = sum of q(d_k) q(f_k), at scale s1 = Ed + Ef;
+* h2 = sum of q(e_k) q(m_k), at scale s2 = Ee + Em.
+
+With D = s1 - s2, the larger-scale half is kept and the other is shifted right arithmetically by |D| (floor), giving S. With B = 3072, the bound is T = B + (B >> |D|) + 2. The edge sign is positive when S >= T, negative when S <= -T, and unknown otherwise.
+
+The bound covers truncation: with M = 64 q + r and 0 <= r < 64, each product of two mantissas differs from 4096 q q' by less than 64 (|q| + |q'|) 63 / 64 + 1, which is under 1009 in units of q q', so each half is within 3027 of its exact value and the shifted half within B >> |D| + 1. A sign that the tile decides is therefore the exact sign.
+
+The verdict is a miss if one edge is positive and another negative, a hit if all three are positive or all three negative, and ambiguous otherwise. A tile that is disabled or whose slot holds a void ray or no ray gives a miss.
+
+Exact test
+~~~~~~~~~~
+
+The exact unit repeats each edge with full mantissas: P1 = sum of M(d_k) M(f_k) and P2 = sum of M(e_k) M(m_k), both 34-bit, and the sign of V = P1 x 2^s1 + P2 x 2^s2 is found exactly. Where V is zero the edge takes the sign of (d x e)_i formed from the mantissas of d and e, or of (d x e)_j where that is zero. This is the sign that V takes when the origin is moved by a small step along axis i and then a smaller one along j. Where both are zero the ray is parallel to the edge and misses the triangle. The rule depends on the ray alone, so an edge shared by two triangles (stored with opposite directions) and a vertex shared by several belong to exactly one triangle of a closed mesh.
+
+A ray hits the triangle when the three signs are equal. The distance is t = (offset - n · o) / (n · d), with n · o and n · d formed exactly from the mantissas and the numerator aligned exactly. t is the quotient rounded to FP32, nearest even. A zero denominator, a quotient that rounds to 2^128 or above in magnitude, and a NaN t-min give no hit. A rounded quotient below 2^-126 in magnitude becomes zero of its sign.
+
+The hit is accepted when t-min <= t <= t-max, compared as FP32 values with -0 equal to +0. Per slot the closest accepted hit is kept: a hit replaces the kept one when its t is smaller, or equal with a lower ID (unsigned).
+
+Pipeline and latency
+--------------------
+
+The latency from the read address register to the candidate queue is 10 cycles for every test, against a limit of 13.
+
+===== ============================== =============================================
+cycle register                       place
+===== ============================== =============================================
+0     read address                   spine channel, centre
+1     SRAM array                     spine
+2     read word (bank select)        spine channel beside each SRAM pair
+3     row clone, one per tile row    spine channel at the row
+4     tile input                     tile, at its pin edge
+5     tile stage 1                   tile
+6     tile stage 2                   tile
+7     tile verdict                   tile, at its pin edge
+8     verdict capture, one per row   spine channel
+9     verdict merge with read tag    spine channel, south end
+10    candidate queue write          south region
+===== ============================== =============================================
+
+Stage 1 of the tile forms the 18 products with the ray operand Booth-recoded at load and reduces the three products of each half to two rows. Stage 2 adds each half and aligns the two halves. Stage 3 adds them and compares the sum with the bound. A word delay line carries the 480 used bits of each triangle from the read word register to the queue (cycles 3 to 9).
+
+Throttle and replay
+-------------------
+
+The candidate queue holds 20 triangles. A triangle enters it when some enabled tile with a ray gives a hit or an ambiguous verdict, with its word and an 8-bit mask of those tiles. The last triangle of every leaf also enters it, with an empty mask if no tile hit it, and carries the leaf-end mark. The exact unit takes c = ceil(24 / M) cycles for each candidate (each set mask bit), with M multipliers, and one cycle for an empty mask. The sign products of the tie rule come from separate logic that overlaps the multiplier work, so a candidate never takes more than c cycles.
+
+A triangle that needs an entry and meets a full queue is dropped. Every later verdict in flight is discarded by its read tag, and the read issue rewinds to the dropped triangle once an entry is free. The rewind runs north along the spine, registered at both ends. The counters count accepted verdicts only, so a replay is counted once.
+
+A bank may be refilled once its leaf's last read is issued. A fill write to address a waits while a read of the old leaf at an address at or below a is in flight, since a replay starts at the dropped address and reads upward.
+
+A sequencer serializes ray loads, setting changes and leaves. A ray or a setting change is applied only when no read is in flight, the queue is empty and the exact unit is idle, and a pending one holds back the next leaf start. A ray accepted after a leaf's first fill transfer is applied after that leaf ends. After a ``clk`` reset the first leaf waits for the settings copy. The tile's ray register has a clock gate of its own, opened by a ray load whatever the tile enable.
+
+When the exact unit finishes the entry with the leaf-end mark, the eight results of its slots are copied into the output buffer and the tracking state is cleared in the same cycle. The buffer sends them one per cycle in slot order. The exact unit waits only when a leaf-end entry finds the buffer still full.
+
+Units
+-----
+
+``rti_top`` instantiates the units below. Signals between units are registered at the sender unless noted.
+
+========================= =================================================================
+module                    function
+========================= =================================================================
+rti_tile                  tester tile, eight copies
+rti_ray_setup             ray port, FP32 to block conversion, moment, ray hold
+rti_ray_table             per-slot ray in full block format, tile ray loads
+rti_tri_buffer            fill port, eight SRAMs as two banks, bank and leaf bookkeeping
+rti_sram                  wrapper of fakeram_256x128
+rti_read_issue            read address, bank select, rewind, read tags
+rti_broadcast             read word register, row clones, word delay line
+rti_verdict               verdict capture, merge with the read tag, drop decision, counter increments
+rti_cand_queue            candidate queue of 20 triangles
+rti_exact                 exact unit with EXACT_MULTIPLIERS multipliers and the t divider
+rti_track                 closest-hit tracking, output buffer and result port
+rti_sequencer             leaf starts, ray and setting application
+rti_ahb                   AHB-Lite slave, settings, status, counter read
+rti_settings_cdc          settings copy and counter snapshot handshakes
+rti_counters              test and ambiguity counters
+rti_reset_sync            reset synchronizer
+rti_sync                  two-stage synchronizer for one bit
+rti_clock_gate            ICG wrapper with ``scan_en`` as test enable
+========================= =================================================================
+
+Reduced forms
+~~~~~~~~~~~~~
+
+A reduced line is 76 bits, used for the ray in the tile and for each edge of the broadcast: the six 10-bit leading parts q and the two exponents.
+
+=========== =================================================
+bits        ray (tile ``ray_in``) / edge (``tri_in`` slice)
+=========== =================================================
+9:0         q(d_x) / q(e_x)
+19:10       q(d_y) / q(e_y)
+29:20       q(d_z) / q(e_z)
+39:30       q(m_x) / q(f_x)
+49:40       q(m_y) / q(f_y)
+59:50       q(m_z) / q(f_z)
+67:60       Ed / Ee
+75:68       Em / Ef
+=========== =================================================
+
+The broadcast ``tri_in`` is 228 bits, edge 0 in [75:0], edge 1 in [151:76] and edge 2 in [227:152].
+
+Tile ports
+~~~~~~~~~~
+
+=============== ===== =======================================================================
+port            dir   function
+=============== ===== =======================================================================
+clk             in    compute clock
+rst_n           in    synchronous reset, already synchronized by the top
+scan_en         in    scan enable, also the test enable of every clock gate
+scan_in         in    [3:0], chain inputs
+scan_out        out   [3:0], chain outputs
+tile_enable     in    the tile tests; when low the pipeline clock is gated and the verdict is a miss
+ray_load        in    one-cycle pulse: load ``ray_in``; the ray is in force two cycles later
+ray_in          in    [75:0], reduced ray
+tri_valid       in    ``tri_in`` holds a triangle this cycle
+tri_in          in    [227:0], reduced triangle
+verdict         out   [1:0]: 00 miss, 01 hit, 10 ambiguous; three cycles after ``tri_in`` is sampled
+=============== ===== =======================================================================
+
+Every input is registered at the tile's pin edge and ``verdict`` comes from a register. ``tile_enable`` and ``ray_load`` never change while a triangle is in the tile.
+
+Floorplan
+---------
+
+The sizes below are the plan's estimates from 0.14 um2 a cell and 0.36 um2 a scan flop. They are replaced by the first synthesis.
+
+==================== ===========================================================
+item                 estimate
+==================== ===========================================================
+tile                 25,000 cells, 3,500 um2, core 6,000 um2 at 58%
+tile outline         55 um by 110 um (1:2), pins on the long spine edge, M1 to M5
+SRAM                 fakeram_256x128, 16.72 um by 84 um, pins on one long edge on M4
+top outline          about 195 um by 675 um (2:7 as laid, long side north to south)
+spine                about 85 um wide between the tile columns
+==================== ===========================================================
+
+The tile stack takes the north 476 um: four rows of 110 um with channels of at most 12 um. Tiles 0 to 3 form the west column, facing east, and tiles 4 to 7 the east column, mirrored to face west. Beside the stack bank A stands as a column of four SRAMs on the west side of the spine (mirrored, pins east) and bank B on the east side (pins west). SRAM pair *k* holds word bits 128 *k* + 127 to 128 *k*, and the pair holding the plane and ID is southmost. The channel between the SRAM columns, about 35 um, holds the read issue, the read word registers, the row clones and the verdict captures. The fill input registers sit at its north end below the ``fill_*`` pins. The south region, about 200 um tall, holds the delay line's end, the candidate queue, the exact unit, tracking, the ray setup and table near the west pins, and the AHB-Lite slave near the south pins.
+
+Clock, power and test
+---------------------
+
+``clk`` enters on the west edge at the channel between tile rows 1 and 2 and runs on a trunk to the middle of the spine, from which a balanced tree serves the rows, the SRAMs and the south region. The tile's own tree, from its pin through its clock gates to any flop, is held to about 200 ps, and the top is balanced to the tiles' flops, so insertion is at most 595 ps and skew at most 100 ps over both levels, measured flat. Port registers lie within 30 ps of the mean arrival. The SRAM clock pins are taken early enough to cover their 50 ps input hold.
+
+The tile grid has M1 rails, M2 followpins and M5 straps, with its supply pins on M5. The top adds M6 and M7 straps, a macro grid of M5 over the SRAMs' M4 stripes, and M8 and M9 for power alone. The static drop of 3% is shared as 1.0% inside the tile and 2.0% in the top, with each SRAM at 1.5 mW.
+
+Every flop is scanned in chains of at most 512 flops that never mix clocks, stitched by placement. Clock gates are ICG cells behind ``rti_clock_gate``, with ``scan_en`` as test enable, and every gate enable comes from a register.
