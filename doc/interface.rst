@@ -93,7 +93,7 @@ res_id         out   [31:0], ID of the closest hit, zero without a hit
 res_t          out   [31:0], FP32 t of the closest hit, zero without a hit
 ============== ===== ==========================================================
 
-Every leaf gives exactly eight results, slots 0 to 7 in that order, whether the slot has a ray, its tile is enabled or not. Results of one leaf come before those of the next. While ``res_ready`` is low the block goes on testing until the results of two more leaves are waiting, and then the stream waits.
+Every leaf gives exactly eight results, slots 0 to 7 in that order, whether the slot has a ray, its tile is enabled or not. Results of one leaf come before those of the next. While ``res_ready`` is low the block goes on testing until one leaf's results wait in the output buffer and the next leaf has reached its end. The candidate queue then fills and the stream waits.
 
 AHB-Lite port
 -------------

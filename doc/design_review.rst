@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that was shown with a failing case, the fix that the plan and the specification now carry, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The unit cube as 12 triangles and the ray from (-1,-1,-1) along (1,1,1). Both crossed corners give two zero products in every triangle there. A tie rule on the edge direction alone counts the edge leaving the vertex positive and the edge entering it negative, so every triangle misses and the ray passes through a closed mesh.
+     - high
+     - A zero product takes the sign of (d x e)_i, then (d x e)_j, with i and j the axes other than the ray's largest direction component. This is a shift of the origin that depends on the ray alone.
+     - ``mesh``, and the model check of the cube
+   * - R2
+     - A four-entry queue at six multipliers: one triangle hit by all eight rays (32 cycles of exact work) followed by five single candidates fills the queue at cycle 15, and the drop costs about 40 cycles on a 64-triangle leaf.
+     - high
+     - A queue of 20 triangles and the rate stated over a window of 64 cycles.
+     - ``workload`` (leaf overhead), ``overload`` (drops and rewinds, every result checked)
+   * - R3
+     - t-min raised during leaf k acted on a hit of leaf k still queued when leaf k+1 started. Clearing a tile enable gated a tile with leaf k inside it. A ray loaded into a gated tile was lost.
+     - high
+     - The sequencer applies rays and settings only when nothing is in flight, a pending one holds back the next leaf, and the ray register has a clock gate of its own opened by the load.
+     - ``settings``
+   * - R4
+     - An 8-triangle leaf whose last triangle misses while the queue is full. The bank is released, refilled, and the leaf end then finds no room. Losing it merges two leaves; replaying it reads the new leaf.
+     - high
+     - The last triangle of every leaf takes a queue entry with the leaf-end mark (with an empty mask if it missed), under the same drop and replay as any candidate. The fill rule keeps the bank until that entry is accepted.
+     - ``short_leaves``
+   * - R5
+     - Releasing a bank after its last verdict delays every second leaf of 64 by 11 cycles (spacing 64, 75, 64, 75).
+     - medium
+     - A bank may be refilled once its last read is issued, and a write to address a waits only while a read of the old leaf at or below a is not yet accepted.
+     - ``workload``, ``short_leaves``
+   * - R6
+     - ``hresetn`` through a two-stage synchronizer kept the slave in reset for two cycles after release, so a write in the first cycle was lost.
+     - medium-high
+     - ``hresetn`` is synchronous to ``hclk`` and is used directly by the slave. Only its copy into ``clk`` is synchronized.
+     - ``reset_hclk``, ``reset_clk``
+   * - R7
+     - After ``rst_n`` alone the two domains held different settings, and a counter read during the reset waited for an acknowledge that never came.
+     - medium-high
+     - Either reset starts a full settings copy, and a counter read during a ``clk`` reset completes at once with zero and a status bit.
+     - ``reset_clk``, ``reset_hclk``
+   * - R8
+     - The first split of the tile stages gave about 350 and 700 ps, a spread of 350 ps against 236.
+     - medium
+     - Stage 1 reduces each half to two rows, stage 2 adds and aligns, stage 3 adds and compares.
+     - stage-balance report on the placed tile
+   * - R9
+     - The top's cell estimate gave about 4,500 um2 of cells, which is about 32,000 cells, while its registers alone come to about 9,400 before the larger queue, plus hold buffers on 1,104 SRAM inputs.
+     - medium
+     - A register inventory in the plan, the count of the first synthesis by unit, and early SRAM clocks to limit hold buffers.
+     - cell count of the first synthesis; hold buffer count after the tree
+   * - R10
+     - The plan's fill rule, read as written ("waits while a read at address a or above is in flight"), holds a write to address 0 until the last read of a 64-triangle leaf is accepted, which brings back R5.
+     - medium
+     - The rule is stated on reads at or below a, since a replay starts at the dropped address and reads upward.
+     - ``workload`` (leaf overhead), ``short_leaves``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the leaf-end mark riding on the youngest queue entry, the last two triangles of leaf A hit by all eight rays and leaf B all misses: B's mark merges into A's last entry, so eight results leave instead of sixteen and traversal waits forever. A mark handed straight to tracking had nowhere to wait while ``res_ready`` was low.
+     - high
+     - Every leaf's last triangle takes an entry that carries the mark, with an empty mask if it missed. The queue was deepened to 20.
+     - ``short_leaves``, ``backpressure``
+   * - S2
+     - One copy of tracking: leaf B's first hit finishes while leaf A's results are still being sent, so A reports B's triangle and the clear removes the hit from B.
+     - high
+     - At the leaf end the eight results are copied into an output buffer and tracking is cleared in the same cycle. The exact unit waits only when a leaf end finds the buffer full.
+     - ``backpressure``
+   * - S3
+     - A ray accepted while leaf A streams and leaf B waits filled was loaded before B, so B was tested with a ray meant for the leaf after it, depending on timing that the ports do not show.
+     - high
+     - A leaf uses the rays accepted before its first fill transfer. Later rays wait until that leaf has left the exact unit.
+     - ``ray_order``
+   * - S4
+     - ``hresetn`` used as a synchronous reset but bounded only by ``set_max_delay``: a release 1.25 ns after the edge plus 1.5 ns of reset tree misses the 2.5 ns period, and part of the slave leaves reset a cycle late.
+     - medium
+     - ``hresetn`` is an ``hclk`` input with the AHB budget, so setup and hold to every slave register are checked. Only its path into the ``clk`` synchronizer is bounded by ``set_max_delay``.
+     - sign-off timing in ``func``; ``reset_hclk``
+   * - S5
+     - After ``rst_n`` alone a one-triangle leaf could start with the reset mask and t-min before the settings copy arrived.
+     - medium
+     - After a ``clk`` reset the settings are pending, and the first leaf waits until the copy has been applied (the reset values when ``hresetn`` is low).
+     - ``reset_clk``
+   * - S6
+     - A zero edge product needed two more products from the shared multipliers, so 15 candidates on shared edges per 64-triangle leaf took 75 cycles of work in 64, and the queue overflowed within the guaranteed rate.
+     - medium
+     - The tie signs come from separate logic that overlaps the multiplier work, so every candidate takes exactly c cycles.
+     - ``ties``
