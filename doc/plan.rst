@@ -48,14 +48,14 @@ The tile uses the leading 10 bits of each mantissa, q = floor(M / 64), in [-512,
 
 With D = s1 - s2, the larger-scale half is kept and the other is shifted right arithmetically by |D| (floor), giving S. With B = 3072, the bound is T = B + (B >> |D|) + 2. The edge sign is positive when S >= T, negative when S <= -T, and unknown otherwise.
 
-The bound covers truncation: with M = 64 q + r and 0 <= r < 64, each product of two mantissas differs from 4096 q q' by less than 64 (|q| + |q'|) 63 / 64 + 1, which is under 1009 in units of q q', so each half is within 3027 of its exact value and the shifted half within B >> |D| + 1. A sign that the tile decides is therefore the exact sign.
+The bound covers truncation. With M = 64 q + r and 0 <= r < 64, each product of two mantissas differs from 4096 q q' by less than 4096 x 1009, so each half is within 3027 units of its exact value. The shifted half adds at most 3027 / 2^|D| + 1, and 3027 + 3027 / 2^|D| + 1 is below T for every D. A sign that the tile decides is therefore the exact sign.
 
 The verdict is a miss if one edge is positive and another negative, a hit if all three are positive or all three negative, and ambiguous otherwise. A tile that is disabled or whose slot holds a void ray or no ray gives a miss.
 
 Exact test
 ~~~~~~~~~~
 
-The exact unit repeats each edge with full mantissas: P1 = sum of M(d_k) M(f_k) and P2 = sum of M(e_k) M(m_k), both 34-bit, and the sign of V = P1 x 2^s1 + P2 x 2^s2 is found exactly. Where V is zero the edge takes the sign of (d x e)_i formed from the mantissas of d and e, or of (d x e)_j where that is zero. This is the sign that V takes when the origin is moved by a small step along axis i and then a smaller one along j. Where both are zero the ray is parallel to the edge and misses the triangle. The rule depends on the ray alone, so an edge shared by two triangles (stored with opposite directions) and a vertex shared by several belong to exactly one triangle of a closed mesh.
+The exact unit repeats each edge with full mantissas: P1 = sum of M(d_k) M(f_k) and P2 = sum of M(e_k) M(m_k), both 34-bit, and the sign of V = P1 x 2^s1 + P2 x 2^s2 is found exactly. Where V is zero the edge takes the sign of (d x e)_i formed from the mantissas of d and e, or of (d x e)_j where that is zero. This is the sign that V takes when the origin is moved by a small step along axis i and then a smaller one along j. Where both are zero the ray is parallel to the edge and misses the triangle. The rule depends on the ray alone, so an edge shared by two triangles (stored with opposite directions, so with exactly negated lines) belongs to exactly one of them. A vertex shared by several triangles belongs to exactly one of them only where their edge lines are exact in block format, as for vertices on a small integer grid. Otherwise the rounded edge moments no longer meet in one point, and a ray that passes within about 2^-15 of the vertex's size from it can hit none or two of the triangles.
 
 A ray hits the triangle when the three signs are equal. The distance is t = (offset - n · o) / (n · d), with n · o and n · d formed exactly from the mantissas and the numerator aligned exactly. t is the quotient rounded to FP32, nearest even. A zero denominator, a quotient that rounds to 2^128 or above in magnitude, and a NaN t-min give no hit. A rounded quotient below 2^-126 in magnitude becomes zero of its sign.
 
