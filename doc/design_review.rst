@@ -60,16 +60,16 @@ Plan review
      - medium
      - A register inventory in the plan, the count of the first synthesis by unit, and early SRAM clocks to limit hold buffers.
      - cell count of the first synthesis; hold buffer count after the tree
-   * - R11
-     - Random closed tetrahedra with FP32 vertices, each crossed by a ray within about 1e-7 of a vertex: only 1,565 of 20,000 rays hit exactly one face in the reference model. The edge moments are rounded to 16-bit mantissas per triangle, so the three or more lines at a vertex no longer meet in one point.
-     - medium
-     - None in this word format, since software precomputes the lines. The specification limits the vertex guarantee to edge lines that are exact in block format (small integer grids), and keeps the shared-edge guarantee, which holds for any lines stored negated.
-     - ``mesh`` (integer cube)
    * - R10
      - The plan's fill rule, read as written ("waits while a read at address a or above is in flight"), holds a write to address 0 until the last read of a 64-triangle leaf is accepted, which brings back R5.
      - medium
      - The rule is stated on reads at or below a, since a replay starts at the dropped address and reads upward.
      - ``workload`` (leaf overhead), ``short_leaves``
+   * - R11
+     - Random closed tetrahedra with FP32 vertices, each crossed by a ray within about 1e-7 of a vertex: only 1,565 of 20,000 rays hit exactly one face in the reference model. The edge moments are rounded to 16-bit mantissas per triangle, so the three or more lines at a vertex no longer meet in one point.
+     - medium
+     - None in this word format, since software precomputes the lines. The specification limits the vertex guarantee to edge lines that are exact in block format (small integer grids), and keeps the shared-edge guarantee, which holds for any lines stored negated.
+     - ``mesh`` (integer cube)
 
 Second review
 -------------
