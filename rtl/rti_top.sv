@@ -1,0 +1,558 @@
+module rti_top #(
+  parameter int EXACT_MULTIPLIERS = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         hclk,
+  input  logic         hresetn,
+
+  input  logic         ray_valid,
+  output logic         ray_ready,
+  input  logic [95:0]  ray_origin,
+  input  logic [95:0]  ray_dir,
+  input  logic [31:0]  ray_tmax,
+  input  logic [2:0]   ray_slot,
+
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic [2:0]   res_slot,
+  output logic         res_hit,
+  output logic [31:0]  res_id,
+  output logic [31:0]  res_t,
+
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [511:0] fill_data,
+  input  logic         fill_last,
+
+  input  logic         ahb_hsel,
+  input  logic [7:0]   ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic         ahb_hready,
+  input  logic [31:0]  ahb_hwdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic [31:0]  ahb_hrdata,
+
+  input  logic         scan_en,
+  input  logic [95:0]  scan_in,
+  output logic [95:0]  scan_out
+);
+
+  // compute reset
+  logic compute_rst_n;
+
+  rti_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_in_n(rst_n),
+    .rst_out_n(compute_rst_n)
+  );
+
+  // ray setup and table
+  logic         ray_accept;
+  logic         ray_pending;
+  logic         ray_apply;
+  logic [55:0]  hold_origin;
+  logic [55:0]  hold_dir;
+  logic [55:0]  hold_moment;
+  logic [1:0]   hold_axis;
+  logic [31:0]  hold_tmax;
+  logic [2:0]   hold_slot;
+  logic         hold_void;
+  logic [2:0]   ray_rd_slot;
+  logic [201:0] ray_rd_data;
+  logic [7:0]   ray_load;
+  logic [75:0]  ray_in;
+  logic [7:0]   slot_ray;
+
+  rti_ray_setup u_ray_setup (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_origin(ray_origin),
+    .ray_dir(ray_dir),
+    .ray_tmax(ray_tmax),
+    .ray_slot(ray_slot),
+    .ray_accept(ray_accept),
+    .ray_pending(ray_pending),
+    .ray_apply(ray_apply),
+    .hold_origin(hold_origin),
+    .hold_dir(hold_dir),
+    .hold_moment(hold_moment),
+    .hold_axis(hold_axis),
+    .hold_tmax(hold_tmax),
+    .hold_slot(hold_slot),
+    .hold_void(hold_void)
+  );
+
+  rti_ray_table u_ray_table (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .ray_apply(ray_apply),
+    .hold_origin(hold_origin),
+    .hold_dir(hold_dir),
+    .hold_moment(hold_moment),
+    .hold_axis(hold_axis),
+    .hold_tmax(hold_tmax),
+    .hold_slot(hold_slot),
+    .hold_void(hold_void),
+    .ray_rd_slot(ray_rd_slot),
+    .ray_rd_data(ray_rd_data),
+    .ray_load(ray_load),
+    .ray_in(ray_in),
+    .slot_ray(slot_ray)
+  );
+
+  // sequencer
+  logic        fill_first;
+  logic        leaf_waiting;
+  logic        leaf_start;
+  logic        stream_idle;
+  logic        exact_idle;
+  logic        leaf_done;
+  logic        start_allow;
+  logic [7:0]  slot_mask;
+  logic [7:0]  tile_enable;
+  logic [31:0] tmin;
+  logic [40:0] copy;
+  logic        settings_pending;
+  logic        settings_apply;
+
+  rti_sequencer u_sequencer (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .fill_first(fill_first),
+    .leaf_waiting(leaf_waiting),
+    .leaf_start(leaf_start),
+    .stream_idle(stream_idle),
+    .exact_idle(exact_idle),
+    .leaf_done(leaf_done),
+    .ray_accept(ray_accept),
+    .ray_pending(ray_pending),
+    .ray_apply(ray_apply),
+    .slot_ray(slot_ray),
+    .settings_pending(settings_pending),
+    .copy_enable(copy[0]),
+    .copy_tile_enable(copy[8:1]),
+    .copy_tmin(copy[40:9]),
+    .settings_apply(settings_apply),
+    .start_allow(start_allow),
+    .slot_mask(slot_mask),
+    .tile_enable(tile_enable),
+    .tmin(tmin)
+  );
+
+  // AHB-Lite slave and crossings
+  logic [40:0] settings;
+  logic        settings_write;
+  logic        settings_busy;
+  logic        compute_reset;
+  logic        count_start;
+  logic        count_cancel;
+  logic        count_done;
+  logic        count_snapshot;
+  logic [31:0] test_snapshot;
+  logic [31:0] ambig_snapshot;
+
+  rti_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .settings(settings),
+    .settings_write(settings_write),
+    .settings_busy(settings_busy),
+    .compute_reset(compute_reset),
+    .count_start(count_start),
+    .count_cancel(count_cancel),
+    .count_done(count_done),
+    .test_snapshot(test_snapshot),
+    .ambig_snapshot(ambig_snapshot)
+  );
+
+  rti_settings_cdc u_settings_cdc (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .settings(settings),
+    .settings_write(settings_write),
+    .settings_busy(settings_busy),
+    .compute_reset(compute_reset),
+    .count_start(count_start),
+    .count_cancel(count_cancel),
+    .count_done(count_done),
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .copy(copy),
+    .settings_pending(settings_pending),
+    .settings_apply(settings_apply),
+    .count_snapshot(count_snapshot)
+  );
+
+  // counters
+  logic       count_valid;
+  logic [3:0] count_tests;
+  logic [3:0] count_ambig;
+
+  rti_counters u_counters (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .count_valid(count_valid),
+    .count_tests(count_tests),
+    .count_ambig(count_ambig),
+    .count_snapshot(count_snapshot),
+    .test_snapshot(test_snapshot),
+    .ambig_snapshot(ambig_snapshot)
+  );
+
+  // triangle buffer and read issue
+  logic                buffer_fill_ready;
+  logic                read_valid;
+  logic                read_bank;
+  logic [7:0]          read_address;
+  logic                read_start;
+  logic [1:0][8:0]     write_limit;
+  logic [1:0]          leaf_full;
+  logic [1:0][7:0]     leaf_length;
+  logic [1:0]          leaf_closing;
+  logic [7:0]          closing_length;
+  logic [7:0][127:0]   sram_data;
+  logic                tag_valid;
+  logic [1:0]          tag_leaf;
+  logic [7:0]          tag_address;
+  logic                tag_last;
+  logic                tag_epoch;
+  logic                rewind_valid;
+  logic [1:0]          rewind_leaf;
+  logic [7:0]          rewind_address;
+  logic [1:0]          accept_leaf;
+  logic [7:0]          accept_address;
+  logic                queue_full;
+  logic                queue_empty;
+  logic                issue_busy;
+
+  rti_tri_buffer u_tri_buffer (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .fill_valid(fill_valid),
+    .fill_ready(buffer_fill_ready),
+    .fill_data(fill_data),
+    .fill_last(fill_last),
+    .fill_first(fill_first),
+    .read_valid(read_valid),
+    .read_bank(read_bank),
+    .read_address(read_address),
+    .read_start(read_start),
+    .write_limit(write_limit),
+    .leaf_full(leaf_full),
+    .leaf_length(leaf_length),
+    .leaf_closing(leaf_closing),
+    .closing_length(closing_length),
+    .sram_data(sram_data)
+  );
+
+  rti_read_issue u_read_issue (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .start_allow(start_allow),
+    .leaf_waiting(leaf_waiting),
+    .leaf_start(leaf_start),
+    .leaf_full(leaf_full),
+    .leaf_length(leaf_length),
+    .leaf_closing(leaf_closing),
+    .closing_length(closing_length),
+    .write_limit(write_limit),
+    .read_valid(read_valid),
+    .read_bank(read_bank),
+    .read_address(read_address),
+    .read_start(read_start),
+    .tag_valid(tag_valid),
+    .tag_leaf(tag_leaf),
+    .tag_address(tag_address),
+    .tag_last(tag_last),
+    .tag_epoch(tag_epoch),
+    .rewind_valid(rewind_valid),
+    .rewind_leaf(rewind_leaf),
+    .rewind_address(rewind_address),
+    .accept_leaf(accept_leaf),
+    .accept_address(accept_address),
+    .queue_full(queue_full),
+    .issue_busy(issue_busy)
+  );
+
+  // broadcast to the tile rows and word delay line
+  logic [3:0]         tri_valid;
+  logic [3:0][227:0]  tri_in;
+  logic [479:0]       word_out;
+
+  rti_broadcast u_broadcast (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .read_valid(read_valid),
+    .read_bank(read_bank),
+    .sram_data(sram_data),
+    .tri_valid(tri_valid),
+    .tri_in(tri_in),
+    .word_out(word_out)
+  );
+
+  // tiles, row i holds tiles i and i + 4
+  logic [7:0][1:0] verdict;
+
+  rti_tile u_tile0 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3:0]),
+    .scan_out(scan_out[3:0]),
+    .tile_enable(tile_enable[0]),
+    .ray_load(ray_load[0]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[0]),
+    .tri_in(tri_in[0]),
+    .verdict(verdict[0])
+  );
+
+  rti_tile u_tile1 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7:4]),
+    .scan_out(scan_out[7:4]),
+    .tile_enable(tile_enable[1]),
+    .ray_load(ray_load[1]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[1]),
+    .tri_in(tri_in[1]),
+    .verdict(verdict[1])
+  );
+
+  rti_tile u_tile2 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:8]),
+    .scan_out(scan_out[11:8]),
+    .tile_enable(tile_enable[2]),
+    .ray_load(ray_load[2]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[2]),
+    .tri_in(tri_in[2]),
+    .verdict(verdict[2])
+  );
+
+  rti_tile u_tile3 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:12]),
+    .scan_out(scan_out[15:12]),
+    .tile_enable(tile_enable[3]),
+    .ray_load(ray_load[3]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[3]),
+    .tri_in(tri_in[3]),
+    .verdict(verdict[3])
+  );
+
+  rti_tile u_tile4 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[19:16]),
+    .scan_out(scan_out[19:16]),
+    .tile_enable(tile_enable[4]),
+    .ray_load(ray_load[4]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[0]),
+    .tri_in(tri_in[0]),
+    .verdict(verdict[4])
+  );
+
+  rti_tile u_tile5 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[23:20]),
+    .scan_out(scan_out[23:20]),
+    .tile_enable(tile_enable[5]),
+    .ray_load(ray_load[5]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[1]),
+    .tri_in(tri_in[1]),
+    .verdict(verdict[5])
+  );
+
+  rti_tile u_tile6 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[27:24]),
+    .scan_out(scan_out[27:24]),
+    .tile_enable(tile_enable[6]),
+    .ray_load(ray_load[6]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[2]),
+    .tri_in(tri_in[2]),
+    .verdict(verdict[6])
+  );
+
+  rti_tile u_tile7 (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[31:28]),
+    .scan_out(scan_out[31:28]),
+    .tile_enable(tile_enable[7]),
+    .ray_load(ray_load[7]),
+    .ray_in(ray_in),
+    .tri_valid(tri_valid[3]),
+    .tri_in(tri_in[3]),
+    .verdict(verdict[7])
+  );
+
+  // verdicts and candidate queue
+  logic         push;
+  logic [7:0]   push_mask;
+  logic         push_last;
+  logic         head_valid;
+  logic [479:0] head_word;
+  logic [7:0]   head_mask;
+  logic         head_last;
+  logic         head_pop;
+
+  rti_verdict u_verdict (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .slot_mask(slot_mask),
+    .verdict(verdict),
+    .tag_valid(tag_valid),
+    .tag_leaf(tag_leaf),
+    .tag_address(tag_address),
+    .tag_last(tag_last),
+    .tag_epoch(tag_epoch),
+    .queue_full(queue_full),
+    .queue_empty(queue_empty),
+    .issue_busy(issue_busy),
+    .push(push),
+    .push_mask(push_mask),
+    .push_last(push_last),
+    .rewind_valid(rewind_valid),
+    .rewind_leaf(rewind_leaf),
+    .rewind_address(rewind_address),
+    .accept_leaf(accept_leaf),
+    .accept_address(accept_address),
+    .count_valid(count_valid),
+    .count_tests(count_tests),
+    .count_ambig(count_ambig),
+    .stream_idle(stream_idle)
+  );
+
+  // the tail entry opens for every tag that reaches the merge stage
+  rti_cand_queue u_cand_queue (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .arriving(tag_valid),
+    .push(push),
+    .push_word(word_out),
+    .push_mask(push_mask),
+    .push_last(push_last),
+    .head_valid(head_valid),
+    .head_word(head_word),
+    .head_mask(head_mask),
+    .head_last(head_last),
+    .head_pop(head_pop),
+    .queue_full(queue_full),
+    .queue_empty(queue_empty)
+  );
+
+  // exact unit and closest-hit tracking
+  logic        track_hold;
+  logic        track_hold_next;
+  logic        track_update;
+  logic        track_update_next;
+  logic        track_mark_next;
+  logic [2:0]  track_slot;
+  logic        track_hit;
+  logic [31:0] track_t;
+  logic [31:0] track_tmax;
+  logic [31:0] track_id;
+  logic        track_res_valid;
+
+  rti_exact #(
+    .EXACT_MULTIPLIERS(EXACT_MULTIPLIERS)
+  ) u_exact (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .head_valid(head_valid),
+    .head_word(head_word),
+    .head_mask(head_mask),
+    .head_last(head_last),
+    .head_pop(head_pop),
+    .ray_rd_slot(ray_rd_slot),
+    .ray_rd_data(ray_rd_data),
+    .exact_idle(exact_idle),
+    .track_hold(track_hold),
+    .track_hold_next(track_hold_next),
+    .track_update(track_update),
+    .track_update_next(track_update_next),
+    .track_mark_next(track_mark_next),
+    .track_slot(track_slot),
+    .track_hit(track_hit),
+    .track_t(track_t),
+    .track_tmax(track_tmax),
+    .track_id(track_id)
+  );
+
+  rti_track u_track (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .scan_en(scan_en),
+    .tmin(tmin),
+    .track_update(track_update),
+    .track_update_next(track_update_next),
+    .track_mark_next(track_mark_next),
+    .track_slot(track_slot),
+    .track_hit(track_hit),
+    .track_t(track_t),
+    .track_tmax(track_tmax),
+    .track_id(track_id),
+    .track_hold(track_hold),
+    .track_hold_next(track_hold_next),
+    .leaf_done(leaf_done),
+    .res_valid(track_res_valid),
+    .res_ready(res_ready),
+    .res_slot(res_slot),
+    .res_hit(res_hit),
+    .res_id(res_id),
+    .res_t(res_t)
+  );
+
+  // the port handshakes are cut by the synchronized reset as well, so no transfer is offered or
+  // taken at the first edge of a compute reset, before the registers behind them are cleared.
+  assign fill_ready = buffer_fill_ready & compute_rst_n;
+  assign res_valid = track_res_valid & compute_rst_n;
+
+  // top-level chains are stitched by the flow
+  assign scan_out[95:32] = 64'd0;
+
+endmodule
