@@ -35,7 +35,7 @@ ray_tmax       in    [31:0], FP32 upper bound of t
 ray_slot       in    [2:0], slot and tile that the ray replaces
 ============== ===== ==========================================================
 
-The ray setup takes at most one ray every 8 cycles. ``ray_ready`` falls in the cycle after a transfer and rises again once the ray has been loaded into its slot, which happens only while no leaf is in flight (see "Order of requests").
+The ray setup takes one ray every 8 cycles. ``ray_ready`` falls after a transfer and rises again 8 cycles after it, as long as at most one accepted ray is still waiting to be loaded. Up to two accepted rays can wait, in acceptance order. A ray is loaded into its slot only while no leaf is in flight (see "Order of requests"), so ``ray_ready`` stays low while two rays wait for a leaf to end.
 
 A ray stays in its slot until a later ray names the same slot. After a reset of ``clk`` every slot holds no ray, and a slot without a ray never hits.
 

@@ -23,23 +23,54 @@ module rti_ray_setup (
   output logic         hold_void
 );
 
-  // handshake and stage valids
-  logic       ready_q;
-  logic [6:0] stage_valid;
+  // handshake, stage valids and the hold slot
+  logic        transfer;
+  logic        ready_q;
+  logic [2:0]  spacing;
+  logic [1:0]  waiting;
+  logic [1:0]  waiting_next;
+  logic [11:0] stage_valid;
+  logic        complete;
+  logic        hold_load;
 
+  assign transfer = ray_valid & ray_ready;
+  assign waiting_next = waiting + 2'(transfer) - 2'(ray_apply);
+
+  // ray_pending falls on the edge after ray_apply, so the hold registers change no earlier than
+  // the second edge after it, which is the last one at which the ray table reads them.
+  assign hold_load = complete & ~ray_pending;
+
+  // a new ray may follow 8 cycles after the last one while at most one other waits to be applied.
+  // The second ray then stops in the stage registers, which nothing else overwrites meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b1;
-      stage_valid <= 7'd0;
+      spacing <= 3'd0;
+      waiting <= 2'd0;
+      stage_valid <= 12'd0;
+      complete <= 1'b0;
       ray_pending <= 1'b0;
     end else begin
-      if (ray_valid && ray_ready) begin
+      waiting <= waiting_next;
+      if (transfer) begin
         ready_q <= 1'b0;
-      end else if (ray_apply) begin
-        ready_q <= 1'b1;
+        spacing <= 3'd6;
+      end else begin
+        ready_q <= (spacing == 3'd0) & (waiting_next < 2'd2);
+        if (spacing != 3'd0) begin
+          spacing <= spacing - 3'd1;
+        end
       end
-      stage_valid <= {stage_valid[5:0], ray_valid & ray_ready};
-      if (stage_valid[6]) begin
+
+      stage_valid <= {stage_valid[10:0], transfer};
+
+      if (stage_valid[11]) begin
+        complete <= 1'b1;
+      end else if (hold_load) begin
+        complete <= 1'b0;
+      end
+
+      if (hold_load) begin
         ray_pending <= 1'b1;
       end else if (ray_apply) begin
         ray_pending <= 1'b0;
@@ -51,11 +82,21 @@ module rti_ray_setup (
   assign ray_ready = ready_q & rst_n;
   assign ray_accept = stage_valid[0];
 
-  // one ray is in flight at a time, so every stage keeps its result until the next ray and the
-  // held ray is read straight from the stage that formed each part. Each stage has its own gate,
-  // opened by the valid of the stage before.
-  logic       input_clk;
-  logic [6:0] stage_clk;
+  // stage clocks
+  logic input_clk;
+  logic analyse_clk;
+  logic align_clk;
+  logic block_clk;
+  logic rotate_clk;
+  logic product_clk;
+  logic low_clk;
+  logic copy_clk;
+  logic term_clk;
+  logic [2:0] magnitude_clk;
+  logic count_clk;
+  logic normal_clk;
+  logic round_clk;
+  logic hold_clk;
 
   rti_clock_gate u_input_gate (
     .clk(clk),
@@ -64,257 +105,408 @@ module rti_ray_setup (
     .gclk(input_clk)
   );
 
-  for (genvar s = 0; s < 7; s++) begin : gate
+  rti_clock_gate u_analyse_gate (
+    .clk(clk),
+    .enable(stage_valid[0]),
+    .scan_en(scan_en),
+    .gclk(analyse_clk)
+  );
+
+  rti_clock_gate u_align_gate (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .scan_en(scan_en),
+    .gclk(align_clk)
+  );
+
+  rti_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(stage_valid[2]),
+    .scan_en(scan_en),
+    .gclk(block_clk)
+  );
+
+  rti_clock_gate u_rotate_gate (
+    .clk(clk),
+    .enable(|stage_valid[5:2]),
+    .scan_en(scan_en),
+    .gclk(rotate_clk)
+  );
+
+  rti_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(|stage_valid[5:3]),
+    .scan_en(scan_en),
+    .gclk(product_clk)
+  );
+
+  rti_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(|stage_valid[6:4]),
+    .scan_en(scan_en),
+    .gclk(low_clk)
+  );
+
+  rti_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(stage_valid[6]),
+    .scan_en(scan_en),
+    .gclk(copy_clk)
+  );
+
+  rti_clock_gate u_term_gate (
+    .clk(clk),
+    .enable(|stage_valid[7:5]),
+    .scan_en(scan_en),
+    .gclk(term_clk)
+  );
+
+  for (genvar k = 0; k < 3; k++) begin : magnitude_gate
     rti_clock_gate u_gate (
       .clk(clk),
-      .enable(stage_valid[s]),
+      .enable(stage_valid[6+k]),
       .scan_en(scan_en),
-      .gclk(stage_clk[s])
+      .gclk(magnitude_clk[k])
     );
   end
+
+  rti_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(stage_valid[9]),
+    .scan_en(scan_en),
+    .gclk(count_clk)
+  );
+
+  rti_clock_gate u_normal_gate (
+    .clk(clk),
+    .enable(stage_valid[10]),
+    .scan_en(scan_en),
+    .gclk(normal_clk)
+  );
+
+  rti_clock_gate u_round_gate (
+    .clk(clk),
+    .enable(stage_valid[11]),
+    .scan_en(scan_en),
+    .gclk(round_clk)
+  );
+
+  rti_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .scan_en(scan_en),
+    .gclk(hold_clk)
+  );
 
   // input registers
   logic [95:0] origin_q;
   logic [95:0] dir_q;
+  logic [31:0] tmax_q;
+  logic [2:0]  slot_q;
 
   always_ff @(posedge input_clk) begin
     origin_q <= ray_origin;
     dir_q <= ray_dir;
-    hold_tmax <= ray_tmax;
-    hold_slot <= ray_slot;
+    tmax_q <= ray_tmax;
+    slot_q <= ray_slot;
   end
 
   // block conversion of origin and direction
-  logic [44:0] origin_magnitude;
-  logic [2:0]  origin_sign;
+  logic [47:0] origin_mantissa;
   logic [7:0]  origin_exponent;
   logic        origin_infinite;
-  logic [44:0] dir_magnitude;
-  logic [2:0]  dir_sign;
+  logic [47:0] dir_mantissa;
   logic [7:0]  dir_exponent;
   logic        dir_infinite;
-
-  rti_ray_setup_vector u_origin (
-    .analyse_clk(stage_clk[0]),
-    .round_clk(stage_clk[1]),
-    .value(origin_q),
-    .magnitude(origin_magnitude),
-    .sign(origin_sign),
-    .exponent(origin_exponent),
-    .infinite(origin_infinite)
-  );
-
-  rti_ray_setup_vector u_dir (
-    .analyse_clk(stage_clk[0]),
-    .round_clk(stage_clk[1]),
-    .value(dir_q),
-    .magnitude(dir_magnitude),
-    .sign(dir_sign),
-    .exponent(dir_exponent),
-    .infinite(dir_infinite)
-  );
-
-  logic [14:0] origin_part [3];
-  logic [14:0] dir_part [3];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      origin_part[k] = origin_magnitude[15*k +: 15];
-      dir_part[k] = dir_magnitude[15*k +: 15];
-    end
-  end
-
-  // signed mantissas and tie axis
-  logic [15:0] origin_signed [3];
-  logic [15:0] dir_signed [3];
+  logic        dir_zero;
   logic [1:0]  axis;
 
-  always_comb begin
+  rti_ray_setup_vector u_origin (
+    .analyse_clk(analyse_clk),
+    .align_clk(align_clk),
+    .value(origin_q),
+    .mantissa(origin_mantissa),
+    .exponent(origin_exponent),
+    .axis(),
+    .infinite(origin_infinite),
+    .zero()
+  );
+
+  rti_ray_setup_vector #(
+    .TIE_AXIS(1'b1)
+  ) u_dir (
+    .analyse_clk(analyse_clk),
+    .align_clk(align_clk),
+    .value(dir_q),
+    .mantissa(dir_mantissa),
+    .exponent(dir_exponent),
+    .axis(axis),
+    .infinite(dir_infinite),
+    .zero(dir_zero)
+  );
+
+  // block vectors, rotated by one component on each of the three product cycles
+  // so that the multiplier always reads the same places; the third rotation restores the order.
+  logic [15:0] origin_block [3];
+  logic [15:0] dir_block [3];
+  logic [7:0]  origin_block_exponent;
+  logic [7:0]  dir_block_exponent;
+  logic [1:0]  block_axis;
+  logic        block_void;
+
+  always_ff @(posedge rotate_clk) begin
     for (int k = 0; k < 3; k++) begin
-      origin_signed[k] = origin_sign[k] ? -{1'b0, origin_part[k]} : {1'b0, origin_part[k]};
-      dir_signed[k] = dir_sign[k] ? -{1'b0, dir_part[k]} : {1'b0, dir_part[k]};
-    end
-
-    if ((dir_part[0] >= dir_part[1]) && (dir_part[0] >= dir_part[2])) begin
-      axis = 2'd0;
-    end else if (dir_part[1] >= dir_part[2]) begin
-      axis = 2'd1;
-    end else begin
-      axis = 2'd2;
-    end
-  end
-
-  logic        void_input;
-  logic [10:0] exponent_base;
-
-  always_ff @(posedge stage_clk[2]) begin
-    hold_origin <= {origin_exponent, origin_signed[2], origin_signed[1], origin_signed[0]};
-    hold_dir <= {dir_exponent, dir_signed[2], dir_signed[1], dir_signed[0]};
-    hold_axis <= axis;
-    void_input <= ((&hold_tmax[30:23]) & (|hold_tmax[22:0])) | origin_infinite | dir_infinite | (dir_exponent == 8'd0);
-    exponent_base <= 11'(origin_exponent) + 11'(dir_exponent) - 11'd125;
-  end
-
-  // moment products on magnitudes, three carry-save multipliers used in two cycles
-  // the first cycle forms o[k+1] d[k+2] and the second o[k+2] d[k+1].
-  logic [14:0] multiplicand [3];
-  logic [14:0] multiplier [3];
-  logic [31:0] product_sum [3];
-  logic [31:0] product_carry [3];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      if (stage_valid[3]) begin
-        multiplicand[k] = origin_part[(k+2)%3];
-        multiplier[k] = dir_part[(k+1)%3];
+      if (stage_valid[2]) begin
+        origin_block[k] <= origin_mantissa[16*k +: 16];
+        dir_block[k] <= dir_mantissa[16*k +: 16];
       end else begin
-        multiplicand[k] = origin_part[(k+1)%3];
-        multiplier[k] = dir_part[(k+2)%3];
+        origin_block[k] <= origin_block[(k+1)%3];
+        dir_block[k] <= dir_block[(k+1)%3];
       end
     end
   end
 
-  for (genvar k = 0; k < 3; k++) begin : product
-    rti_ray_setup_product u_product (
-      .multiplicand(multiplicand[k]),
-      .multiplier(multiplier[k]),
-      .sum(product_sum[k]),
-      .carry(product_carry[k])
-    );
+  always_ff @(posedge block_clk) begin
+    origin_block_exponent <= origin_exponent;
+    dir_block_exponent <= dir_exponent;
+    block_axis <= axis;
+    block_void <= ((&tmax_q[30:23]) & (|tmax_q[22:0])) | origin_infinite | dir_infinite | dir_zero;
   end
 
-  logic [31:0] left_sum [3];
-  logic [31:0] left_carry [3];
-  logic [31:0] right_sum [3];
-  logic [31:0] right_carry [3];
-  logic [2:0]  left_sign;
-  logic [2:0]  right_sign;
+  // copy of the ray for the hold registers, taken before the next ray reaches the block stage
+  logic [55:0] copy_origin;
+  logic [55:0] copy_dir;
+  logic [1:0]  copy_axis;
+  logic [31:0] copy_tmax;
+  logic [2:0]  copy_slot;
+  logic        void_input;
 
-  always_ff @(posedge stage_clk[2]) begin
-    for (int k = 0; k < 3; k++) begin
-      left_sum[k] <= product_sum[k];
-      left_carry[k] <= product_carry[k];
-      left_sign[k] <= origin_sign[(k+1)%3] ^ dir_sign[(k+2)%3];
-    end
+  always_ff @(posedge copy_clk) begin
+    copy_origin <= {origin_block_exponent, origin_block[2], origin_block[1], origin_block[0]};
+    copy_dir <= {dir_block_exponent, dir_block[2], dir_block[1], dir_block[0]};
+    copy_axis <= block_axis;
+    copy_tmax <= tmax_q;
+    copy_slot <= slot_q;
+    void_input <= block_void;
   end
 
-  always_ff @(posedge stage_clk[3]) begin
-    for (int k = 0; k < 3; k++) begin
-      right_sum[k] <= product_sum[k];
-      right_carry[k] <= product_carry[k];
-      right_sign[k] <= origin_sign[(k+2)%3] ^ dir_sign[(k+1)%3];
-    end
+  // moment components I = o[k+1] d[k+2] - o[k+2] d[k+1], one per cycle
+  logic [3:0][31:0] product_rows;
+  logic [3:0][31:0] product_rows_q;
+  logic [10:0]      exponent_base;
+
+  rti_ray_setup_product u_product (
+    .left_multiplicand(origin_block[1]),
+    .left_multiplier(dir_block[2]),
+    .right_multiplicand(origin_block[2]),
+    .right_multiplier(dir_block[1]),
+    .rows(product_rows)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_rows_q <= product_rows;
+    exponent_base <= 11'(origin_block_exponent) + 11'(dir_block_exponent) - 11'd125;
   end
 
-  // moment components as magnitude and sign
-  logic [30:0] term_magnitude [3];
+  logic [15:0] term_low;
+  logic        term_low_carry;
+  logic [15:0] term_high_sum;
+  logic [15:0] term_high_carry;
+  logic [15:0] term_low_q;
+  logic        term_low_carry_q;
+  logic [15:0] term_high_sum_q;
+  logic [15:0] term_high_carry_q;
+
+  rti_ray_setup_term u_term (
+    .rows(product_rows_q),
+    .low(term_low),
+    .low_carry(term_low_carry),
+    .high_sum(term_high_sum),
+    .high_carry(term_high_carry)
+  );
+
+  always_ff @(posedge low_clk) begin
+    term_low_q <= term_low;
+    term_low_carry_q <= term_low_carry;
+    term_high_sum_q <= term_high_sum;
+    term_high_carry_q <= term_high_carry;
+  end
+
+  logic [15:0] term_high;
+  logic [31:0] term_q;
+
+  rti_ray_setup_adder #(
+    .WIDTH(16)
+  ) u_high (
+    .a(term_high_sum_q),
+    .b(term_high_carry_q),
+    .carry_in(term_low_carry_q),
+    .sum(term_high)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_q <= {term_high, term_low_q};
+  end
+
+  // magnitude and sign of each component
+  logic [30:0] magnitude;
+  logic [30:0] magnitude_q [3];
   logic [2:0]  term_sign;
 
-  for (genvar k = 0; k < 3; k++) begin : term
-    rti_ray_setup_term u_term (
-      .left_sum(left_sum[k]),
-      .left_carry(left_carry[k]),
-      .left_sign(left_sign[k]),
-      .right_sum(right_sum[k]),
-      .right_carry(right_carry[k]),
-      .right_sign(right_sign[k]),
-      .magnitude(term_magnitude[k]),
-      .sign(term_sign[k])
-    );
-  end
+  rti_ray_setup_adder #(
+    .WIDTH(31)
+  ) u_magnitude (
+    .a(term_q[30:0] ^ {31{term_q[31]}}),
+    .b(31'd0),
+    .carry_in(term_q[31]),
+    .sum(magnitude)
+  );
 
-  logic [30:0] term_magnitude_q [3];
-  logic [2:0]  term_sign_q;
+  for (genvar k = 0; k < 3; k++) begin : component
+    logic [30:0] stored;
+    logic        stored_sign;
 
-  always_ff @(posedge stage_clk[4]) begin
-    for (int k = 0; k < 3; k++) begin
-      term_magnitude_q[k] <= term_magnitude[k];
+    always_ff @(posedge magnitude_clk[k]) begin
+      stored <= magnitude;
+      stored_sign <= term_q[31];
     end
-    term_sign_q <= term_sign;
+
+    assign magnitude_q[k] = stored;
+    assign term_sign[k] = stored_sign;
   end
 
-  // normalize the three terms by the leading one of the largest
-  logic [30:0] level_value [6][3];
-  logic [30:0] level_any [6];
+  // leading zeros of the largest component
+  logic [30:0] magnitude_any;
+  logic [31:0] count_valid [6];
+  logic [4:0]  count_value [6][32];
   logic [4:0]  leading_zeros;
+  logic        moment_zero;
 
+  assign magnitude_any = magnitude_q[0] | magnitude_q[1] | magnitude_q[2];
+
+  // pairwise tree on the word padded with a zero at the bottom
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      level_value[0][k] = term_magnitude_q[k];
+    for (int i = 0; i < 32; i++) begin
+      count_valid[0][i] = (i == 0) ? 1'b0 : magnitude_any[i-1];
+      count_value[0][i] = 5'd0;
     end
-    level_any[0] = term_magnitude_q[0] | term_magnitude_q[1] | term_magnitude_q[2];
-
-    for (int s = 0; s < 5; s++) begin
-      if ((level_any[s] >> (31 - (16 >> s))) == 31'd0) begin
-        leading_zeros[4-s] = 1'b1;
-        level_any[s+1] = level_any[s] << (16 >> s);
-        for (int k = 0; k < 3; k++) begin
-          level_value[s+1][k] = level_value[s][k] << (16 >> s);
-        end
-      end else begin
-        leading_zeros[4-s] = 1'b0;
-        level_any[s+1] = level_any[s];
-        for (int k = 0; k < 3; k++) begin
-          level_value[s+1][k] = level_value[s][k];
+    for (int s = 1; s < 6; s++) begin
+      for (int i = 0; i < 32; i++) begin
+        count_valid[s][i] = 1'b0;
+        count_value[s][i] = 5'd0;
+      end
+      for (int i = 0; i < (32 >> s); i++) begin
+        count_valid[s][i] = count_valid[s-1][2*i+1] | count_valid[s-1][2*i];
+        if (count_valid[s-1][2*i+1]) begin
+          count_value[s][i] = count_value[s-1][2*i+1];
+        end else begin
+          count_value[s][i] = count_value[s-1][2*i] | (5'd1 << (s - 1));
         end
       end
     end
   end
 
-  logic [30:0] normal [3];
-  logic        moment_zero;
-  logic [4:0]  leading_zeros_q;
-
-  always_ff @(posedge stage_clk[5]) begin
-    for (int k = 0; k < 3; k++) begin
-      normal[k] <= level_value[5][k];
-    end
-    moment_zero <= ~level_any[5][30];
-    leading_zeros_q <= leading_zeros;
+  always_ff @(posedge count_clk) begin
+    leading_zeros <= count_value[5][0];
+    moment_zero <= ~count_valid[5][0];
   end
 
-  // round the moment, once at 15 bits and once at 14 bits for a carry into 2^15
-  logic [15:0] rounded_wide [3];
-  logic [14:0] rounded_narrow [3];
-  logic        moment_carry;
-  logic [10:0] moment_exponent;
-  logic [14:0] moment_magnitude [3];
-  logic [15:0] moment_signed [3];
-  logic        moment_void;
-  logic        moment_underflow;
-
+  // normalize and form both roundings, at 15 bits and at 14 bits for a carry into 2^15
+  logic [30:0] normal [3];
+  logic [14:0] wide [3];
   logic [2:0]  wide_up;
   logic [2:0]  narrow_up;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
+      normal[k] = magnitude_q[k] << leading_zeros;
+      wide[k] = normal[k][30:16];
       wide_up[k] = normal[k][15] & ((|normal[k][14:0]) | normal[k][16]);
       narrow_up[k] = normal[k][16] & ((|normal[k][15:0]) | normal[k][17]);
-      rounded_wide[k] = {1'b0, normal[k][30:16]} + {15'd0, wide_up[k]};
-      rounded_narrow[k] = {1'b0, normal[k][30:17]} + {14'd0, narrow_up[k]};
-    end
-    moment_carry = rounded_wide[0][15] | rounded_wide[1][15] | rounded_wide[2][15];
-
-    // exponent_base holds Eo + Ed - 125, and L is 31 less the leading zeros
-    moment_exponent = exponent_base - 11'(leading_zeros_q) + 11'(moment_carry);
-    moment_void = ~moment_zero & ~moment_exponent[10] & (moment_exponent > 11'd255);
-    moment_underflow = moment_zero | moment_exponent[10] | (moment_exponent == 11'd0);
-
-    for (int k = 0; k < 3; k++) begin
-      moment_magnitude[k] = moment_carry ? rounded_narrow[k] : rounded_wide[k][14:0];
-      if (moment_underflow) begin
-        moment_signed[k] = 16'd0;
-      end else if (term_sign_q[k]) begin
-        moment_signed[k] = -{1'b0, moment_magnitude[k]};
-      end else begin
-        moment_signed[k] = {1'b0, moment_magnitude[k]};
-      end
     end
   end
 
-  // moment and void flag, held until the sequencer applies the ray
-  always_ff @(posedge stage_clk[6]) begin
-    hold_moment <= {moment_underflow ? 8'd0 : moment_exponent[7:0], moment_signed[2], moment_signed[1], moment_signed[0]};
+  logic [14:0] wide_q [3];
+  logic [2:0]  wide_up_q;
+  logic [2:0]  narrow_up_q;
+  logic [2:0]  moment_sign;
+  logic        moment_zero_q;
+  logic [10:0] exponent_partial;
+
+  always_ff @(posedge normal_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      wide_q[k] <= wide[k];
+    end
+    wide_up_q <= wide_up;
+    narrow_up_q <= narrow_up;
+    moment_sign <= term_sign;
+    moment_zero_q <= moment_zero;
+
+    // exponent_base holds Eo + Ed - 125, and L is 31 less the leading zeros
+    exponent_partial <= exponent_base - 11'(leading_zeros);
+  end
+
+  // pick the rounding, exponent and range of the moment
+  logic        moment_carry;
+  logic [10:0] moment_exponent;
+  logic [14:0] kept [3];
+  logic [2:0]  kept_up;
+
+  always_comb begin
+    // a wide rounding reaches 2^15 only from all ones
+    moment_carry = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      moment_carry = moment_carry | ((&wide_q[k]) & wide_up_q[k]);
+    end
+
+    moment_exponent = exponent_partial + 11'(moment_carry);
+
+    for (int k = 0; k < 3; k++) begin
+      kept[k] = moment_carry ? {1'b0, wide_q[k][14:1]} : wide_q[k];
+      kept_up[k] = moment_carry ? narrow_up_q[k] : wide_up_q[k];
+    end
+  end
+
+  logic [14:0] kept_q [3];
+  logic [2:0]  kept_up_q;
+  logic [2:0]  kept_sign;
+  logic [7:0]  moment_exponent_q;
+  logic        moment_void;
+  logic        moment_underflow;
+
+  always_ff @(posedge round_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      kept_q[k] <= kept[k];
+    end
+    kept_up_q <= kept_up;
+    kept_sign <= moment_sign;
+    moment_exponent_q <= moment_exponent[7:0];
+    moment_void <= ~moment_zero_q & ~moment_exponent[10] & (moment_exponent[9] | moment_exponent[8]);
+    moment_underflow <= moment_zero_q | moment_exponent[10] | (moment_exponent == 11'd0);
+  end
+
+  // signed moment mantissas
+  logic [15:0] moment_signed [3];
+
+  for (genvar k = 0; k < 3; k++) begin : moment
+    rti_ray_setup_adder #(
+      .WIDTH(16)
+    ) u_signed (
+      .a({1'b0, kept_q[k]} ^ {16{kept_sign[k]}}),
+      .b(16'd0),
+      .carry_in(kept_sign[k] ^ kept_up_q[k]),
+      .sum(moment_signed[k])
+    );
+  end
+
+  // converted ray, held until the sequencer applies it
+  always_ff @(posedge hold_clk) begin
+    hold_origin <= copy_origin;
+    hold_dir <= copy_dir;
+    hold_axis <= copy_axis;
+    hold_tmax <= copy_tmax;
+    hold_slot <= copy_slot;
+    hold_moment <= moment_underflow ? 56'd0 : {moment_exponent_q, moment_signed[2], moment_signed[1], moment_signed[0]};
     hold_void <= void_input | moment_void;
   end
 

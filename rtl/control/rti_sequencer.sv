@@ -31,8 +31,8 @@ module rti_sequencer (
   logic [5:0] fill_count;
   logic [5:0] start_count;
   logic [5:0] done_count;
-  logic [5:0] ray_mark;
-  logic       ray_outstanding;
+  logic [5:0] ray_mark [2];
+  logic [1:0] ray_count;
   logic       settings_valid;
   logic       enable;
   logic [2:0] quiet;
@@ -46,6 +46,7 @@ module rti_sequencer (
   logic       ray_hold;
   logic       apply_ray;
   logic       apply_settings;
+  logic [1:0] ray_count_next;
 
   always_comb begin
     start_seen = start_count + 6'(leaf_start);
@@ -56,13 +57,17 @@ module rti_sequencer (
 
     drained = (start_seen == done_seen) & ~start_unseen & stream_idle & exact_idle;
 
-    // a ray waits for every leaf whose first fill came before it, and no younger leaf may start
-    ray_mark_now = ray_accept ? fill_count : ray_mark;
+    // a ray waits for every leaf whose first fill came before it, and no younger leaf may start.
+    // Up to two rays wait, and the older one holds back the starts.
+    ray_mark_now = (ray_count == 2'd0) ? fill_count : ray_mark[0];
     older_leaves = ray_mark_now - start_seen;
-    ray_hold = (ray_outstanding | ray_accept) & (older_leaves <= 6'(start_unseen));
+    ray_hold = ((ray_count != 2'd0) | ray_accept) & (older_leaves <= 6'(start_unseen));
 
-    apply_ray = ray_outstanding & ray_pending & ~ray_apply & (done_seen == ray_mark) & drained;
+    // the ray in the setup's hold registers is always the older one
+    apply_ray = (ray_count != 2'd0) & ray_pending & ~ray_apply & (done_seen == ray_mark[0]) & drained;
     apply_settings = settings_pending & ~settings_apply & drained;
+
+    ray_count_next = ray_count + 2'(ray_accept) - 2'(apply_ray);
   end
 
   always_ff @(posedge clk) begin
@@ -70,8 +75,9 @@ module rti_sequencer (
       fill_count <= 6'd0;
       start_count <= 6'd0;
       done_count <= 6'd0;
-      ray_mark <= 6'd0;
-      ray_outstanding <= 1'b0;
+      ray_mark[0] <= 6'd0;
+      ray_mark[1] <= 6'd0;
+      ray_count <= 2'd0;
       ray_apply <= 1'b0;
       settings_apply <= 1'b0;
       settings_valid <= 1'b0;
@@ -85,11 +91,13 @@ module rti_sequencer (
       start_count <= start_seen;
       done_count <= done_seen;
 
+      // marks in acceptance order
+      ray_count <= ray_count_next;
+      if (apply_ray) begin
+        ray_mark[0] <= ray_mark[1];
+      end
       if (ray_accept) begin
-        ray_mark <= fill_count;
-        ray_outstanding <= 1'b1;
-      end else if (apply_ray) begin
-        ray_outstanding <= 1'b0;
+        ray_mark[ray_count_next - 2'd1] <= fill_count;
       end
 
       ray_apply <= apply_ray;

@@ -492,11 +492,27 @@ module rti_control_unit_tb;
   longint last_transfer_cycle = -100;
   longint clk_cycle = 0;
 
+  // with rate_check set, rays are offered back to back and no leaf is in flight
+  bit     rate_check = 0;
+  int     rate_transfers = 0;
+  longint rate_largest = 0;
+
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
     if (ray_valid && ray_ready) begin
       if (clk_cycle - last_transfer_cycle < 8) begin
         fail($sformatf("two ray transfers %0d cycles apart", clk_cycle - last_transfer_cycle));
+      end
+      if (rate_check) begin
+        if (rate_transfers != 0) begin
+          if (clk_cycle - last_transfer_cycle > 8) begin
+            fail($sformatf("back-to-back ray transfers %0d cycles apart, at most 8 allowed", clk_cycle - last_transfer_cycle));
+          end
+          if (clk_cycle - last_transfer_cycle > rate_largest) begin
+            rate_largest = clk_cycle - last_transfer_cycle;
+          end
+        end
+        rate_transfers++;
       end
       last_transfer_cycle <= clk_cycle;
       ray_transfers <= ray_transfers + 1;
@@ -522,19 +538,76 @@ module rti_control_unit_tb;
     ray_origin = $urandom;
   endtask
 
-  // each load must carry the reduced ray of the slot it writes
-  logic [202:0] expected_entry [8];
-  bit           expected_known [8];
+  // a converted ray that waits while the hold registers are full
+  int cover_ray_behind = 0;
 
   always @(posedge clk) begin
+    if (u_ray_setup.complete && u_ray_setup.ray_pending) begin
+      cover_ray_behind++;
+    end
+  end
+
+  // rays with a known entry, in acceptance order
+  typedef struct {
+    int           slot;
+    logic [202:0] entry;
+  } expected_ray_t;
+
+  expected_ray_t expected_rays [$];
+  logic [202:0]  expected_entry [8];
+  bit            expected_known [8];
+  int            readback_slot = 0;
+  int            readback_wait = 0;
+  int            rays_checked = 0;
+
+  // each load must carry the next expected ray and the reduced ray of its slot.
+  // The table entry is read back two edges after the load is seen.
+  always @(posedge clk) begin
+    expected_ray_t item;
+    int slot;
+
+    if (readback_wait != 0) begin
+      readback_wait--;
+      if (readback_wait == 0) begin
+        if (expected_entry[readback_slot][202]) begin
+          if (slot_ray[readback_slot]) begin
+            fail($sformatf("slot %0d should hold a void ray", readback_slot));
+          end
+        end else begin
+          if (!slot_ray[readback_slot]) begin
+            fail($sformatf("slot %0d marked void", readback_slot));
+          end
+          if (ray_rd_data != expected_entry[readback_slot][201:0]) begin
+            fail($sformatf("slot %0d entry %h, expected %h", readback_slot, ray_rd_data, expected_entry[readback_slot][201:0]));
+          end
+        end
+      end
+    end
+
     if (ray_load != 8'd0 && rst_sync_n) begin
       if ($countones(ray_load) != 1) begin
         fail("ray_load is not one-hot");
       end
+      slot = 0;
       for (int i = 0; i < 8; i++) begin
-        if (ray_load[i] && expected_known[i] && !expected_entry[i][202] && ray_in != reduce(expected_entry[i][201:0])) begin
-          fail($sformatf("slot %0d ray_in %h, expected %h", i, ray_in, reduce(expected_entry[i][201:0])));
+        if (ray_load[i]) begin
+          slot = i;
         end
+      end
+      if (expected_rays.size() != 0) begin
+        item = expected_rays.pop_front();
+        if (item.slot != slot) begin
+          fail($sformatf("ray for slot %0d loaded into slot %0d", item.slot, slot));
+        end
+        expected_entry[slot] = item.entry;
+        expected_known[slot] = 1;
+        ray_rd_slot <= 3'(slot);
+        readback_slot = slot;
+        readback_wait = 2;
+        rays_checked++;
+      end
+      if (expected_known[slot] && !expected_entry[slot][202] && ray_in != reduce(expected_entry[slot][201:0])) begin
+        fail($sformatf("slot %0d ray_in %h, expected %h", slot, ray_in, reduce(expected_entry[slot][201:0])));
       end
     end
   end
@@ -543,36 +616,12 @@ module rti_control_unit_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  task automatic check_slot(input int slot);
-    @(posedge clk);
-    #10;
-    ray_rd_slot = 3'(slot);
-    @(posedge clk);
-    @(negedge clk);
-    if (expected_entry[slot][202]) begin
-      if (slot_ray[slot]) begin
-        fail($sformatf("slot %0d should hold a void ray", slot));
-      end
-    end else begin
-      if (!slot_ray[slot]) begin
-        fail($sformatf("slot %0d marked void", slot));
-      end
-      if (ray_rd_data != expected_entry[slot][201:0]) begin
-        fail($sformatf("slot %0d entry %h, expected %h", slot, ray_rd_data, expected_entry[slot][201:0]));
-      end
-    end
-  endtask
-
   task automatic conversion_test(input logic [95:0] origin, input logic [95:0] dir, input logic [31:0] tmax);
-    int slot;
-    slot = $urandom_range(0, 7);
-    expected_entry[slot] = reference_ray(origin, dir, tmax);
-    expected_known[slot] = 1;
-    send_ray(origin, dir, tmax, 3'(slot));
-    while (!ray_ready) begin
-      @(posedge clk);
-    end
-    check_slot(slot);
+    expected_ray_t item;
+    item.slot = $urandom_range(0, 7);
+    item.entry = reference_ray(origin, dir, tmax);
+    expected_rays.push_back(item);
+    send_ray(origin, dir, tmax, 3'(item.slot));
   endtask
 
   // AHB-Lite master
@@ -683,6 +732,8 @@ module rti_control_unit_tb;
         end
         if (!in_history(from, $realtime, offset == 6'h04, data, offset == 6'h05, data)) begin
           fail($sformatf("counter read 0x%02h gave %0d, not a value of the read window", item.address, data));
+        end else if (data[31:17] != 0) begin
+          cover_count_high++;
         end
         model_zeroed = 0;
       end
@@ -863,8 +914,9 @@ module rti_control_unit_tb;
   assign count_tests = count_tests_q;
   assign count_ambig = count_ambig_q;
 
-  int          ray_mark;
-  bit          ray_open;
+  int          ray_marks [$];
+  bit          count_burst = 0;
+  int          cover_count_high = 0;
   int          leaves_started = 0;
   int          rays_ordered = 0;
   int          settings_applied = 0;
@@ -892,24 +944,24 @@ module rti_control_unit_tb;
       done_at.delete();
       leaf_length.delete();
       last_drain = 0;
-      ray_open = 0;
+      ray_marks.delete();
       settings_seen = 0;
       model_test <= 0;
       model_ambig <= 0;
     end else begin
       // order checks on the values before this edge
       if (ray_valid && ray_ready) begin
-        ray_mark = fill_total;
-        ray_open = 1;
+        ray_marks.push_back(fill_total);
       end
       if (ray_apply) begin
-        if (!ray_open) begin
+        if (ray_marks.size() == 0) begin
           fail("ray applied without an accepted ray");
+        end else begin
+          if (start_total != ray_marks[0] || done_total != ray_marks[0] || stream_left != 0 || done_at.size() != 0) begin
+            fail($sformatf("ray applied with %0d leaves started and %0d done, mark %0d", start_total, done_total, ray_marks[0]));
+          end
+          void'(ray_marks.pop_front());
         end
-        if (start_total != ray_mark || done_total != ray_mark || stream_left != 0 || done_at.size() != 0) begin
-          fail($sformatf("ray applied with %0d leaves started and %0d done, mark %0d", start_total, done_total, ray_mark));
-        end
-        ray_open = 0;
         rays_ordered++;
       end
       if (settings_apply) begin
@@ -942,7 +994,7 @@ module rti_control_unit_tb;
         if (enable_off) begin
           fail("leaf started with CONTROL.ENABLE clear");
         end
-        if (ray_open && start_total >= ray_mark) begin
+        if (ray_marks.size() != 0 && start_total >= ray_marks[0]) begin
           fail("leaf younger than a pending ray started");
         end
         leaf_start_q <= 1'b1;
@@ -956,9 +1008,9 @@ module rti_control_unit_tb;
       count_valid_q <= 1'b0;
       if (stream_left != 0) begin
         stream_left--;
-        count_valid_q <= $urandom_range(0, 3) != 0;
-        count_tests_q <= 4'($urandom_range(0, 8));
-        count_ambig_q <= 4'($urandom_range(0, 8));
+        count_valid_q <= count_burst || $urandom_range(0, 3) != 0;
+        count_tests_q <= count_burst ? 4'd8 : 4'($urandom_range(0, 8));
+        count_ambig_q <= count_burst ? 4'd8 : 4'($urandom_range(0, 8));
         if (stream_left == 0) begin
           last_drain = clk_cycle + 10;
           done_at.push_back((done_at.size() != 0 ? done_at[$] : clk_cycle) + 10 + $urandom_range(1, 30));
@@ -968,6 +1020,7 @@ module rti_control_unit_tb;
         model_test <= model_test + 32'(count_tests_q);
         model_ambig <= model_ambig + 32'(count_ambig_q);
       end
+
 
       // fill
       fill_first_q <= 1'b0;
@@ -1006,6 +1059,7 @@ module rti_control_unit_tb;
     for (int i = 0; i < 8; i++) begin
       expected_known[i] = 0;
     end
+    expected_rays.delete();
     repeat (cycles) @(posedge clk);
     #($urandom_range(1, 900));
     rst_n = 1'b1;
@@ -1075,8 +1129,9 @@ module rti_control_unit_tb;
     wait_clk(10);
     check_applied("after power-on");
 
-    // ray conversion against the reference
+    // ray conversion against the reference, rays back to back
     tests_conversion: begin
+      rate_check = 1;
       for (int n = 0; n < 3000; n++) begin
         origin = random_vector();
         dir = random_vector();
@@ -1109,6 +1164,15 @@ module rti_control_unit_tb;
           end
         end
       end
+      rate_check = 0;
+      wait_clk(40);
+      if (expected_rays.size() != 0 || rays_checked < 3000) begin
+        fail($sformatf("%0d converted rays checked, %0d never loaded", rays_checked, expected_rays.size()));
+      end
+      if (rate_transfers < 3000 || rate_largest == 0) begin
+        fail($sformatf("ray rate measured on %0d transfers only", rate_transfers));
+      end
+      $display("ray rate: %0d rays back to back, at most %0d cycles apart", rate_transfers, rate_largest);
       $display("conversion: ties %0d, carries %0d, E=255 %0d, moment ties %0d, moment carries %0d, moment void %0d, underflow %0d, void inputs %0d, denormals %0d, good %0d",
                cover_input_tie, cover_input_carry, cover_exponent_255, cover_moment_tie, cover_moment_carry,
                cover_moment_void, cover_moment_underflow, cover_void_input, cover_denormal, cover_good);
@@ -1132,8 +1196,10 @@ module rti_control_unit_tb;
     for (int i = 0; i < 8; i++) begin
       expected_known[i] = 0;
     end
+    // full counts at first, so that both counters carry twice into their high halves
     traffic = 1;
     ray_traffic = 1;
+    count_burst = 1;
     queue.push_back(make_transfer(1, 8'h00, 32'd1));
     ahb_run();
     for (int round = 0; round < 40; round++) begin
@@ -1144,10 +1210,41 @@ module rti_control_unit_tb;
       ahb_run();
       repeat ($urandom_range(20, 200)) @(posedge hclk);
     end
+    for (int round = 0; round < 150 && cover_count_high < 4; round++) begin
+      queue.push_back(make_transfer(0, 8'h10, 0));
+      queue.push_back(make_transfer(0, 8'h00, 0));
+      queue.push_back(make_transfer(0, 8'h14, 0));
+      ahb_run();
+      repeat (200) @(posedge hclk);
+    end
+    count_burst = 0;
     wait_settings_idle();
     wait_clk(400);
     check_applied("during traffic");
     expect_leaves(0, "in traffic");
+
+    // rays back to back while leaves run, so that a converted ray waits behind the held one
+    ray_traffic = 0;
+    wait_clk(2);
+    while (ray_valid || ray_marks.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_clk(4);
+    count = rays_checked;
+    for (int n = 0; n < 300; n++) begin
+      conversion_test(random_vector(), random_vector(), $urandom);
+    end
+    wait_clk(2000);
+    if (expected_rays.size() != 0 || rays_checked != count + 300) begin
+      fail($sformatf("%0d rays checked behind leaves, %0d never loaded", rays_checked - count, expected_rays.size()));
+    end
+    if (cover_ray_behind == 0) begin
+      fail("no converted ray waited behind a held ray");
+    end
+    for (int i = 0; i < 8; i++) begin
+      expected_known[i] = 0;
+    end
+    ray_traffic = 1;
 
     // enable held low stops leaf starts
     ahb_write(8'h00, 32'd0);
@@ -1303,6 +1400,9 @@ module rti_control_unit_tb;
       fail("ray port stuck");
     end
 
+    if (cover_count_high < 4) begin
+      fail("the counters never carried twice into their high halves");
+    end
     if (cover_input_tie == 0 || cover_input_carry == 0 || cover_exponent_255 == 0 || cover_moment_tie == 0 ||
         cover_moment_carry == 0 || cover_moment_void == 0 || cover_moment_underflow == 0 || cover_denormal == 0) begin
       fail("a conversion case was never reached");
@@ -1310,6 +1410,7 @@ module rti_control_unit_tb;
     if (rays_ordered < 50 || leaves_started < 100 || count_reads < 50 || count_zero_reads == 0 || count_shared_reads == 0) begin
       fail($sformatf("too little traffic: %0d rays, %0d leaves, %0d counter reads", rays_ordered, leaves_started, count_reads));
     end
+    $display("rays behind a held ray: %0d cycles", cover_ray_behind);
     $display("traffic: %0d rays applied in order, %0d leaves, %0d settings applied, %0d counter reads, %0d zero, %0d shared",
              rays_ordered, leaves_started, settings_applied, count_reads, count_zero_reads, count_shared_reads);
     if (errors == 0) begin
