@@ -1,0 +1,1647 @@
+module rti_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rti_model_pkg::*;
+
+  localparam int CYCLES_PER_CANDIDATE = 4;
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_PHASE = 0.7313;
+  localparam real HCLK_DRIVE = 0.6;
+  localparam logic [31:0] INFINITY = 32'h7F800000;
+
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] TILE_ENABLE = 8'h04;
+  localparam logic [7:0] TMIN = 8'h08;
+  localparam logic [7:0] STATUS = 8'h0C;
+  localparam logic [7:0] TEST_COUNT = 8'h10;
+  localparam logic [7:0] AMBIG_COUNT = 8'h14;
+
+  // each model function is called from one wrapper, because Verilator inlines a function at every call site
+  function automatic ray_t model_ray(logic [95:0] origin, logic [95:0] dir, logic [31:0] tmax);
+    /*verilator no_inline_task*/
+    return ray_setup(origin, dir, tmax);
+  endfunction
+
+  function automatic logic [1:0] model_verdict(ray_t ray, logic [479:0] word);
+    /*verilator no_inline_task*/
+    return tile_verdict(ray, word);
+  endfunction
+
+  function automatic exact_t model_exact(ray_t ray, logic [479:0] word);
+    /*verilator no_inline_task*/
+    return exact_test(ray, word);
+  endfunction
+
+  function automatic logic model_accept(exact_t x, logic [31:0] tmin, logic [31:0] tmax);
+    /*verilator no_inline_task*/
+    return accept(x, tmin, tmax);
+  endfunction
+
+  function automatic logic model_closer(logic [31:0] t_new, logic [31:0] id_new, logic [31:0] t_old, logic [31:0] id_old);
+    /*verilator no_inline_task*/
+    return closer(t_new, id_new, t_old, id_old);
+  endfunction
+
+  function automatic logic [511:0] model_triangle(logic [95:0] p0, logic [95:0] p1, logic [95:0] p2, logic [31:0] id);
+    /*verilator no_inline_task*/
+    return make_triangle(p0, p1, p2, id);
+  endfunction
+
+  function automatic logic [31:0] to_fp32(real value);
+    /*verilator no_inline_task*/
+    return real_to_fp32(value);
+  endfunction
+
+  function automatic real to_real(logic [31:0] value);
+    /*verilator no_inline_task*/
+    return fp32_to_real(value);
+  endfunction
+
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         hclk = 0;
+  logic         hresetn = 0;
+  logic         ray_valid = 0;
+  logic         ray_ready;
+  logic [95:0]  ray_origin = '0;
+  logic [95:0]  ray_dir = '0;
+  logic [31:0]  ray_tmax = '0;
+  logic [2:0]   ray_slot = '0;
+  logic         fill_valid = 0;
+  logic         fill_ready;
+  logic [511:0] fill_data = '0;
+  logic         fill_last = 0;
+  logic         res_valid;
+  logic         res_ready = 0;
+  logic [2:0]   res_slot;
+  logic         res_hit;
+  logic [31:0]  res_id;
+  logic [31:0]  res_t;
+  logic         ahb_hsel = 0;
+  logic [7:0]   ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 0;
+  logic [95:0]  scan_in = '0;
+  logic [95:0]  scan_out;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  rti_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_origin(ray_origin),
+    .ray_dir(ray_dir),
+    .ray_tmax(ray_tmax),
+    .ray_slot(ray_slot),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .fill_last(fill_last),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_slot(res_slot),
+    .res_hit(res_hit),
+    .res_id(res_id),
+    .res_t(res_t),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real clk_period = 0.0;
+  real clk_drive;
+  int unsigned cycle = 0;
+  int unsigned hcycle = 0;
+  string test_name = "";
+  int seed = 1;
+  int cycle_limit = 40000;
+
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $display("BENCH FAIL no +period_ns given");
+      $finish;
+    end
+    clk_drive = 0.25 * clk_period;
+    high = $floor(clk_period * 500.0) / 1000.0;
+    fork
+      forever begin
+        #(clk_period - high) clk = 1;
+        #(high) clk = 0;
+      end
+      begin
+        #(HCLK_PHASE);
+        forever begin
+          #(HCLK_PERIOD / 2) hclk = 1;
+          #(HCLK_PERIOD / 2) hclk = 0;
+        end
+      end
+    join_none
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // inputs change a quarter period after the edge and outputs are sampled at the falling edge
+  task automatic clk_step(int count = 1);
+    repeat (count) @(posedge clk);
+    #(clk_drive);
+  endtask
+
+  task automatic hclk_step(int count = 1);
+    repeat (count) @(posedge hclk);
+    #(HCLK_DRIVE);
+  endtask
+
+  // verdict
+  int fail_count = 0;
+
+  function automatic void fail(string what);
+    fail_count++;
+    if (fail_count <= 12) $display("BENCH FAIL cycle %0d: %s", cycle, what);
+    if (fail_count == 40) begin
+      $display("BENCH FAIL stopped after %0d failed checks", fail_count);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d clk cycles", test_name, cycle);
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed in %s", fail_count, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    wait (clk_period > 0.0);
+    forever begin
+      @(posedge clk);
+      if (cycle >= cycle_limit) begin
+        $display("BENCH FAIL watchdog: %0d cycles in %s", cycle, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // geometry
+  typedef struct {
+    real x;
+    real y;
+    real z;
+  } point_t;
+
+  function automatic point_t point(real x, real y, real z);
+    /*verilator no_inline_task*/
+    point_t p;
+    p.x = x;
+    p.y = y;
+    p.z = z;
+    return p;
+  endfunction
+
+  function automatic point_t plus(point_t a, point_t b, real scale = 1.0);
+    /*verilator no_inline_task*/
+    return point(a.x + scale * b.x, a.y + scale * b.y, a.z + scale * b.z);
+  endfunction
+
+  function automatic logic [95:0] fp_vector(point_t p);
+    /*verilator no_inline_task*/
+    return {to_fp32(p.z), to_fp32(p.y), to_fp32(p.x)};
+  endfunction
+
+  function automatic logic [511:0] triangle(point_t a, point_t b, point_t c, int unsigned id);
+    /*verilator no_inline_task*/
+    return model_triangle(fp_vector(a), fp_vector(b), fp_vector(c), id);
+  endfunction
+
+  typedef struct packed {
+    logic [2:0]  slot;
+    logic [95:0] origin;
+    logic [95:0] dir;
+    logic [31:0] tmax;
+  } ray_request_t;
+
+  typedef struct packed {
+    logic [511:0] word;
+    logic         last;
+  } fill_request_t;
+
+  // stimulus and its candidate load
+  class traffic_c;
+    ray_request_t ray_queue [$];
+    fill_request_t fill_queue [$];
+    ray_t scene [8];
+    bit scene_loaded [8];
+    logic [7:0] scene_tiles = 8'hFF;
+    point_t origin [8];
+    point_t dir [8];
+    point_t across_u [8];
+    point_t across_v [8];
+    point_t across_w [8];
+    logic [511:0] words [$];
+    int expected [$];
+    int stream_candidates [$];
+    bit stream_ends [$];
+
+    function void queue_ray(int slot, logic [95:0] ray_origin, logic [95:0] ray_dir, logic [31:0] tmax);
+      ray_queue.push_back('{slot: 3'(slot), origin: ray_origin, dir: ray_dir, tmax: tmax});
+      scene[slot] = model_ray(ray_origin, ray_dir, tmax);
+      scene_loaded[slot] = 1;
+    endfunction
+
+    function void place_ray(int slot, point_t ray_origin, point_t ray_dir, logic [31:0] tmax);
+      origin[slot] = ray_origin;
+      dir[slot] = ray_dir;
+      queue_ray(slot, fp_vector(ray_origin), fp_vector(ray_dir), tmax);
+    endfunction
+
+    function void forget_rays();
+      ray_queue.delete();
+      fill_queue.delete();
+      for (int s = 0; s < 8; s++) scene_loaded[s] = 0;
+    endfunction
+
+    function int candidates(logic [511:0] word);
+      int count;
+      count = 0;
+      for (int s = 0; s < 8; s++)
+        if (scene_loaded[s] && scene_tiles[s] && model_verdict(scene[s], word[479:0]) != 2'b00) count++;
+      return count;
+    endfunction
+
+    function void add(logic [511:0] word, int count = -1);
+      words.push_back(word);
+      expected.push_back(count);
+    endfunction
+
+    function void push_leaf(bit without_last = 0);
+      foreach (words[k]) begin
+        int count;
+        count = candidates(words[k]);
+        if (expected[k] >= 0 && count != expected[k])
+          fail($sformatf("test construction: triangle %08x gives %0d candidates where %0d were meant", words[k][479:448],
+                         count, expected[k]));
+        fill_queue.push_back('{word: words[k], last: (k == words.size() - 1) && !without_last});
+        stream_candidates.push_back(count);
+        stream_ends.push_back(k == words.size() - 1);
+      end
+      words.delete();
+      expected.delete();
+    endfunction
+
+    function void check_window_rule();
+      int load;
+      for (int start = 0; start < stream_candidates.size(); start++) begin
+        load = 0;
+        for (int k = start; k < start + 64 && k < stream_candidates.size(); k++)
+          load += CYCLES_PER_CANDIDATE * stream_candidates[k] + stream_ends[k];
+        if (load > 64) begin
+          fail($sformatf("test construction: the window from triangle %0d needs %0d cycles of exact work", start, load));
+          return;
+        end
+      end
+    endfunction
+
+    // eight rays along +z in two rows of four, two units apart
+    function void load_scene();
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] tmax;
+        tmax = (k == 7) ? INFINITY : to_fp32((k == 6) ? 25.0 : 100.0);
+        place_ray(k, point(-3.0 + 2.0 * (k % 4), -1.0 + 2.0 * (k / 4), -8.0), point(0.02 * (k % 4) - 0.03, 0.015 * (k / 4) - 0.0075, 1.0),
+                  tmax);
+      end
+    endfunction
+
+    function point_t on_ray(int slot, real t);
+      return plus(origin[slot], dir[slot], t);
+    endfunction
+
+    function logic [511:0] hit_triangle(int slot, real t, real radius, real angle, int unsigned id);
+      point_t centre;
+      point_t corner [3];
+      centre = on_ray(slot, t);
+      for (int k = 0; k < 3; k++) begin
+        real a;
+        a = angle + 2.0943951 * k;
+        corner[k] = plus(centre, point(radius * $cos(a), radius * $sin(a), 0.2 * radius * $cos(a)));
+      end
+      return triangle(corner[0], corner[1], corner[2], id);
+    endfunction
+
+    function logic [511:0] cover_triangle(real z, int unsigned id);
+      return triangle(point(-14.0, -8.0, z - 0.1), point(14.0, -8.0, z + 0.1), point(0.0, 14.0, z), id);
+    endfunction
+
+    function logic [511:0] row_triangle(int row, real z, int unsigned id);
+      real y;
+      y = -1.0 + 2.0 * row;
+      return triangle(point(-9.0, y - 0.7, z), point(9.0, y - 0.7, z + 0.3), point(0.0, y + 0.9, z - 0.2), id);
+    endfunction
+
+    function logic [511:0] half_triangle(int side, real z, int unsigned id);
+      real x;
+      x = (side != 0) ? 2.0 : -2.0;
+      return triangle(point(x - 2.0, -12.0, z), point(x + 2.0, -12.0, z + 0.2), point(x, 40.0, z), id);
+    endfunction
+
+    function logic [511:0] miss_triangle(int number, int unsigned id);
+      point_t centre;
+      real radius;
+      if (number % 4 == 3) centre = point(20.0 + number % 7, -15.0 + number % 11, 3.0 + number % 9);
+      else centre = point(-2.0 + 2.0 * (number % 3), 0.0, -3.0 + (number % 19));
+      radius = 0.25 + 0.05 * (number % 4);
+      return triangle(plus(centre, point(radius, 0.0, 0.1)), plus(centre, point(-0.5 * radius, 0.87 * radius, 0.0)),
+                      plus(centre, point(-0.5 * radius, -0.87 * radius, -0.1)), id);
+    endfunction
+
+    // one edge passes offset away from the ray, inside the triangle when offset is negative
+    function logic [511:0] edge_triangle(int slot, real t, real offset, int unsigned id);
+      point_t centre;
+      centre = on_ray(slot, t);
+      return triangle(plus(centre, point(offset, -1.0, 0.0)), plus(centre, point(offset, 1.0, 0.0)),
+                      plus(centre, point(offset + 1.5, 0.0, 0.0)), id);
+    endfunction
+
+    // one triangle hit by every ray and five single candidates next to it, the rest misses
+    function void workload_leaf(int number);
+      int unsigned base;
+      base = 1000 * (number + 1);
+      add(cover_triangle(4.0 + number % 4, base + 40), 8);
+      for (int k = 1; k <= 3; k++) begin
+        real t;
+        t = (k == 3 && number % 2 == 1) ? -6.0 : 2.0 + k + number % 3;
+        add(hit_triangle((number + k) % 8, t, 0.6, 0.3 * number + k, base + 10 * k), 1);
+      end
+      add(hit_triangle((number + 4) % 8, 9.0, 0.5, 0.7, base + 50), 1);
+      add(hit_triangle((number + 4) % 8, 9.0, 0.5, 0.7, base + 5), 1);
+      for (int k = 6; k < 64; k++) add(miss_triangle(number * 64 + k, base + 100 + k), 0);
+    endfunction
+
+    // two hits per slot, near t 2 and near t 6, on every fourth triangle
+    function void depth_leaf(int number, int size);
+      int unsigned base;
+      int placed;
+      base = 1000 * (number + 1);
+      placed = 0;
+      for (int k = 0; k < size; k++) begin
+        if (k % 4 == 0 && placed < 16) begin
+          if (placed < 8) add(hit_triangle(placed, 2.0 + 0.25 * (number % 3), 0.5, 0.4 * k, base + 20 + placed), scene_tiles[placed] && scene_loaded[placed]);
+          else add(hit_triangle(placed - 8, 6.0 + 0.5 * (number % 2), 0.5, 0.3 * k, base + 10 + placed),
+                   scene_tiles[placed - 8] && scene_loaded[placed - 8]);
+          placed++;
+        end else add(miss_triangle(number * 7 + k, base + 100 + k), 0);
+      end
+    endfunction
+
+    // slot 3 hits near t 4, 6 or 5 with its three rays
+    function void order_leaf(int number, int size);
+      int unsigned base;
+      base = 1000 * (number + 1);
+      add(hit_triangle(3, 4.0, 0.5, 0.2, base + 1));
+      add(triangle(point(-0.4, -3.4, -2.0), point(0.4, -3.3, -2.0), point(0.0, -2.6, -2.0), base + 2));
+      add(triangle(point(0.6, -3.4, -3.0), point(1.4, -3.3, -3.0), point(1.0, -2.6, -3.0), base + 3));
+      for (int s = 0; s < 8; s++)
+        if (s != 3) add(hit_triangle(s, 3.0 + s, 0.5, s, base + 10 + s), 1);
+      for (int k = 10; k < size; k++) add(miss_triangle(number * 11 + k, base + 100 + k), 0);
+    endfunction
+
+    // per 64 triangles one hit by every ray and two single candidates
+    function void long_leaf(int number, int size);
+      int unsigned base;
+      base = 1000 * (number + 1);
+      for (int k = 0; k < size; k++) begin
+        case (k % 64)
+          0: add(cover_triangle(3.0 + (k / 64), base + k), 8);
+          1: add(hit_triangle((number + k / 64) % 8, 2.0 + k / 64, 0.5, k, base + k), 1);
+          2: add(hit_triangle((number + 3 + k / 64) % 8, 1.5, 0.5, k, base + k), 1);
+          default: add(miss_triangle(number + k, base + k), 0);
+        endcase
+      end
+    endfunction
+
+    function logic [31:0] random_float(int spread);
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 55) return to_fp32((real'($urandom_range(2000000)) - 1000000.0) * spread / 1000000.0);
+      if (pick < 63) return to_fp32(real'($urandom_range(2 * spread)) - spread);
+      if (pick < 68) return {1'($urandom_range(1)), 31'h0};
+      if (pick < 72) return {1'($urandom_range(1)), 8'h00, 23'($urandom_range(32'h7FFFFF, 1))};
+      if (pick < 75) return {1'($urandom_range(1)), INFINITY[30:0]};
+      if (pick < 77) return {1'($urandom_range(1)), 8'hFF, 23'($urandom_range(32'h7FFFFF, 1))};
+      return {1'($urandom_range(1)), 8'($urandom_range(200, 60)), 23'($urandom)};
+    endfunction
+
+    function point_t random_offset(real scale);
+      return point(scale * (real'($urandom_range(2000)) - 1000.0) / 1000.0, scale * (real'($urandom_range(2000)) - 1000.0) / 1000.0,
+                   scale * (real'($urandom_range(2000)) - 1000.0) / 1000.0);
+    endfunction
+
+    function bit finite(logic [95:0] v);
+      for (int k = 0; k < 3; k++) if (v[32 * k + 23 +: 8] == 8'hFF) return 0;
+      return 1;
+    endfunction
+
+    function void random_ray(int slot);
+      logic [95:0] ray_origin;
+      logic [95:0] ray_dir;
+      logic [31:0] tmax;
+      int pick;
+      ray_origin = {random_float(8), random_float(8), random_float(8)};
+      ray_dir = {random_float(2), random_float(2), random_float(2)};
+      if ($urandom_range(99) < 60) ray_origin = fp_vector(point(real'($urandom_range(16)) - 8.0, real'($urandom_range(16)) - 8.0, -10.0));
+      if ($urandom_range(99) < 50)
+        ray_dir = fp_vector(point((real'($urandom_range(200)) - 100.0) / 400.0, (real'($urandom_range(200)) - 100.0) / 400.0, 1.0));
+      if ($urandom_range(99) < 5) ray_dir = '0;
+      pick = $urandom_range(99);
+      if (pick < 50) tmax = to_fp32(real'($urandom_range(400, 1)) / 10.0);
+      else if (pick < 70) tmax = INFINITY;
+      else if (pick < 78) tmax = 32'h7FC00000 | 32'($urandom_range(1000));
+      else if (pick < 86) tmax = to_fp32(-1.0 * $urandom_range(5));
+      else if (pick < 92) tmax = 32'h0;
+      else tmax = random_float(100);
+      origin[slot] = finite(ray_origin) ? point(to_real(ray_origin[31:0]), to_real(ray_origin[63:32]), to_real(ray_origin[95:64]))
+                                        : point(0.0, 0.0, 0.0);
+      dir[slot] = finite(ray_dir) ? point(to_real(ray_dir[31:0]), to_real(ray_dir[63:32]), to_real(ray_dir[95:64]))
+                                  : point(0.0, 0.0, 1.0);
+      queue_ray(slot, ray_origin, ray_dir, tmax);
+    endfunction
+
+    function void random_leaf(int size);
+      int unsigned base;
+      base = $urandom;
+      for (int k = 0; k < size; k++) begin
+        point_t centre;
+        int pick;
+        int slot;
+        slot = $urandom_range(7);
+        centre = plus(origin[slot], dir[slot], (real'($urandom_range(3000)) - 300.0) / 100.0);
+        pick = $urandom_range(99);
+        if (pick < 45) begin
+          real scale;
+          scale = 0.001 * (10.0 ** (real'($urandom_range(400)) / 100.0));
+          add(triangle(plus(centre, random_offset(scale)), plus(centre, random_offset(scale)), plus(centre, random_offset(scale)),
+                       base + $urandom_range(1000)));
+        end else if (pick < 55 && words.size() != 0) begin
+          logic [511:0] copy;
+          copy = words[$urandom_range(words.size() - 1)];
+          copy[479:448] = $urandom;
+          add(copy);
+        end else if (pick < 70 && k + 1 < size) begin
+          point_t a;
+          point_t b;
+          a = plus(centre, point(0.0, -1.0, 0.0));
+          b = plus(centre, point(0.0, 1.0, 0.0));
+          add(triangle(a, b, plus(centre, point(-1.0, 0.0, 0.3)), base + k));
+          add(triangle(b, a, plus(centre, point(1.0, 0.0, -0.3)), base + k + 1));
+          k++;
+        end else if (pick < 80) begin
+          logic [95:0] corner [3];
+          for (int v = 0; v < 3; v++) begin
+            corner[v] = {random_float(20), random_float(20), random_float(20)};
+            for (int c = 0; c < 3; c++)
+              if (corner[v][32 * c + 23 +: 8] == 8'hFF) corner[v][32 * c +: 32] = 32'h3F800000;
+          end
+          add(model_triangle(corner[0], corner[1], corner[2], $urandom));
+        end else add(miss_triangle($urandom_range(1000), base + k));
+      end
+    endfunction
+
+    // integer points in a plane across the ray, so that every edge product is exact
+    function point_t lattice(int slot, int t, int a, int b, int tilt);
+      point_t p;
+      p = plus(origin[slot], dir[slot], t);
+      p = plus(p, across_u[slot], a);
+      p = plus(p, across_v[slot], b);
+      return plus(p, across_w[slot], tilt * a);
+    endfunction
+
+    // a fan, three split pairs and a lone vertex, each on its own ray
+    function void tie_leaf(int number);
+      int hexagon [6][2];
+      logic [511:0] group [$];
+      int unsigned base;
+      int t;
+      int tilt;
+      int hits;
+      hexagon = '{'{2, 0}, '{1, 2}, '{-1, 2}, '{-2, 0}, '{-1, -2}, '{1, -2}};
+      base = 1000 * (number + 1);
+      t = 1 + number % 2;
+      tilt = (number % 3 == 2) ? 1 : 0;
+      for (int k = 0; k < 6; k++)
+        group.push_back(triangle(lattice(number % 8, t, 0, 0, tilt),
+                                 lattice(number % 8, t, hexagon[k][0], hexagon[k][1], tilt),
+                                 lattice(number % 8, t, hexagon[(k + 1) % 6][0], hexagon[(k + 1) % 6][1], tilt), base + k));
+      for (int m = 1; m <= 3; m++) begin
+        int slot;
+        int a;
+        int b;
+        slot = (number + m) % 8;
+        a = (m == 2) ? 1 : 0;
+        b = (m == 2) ? 1 : 2;
+        group.push_back(triangle(lattice(slot, t, -a, -b, tilt), lattice(slot, t, a, b, tilt), lattice(slot, t, -2, 1, tilt),
+                                 base + 10 * m));
+        group.push_back(triangle(lattice(slot, t, a, b, tilt), lattice(slot, t, -a, -b, tilt), lattice(slot, t, 2, -1, tilt),
+                                 base + 10 * m + 1));
+      end
+      group.push_back(triangle(lattice((number + 4) % 8, t, 0, 0, tilt), lattice((number + 4) % 8, t, 2, 0, tilt),
+                               lattice((number + 4) % 8, t, 0, 2, tilt), base + 50));
+
+      hits = 0;
+      for (int k = 0; k < 6; k++) hits += model_exact(scene[number % 8], group[k][479:0]).hit;
+      if (hits != 1) fail($sformatf("ties: the fan of leaf %0d holds %0d hits of its ray in the model", number, hits));
+      for (int m = 1; m <= 3; m++) begin
+        hits = model_exact(scene[(number + m) % 8], group[4 + 2 * m][479:0]).hit
+             + model_exact(scene[(number + m) % 8], group[5 + 2 * m][479:0]).hit;
+        if (hits != 1) fail($sformatf("ties: pair %0d of leaf %0d holds %0d hits of its ray in the model", m, number, hits));
+      end
+
+      for (int k = 0; k < 64; k++) begin
+        if (k % 5 == 0 && k / 5 < group.size()) add(group[k / 5], 1);
+        else begin
+          int x;
+          int z;
+          x = 8 * (k % 3) - 8;
+          z = -9 + k % 15;
+          add(triangle(point(x + 1, 0, z), point(x, 1, z), point(x - 1, -1, z + 1), base + 100 + k), 0);
+        end
+      end
+    endfunction
+
+    // hits of the cube in the model, against the ray moved by a small step along axis i and a smaller one along j
+    function bit mesh_ray(int slot, logic [511:0] cube [12]);
+      real step [3];
+      real low;
+      real high;
+      real o [3];
+      real d [3];
+      bit enters;
+      logic [31:0] times [$];
+      for (int f = 0; f < 12; f++) begin
+        exact_t x;
+        x = model_exact(scene[slot], cube[f][479:0]);
+        if (x.hit) times.push_back(x.t);
+      end
+      step = '{0.0, 0.0, 0.0};
+      step[(scene[slot].axis + 1) % 3] = 1.0e-5;
+      step[(scene[slot].axis + 2) % 3] = 1.0e-10;
+      o = '{origin[slot].x + step[0], origin[slot].y + step[1], origin[slot].z + step[2]};
+      d = '{dir[slot].x, dir[slot].y, dir[slot].z};
+      low = -1.0e30;
+      high = 1.0e30;
+      enters = 1;
+      for (int a = 0; a < 3; a++) begin
+        if (d[a] == 0.0) begin
+          if (o[a] <= 0.0 || o[a] >= 1.0) enters = 0;
+        end else begin
+          real t0;
+          real t1;
+          t0 = -o[a] / d[a];
+          t1 = (1.0 - o[a]) / d[a];
+          if (t0 > t1) begin
+            real swap;
+            swap = t0;
+            t0 = t1;
+            t1 = swap;
+          end
+          if (t0 > low) low = t0;
+          if (t1 < high) high = t1;
+        end
+      end
+      if (low >= high) enters = 0;
+      if (times.size() != (enters ? 2 : 0))
+        fail($sformatf("mesh: ray o (%0.1f %0.1f %0.1f) d (%0.1f %0.1f %0.1f) hits %0d cube triangles in the model where %0d were due",
+                       origin[slot].x, origin[slot].y, origin[slot].z, dir[slot].x, dir[slot].y, dir[slot].z, times.size(),
+                       enters ? 2 : 0));
+      return enters;
+    endfunction
+  endclass
+
+  traffic_c traffic = new();
+
+  // ray driver
+  initial begin
+    wait (clk_period > 0.0);
+    forever begin
+      clk_step();
+      if (traffic.ray_queue.size() == 0) begin
+        ray_valid = 0;
+        continue;
+      end
+      ray_valid = 1;
+      ray_slot = traffic.ray_queue[0].slot;
+      ray_origin = traffic.ray_queue[0].origin;
+      ray_dir = traffic.ray_queue[0].dir;
+      ray_tmax = traffic.ray_queue[0].tmax;
+      @(negedge clk);
+      if (ray_ready === 1'b1) void'(traffic.ray_queue.pop_front());
+    end
+  end
+
+  // fill driver, gaps only between transfers
+  int fill_gap_percent = 0;
+
+  initial begin
+    bit offered;
+    wait (clk_period > 0.0);
+    offered = 0;
+    forever begin
+      clk_step();
+      if (traffic.fill_queue.size() == 0 || (!offered && $urandom_range(99) < fill_gap_percent)) begin
+        offered = 0;
+        fill_valid = 0;
+        continue;
+      end
+      fill_valid = 1;
+      fill_data = traffic.fill_queue[0].word;
+      fill_last = traffic.fill_queue[0].last;
+      offered = 1;
+      @(negedge clk);
+      if (fill_ready === 1'b1) begin
+        void'(traffic.fill_queue.pop_front());
+        offered = 0;
+      end
+    end
+  end
+
+  // res_ready modes (0 high, 1 random, 2 long low stretches, 3 low)
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  initial begin
+    int stretch;
+    wait (clk_period > 0.0);
+    stretch = 0;
+    forever begin
+      clk_step();
+      case (ready_mode)
+        0: res_ready = 1;
+        1: res_ready = $urandom_range(99) < ready_percent;
+        2: begin
+          if (stretch == 0) begin
+            res_ready = !res_ready;
+            stretch = res_ready ? $urandom_range(12, 1) : $urandom_range(160, 40);
+          end
+          stretch--;
+        end
+        default: res_ready = 0;
+      endcase
+    end
+  end
+
+  // settings as written over AHB-Lite, one entry per change
+  typedef struct packed {
+    logic        enable;
+    logic [7:0]  tiles;
+    logic [31:0] tmin;
+  } settings_t;
+
+  localparam settings_t RESET_SETTINGS = '{enable: 1'b1, tiles: 8'hFF, tmin: 32'h0};
+
+  settings_t versions [$];
+  settings_t written = RESET_SETTINGS;
+  int version_floor = 0;
+  int version_used = 0;
+
+  // scoreboard
+  class leaf_c;
+    int index;
+    int size;
+    logic [511:0] words [256];
+    ray_t rays [8];
+    bit loaded [8];
+    logic [95:0] origins [8];
+    logic [95:0] dirs [8];
+    int version_low;
+    int version_high;
+    logic [1:0] verdict [8][256];
+    exact_t exact [8][256];
+
+    function void evaluate();
+      for (int s = 0; s < 8; s++) begin
+        if (!loaded[s]) continue;
+        for (int k = 0; k < size; k++) begin
+          verdict[s][k] = model_verdict(rays[s], words[k][479:0]);
+          exact[s][k] = model_exact(rays[s], words[k][479:0]);
+          if (verdict[s][k] == 2'b00 && exact[s][k].hit)
+            fail($sformatf("model: triangle %0d of leaf %0d is a tile miss but an exact hit for slot %0d", k, index, s));
+        end
+      end
+    endfunction
+
+    function void expected(settings_t value, int slot, output logic hit, output logic [31:0] id, output logic [31:0] t);
+      hit = 0;
+      id = 0;
+      t = 0;
+      if (!loaded[slot] || !value.tiles[slot]) return;
+      for (int k = 0; k < size; k++) begin
+        if (verdict[slot][k] == 2'b00 || !model_accept(exact[slot][k], value.tmin, rays[slot].tmax)) continue;
+        if (!hit || model_closer(exact[slot][k].t, words[k][479:448], t, id)) begin
+          hit = 1;
+          id = words[k][479:448];
+          t = exact[slot][k].t;
+        end
+      end
+    endfunction
+
+    function void count(settings_t value, ref longint unsigned tests, ref longint unsigned ambiguous);
+      for (int s = 0; s < 8; s++) begin
+        if (!loaded[s] || !value.tiles[s]) continue;
+        tests += size;
+        for (int k = 0; k < size; k++)
+          if (verdict[s][k] == 2'b10) ambiguous++;
+      end
+    endfunction
+  endclass
+
+  leaf_c building;
+  leaf_c pending [$];
+  int first_fill_edge [$];
+  int first_result_edge [$];
+  int leaves_closed = 0;
+  int leaves_checked = 0;
+  int result_transfers = 0;
+  int last_ray_edge = -1;
+
+  ray_t rays_now [8];
+  bit loaded_now [8];
+  logic [95:0] origins_now [8];
+  logic [95:0] dirs_now [8];
+
+  int result_position = 0;
+  logic got_hit [8];
+  logic [31:0] got_id [8];
+  logic [31:0] got_t [8];
+  longint unsigned model_tests = 0;
+  longint unsigned model_ambiguous = 0;
+
+  bit result_held = 0;
+  logic [67:0] held_result;
+
+  int reset_fall_cycle = 0;
+  int reset_rise_cycle = 1 << 30;
+
+  function automatic void new_version(settings_t value);
+    versions.push_back(value);
+    if (building != null) building.version_high = versions.size() - 1;
+    foreach (pending[k]) pending[k].version_high = versions.size() - 1;
+  endfunction
+
+  function automatic void limit_leaf(int index, int low, int high);
+    foreach (pending[k])
+      if (pending[k].index == index) begin
+        pending[k].version_low = low;
+        pending[k].version_high = high;
+        return;
+      end
+    if (building != null && building.index == index) begin
+      building.version_low = low;
+      building.version_high = high;
+      return;
+    end
+    fail($sformatf("test construction: leaf %0d had ended before it could be tied to settings %0d to %0d", index, low, high));
+  endfunction
+
+  function automatic void open_leaf();
+    building = new();
+    building.index = first_fill_edge.size();
+    building.size = 0;
+    building.version_low = version_floor;
+    building.version_high = versions.size() - 1;
+    building.rays = rays_now;
+    building.loaded = loaded_now;
+    building.origins = origins_now;
+    building.dirs = dirs_now;
+    first_fill_edge.push_back(cycle + 1);
+  endfunction
+
+  function automatic void check_leaf(leaf_c leaf);
+    int low;
+    low = (leaf.version_low > version_used) ? leaf.version_low : version_used;
+    for (int v = low; v <= leaf.version_high; v++) begin
+      bit same;
+      same = 1;
+      for (int s = 0; s < 8; s++) begin
+        logic hit;
+        logic [31:0] id;
+        logic [31:0] t;
+        leaf.expected(versions[v], s, hit, id, t);
+        if (got_hit[s] !== hit || got_id[s] !== id || got_t[s] !== t) same = 0;
+      end
+      if (same) begin
+        version_used = v;
+        leaf.count(versions[v], model_tests, model_ambiguous);
+        return;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      logic hit;
+      logic [31:0] id;
+      logic [31:0] t;
+      settings_t value;
+      value = versions[leaf.version_high];
+      leaf.expected(value, s, hit, id, t);
+      if (got_hit[s] !== hit || got_id[s] !== id || got_t[s] !== t)
+        fail($sformatf("leaf %0d (%0d triangles) slot %0d: hit %0d id %08x t %08x, expected hit %0d id %08x t %08x (ray o %024x d %024x tmax %08x, tmin %08x, tiles %02x)",
+                       leaf.index, leaf.size, s, got_hit[s], got_id[s], got_t[s], hit, id, t, leaf.origins[s], leaf.dirs[s],
+                       leaf.rays[s].tmax, value.tmin, value.tiles));
+    end
+    if (low > leaf.version_high) fail($sformatf("leaf %0d: an earlier leaf already used later settings", leaf.index));
+  endfunction
+
+  always @(negedge clk) begin
+    if (cycle >= reset_fall_cycle + 2 && cycle <= reset_rise_cycle + 1) begin
+      if (ray_ready !== 1'b0 || fill_ready !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("compute reset: ray_ready %b fill_ready %b res_valid %b", ray_ready, fill_ready, res_valid));
+      building = null;
+      pending.delete();
+      result_position = 0;
+      result_held = 0;
+      model_tests = 0;
+      model_ambiguous = 0;
+      for (int s = 0; s < 8; s++) loaded_now[s] = 0;
+    end else if (cycle >= 2) begin
+      if (ray_valid && ray_ready) begin
+        rays_now[ray_slot] = model_ray(ray_origin, ray_dir, ray_tmax);
+        loaded_now[ray_slot] = 1;
+        origins_now[ray_slot] = ray_origin;
+        dirs_now[ray_slot] = ray_dir;
+        last_ray_edge = cycle + 1;
+      end
+
+      // a ray on the same edge as a first fill transfer is the older
+      if (fill_valid && fill_ready) begin
+        if (building == null) open_leaf();
+        building.words[building.size] = fill_data;
+        building.size++;
+        if (fill_last || building.size == 256) begin
+          building.evaluate();
+          pending.push_back(building);
+          building = null;
+          leaves_closed++;
+        end
+      end
+
+      if (result_held && (res_valid !== 1'b1 || held_result !== {res_slot, res_hit, res_id, res_t}))
+        fail($sformatf("result for slot %0d changed while res_ready was low", held_result[67:65]));
+
+      if (res_valid && res_ready) begin
+        result_transfers++;
+        if (pending.size() == 0) fail($sformatf("result for slot %0d with no leaf ended", res_slot));
+        else begin
+          if (result_position == 0) first_result_edge.push_back(cycle + 1);
+          if (res_slot !== 3'(result_position)) fail($sformatf("result for slot %0d where slot %0d was due", res_slot, result_position));
+          got_hit[result_position] = res_hit;
+          got_id[result_position] = res_id;
+          got_t[result_position] = res_t;
+          result_position++;
+          if (result_position == 8) begin
+            check_leaf(pending.pop_front());
+            leaves_checked++;
+            result_position = 0;
+          end
+        end
+      end
+      result_held = res_valid && !res_ready;
+      held_result = {res_slot, res_hit, res_id, res_t};
+    end
+  end
+
+  // AHB-Lite master, one batch of pipelined transfers at a time
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [2:0]  size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  logic [31:0] ahb_read_data [$];
+  int ahb_waits [$];
+  int ahb_batches = 0;
+  int ahb_batches_done = 0;
+  bit ahb_aligned = 0;
+  bit ahb_data_phase = 0;
+  bit ahb_aborted = 0;
+
+  initial begin
+    int issued;
+    int current;
+    int count;
+    forever begin
+      wait (ahb_batches != ahb_batches_done);
+      issued = 0;
+      current = -1;
+      count = ahb_requests.size();
+      ahb_read_data.delete();
+      ahb_waits.delete();
+      ahb_aborted = 0;
+      for (int k = 0; k < count; k++) begin
+        ahb_read_data.push_back('0);
+        ahb_waits.push_back(0);
+      end
+      if (!ahb_aligned) hclk_step();
+      while (issued < count || current >= 0) begin
+        if (issued < count) begin
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = ahb_requests[issued].address;
+          ahb_hwrite = ahb_requests[issued].write;
+          ahb_hsize = ahb_requests[issued].size;
+        end else begin
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+        end
+        if (current >= 0) ahb_hwdata = ahb_requests[current].data;
+        ahb_data_phase = current >= 0;
+        @(negedge hclk);
+        if (!hresetn) begin
+          ahb_aborted = 1;
+          break;
+        end
+        if (ahb_hreadyout === 1'b1) begin
+          if (current >= 0) ahb_read_data[current] = ahb_hrdata;
+          current = (issued < count) ? issued : -1;
+          if (issued < count) issued++;
+        end else if (current >= 0) begin
+          ahb_waits[current]++;
+          if (ahb_waits[current] > 60) begin
+            fail($sformatf("AHB-Lite access to %02x held for %0d cycles", ahb_requests[current].address, ahb_waits[current]));
+            ahb_aborted = 1;
+            break;
+          end
+        end
+        hclk_step();
+      end
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_data_phase = 0;
+      ahb_requests.delete();
+      ahb_aligned = 0;
+      ahb_batches_done++;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (hresetn === 1'b1 && hcycle > 2) begin
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
+      if (!ahb_data_phase && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low outside a data phase");
+    end
+  end
+
+  task automatic ahb_run();
+    ahb_batches++;
+    wait (ahb_batches_done == ahb_batches);
+  endtask
+
+  task automatic ahb_write(logic [7:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    ahb_requests.push_back('{write: 1'b1, address: address, data: data, size: size});
+    if (size == 3'd2 && (address == CONTROL || address == TILE_ENABLE || address == TMIN)) begin
+      if (address == CONTROL) written.enable = data[0];
+      if (address == TILE_ENABLE) written.tiles = data[7:0];
+      if (address == TMIN) written.tmin = data;
+      new_version(written);
+    end
+    ahb_run();
+    if (!ahb_aborted && ahb_waits[0] != 0) fail($sformatf("write to %02x took %0d wait states", address, ahb_waits[0]));
+  endtask
+
+  task automatic ahb_read(logic [7:0] address, output logic [31:0] data, output int waits, input logic [2:0] size = 3'd2);
+    ahb_requests.push_back('{write: 1'b0, address: address, data: '0, size: size});
+    ahb_run();
+    data = ahb_read_data[0];
+    waits = ahb_waits[0];
+    if (address != TEST_COUNT && address != AMBIG_COUNT && waits != 0)
+      fail($sformatf("read of %02x took %0d wait states", address, waits));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    logic [31:0] data;
+    int waits;
+    ahb_read(address, data, waits);
+    if ((data & mask) !== (value & mask)) fail($sformatf("register %02x reads %08x where %08x was due (mask %08x)", address, data, value, mask));
+  endtask
+
+  task automatic settle_settings();
+    logic [31:0] status;
+    int waits;
+    for (int k = 0; k < 4000; k++) begin
+      ahb_read(STATUS, status, waits);
+      if (!status[0]) begin
+        version_floor = versions.size() - 1;
+        return;
+      end
+    end
+    fail("STATUS.SETTINGS_BUSY never cleared");
+  endtask
+
+  task automatic check_counters();
+    ahb_requests.push_back('{write: 1'b0, address: TEST_COUNT, data: '0, size: 3'd2});
+    ahb_requests.push_back('{write: 1'b0, address: AMBIG_COUNT, data: '0, size: 3'd2});
+    ahb_run();
+    if (ahb_read_data[0] !== 32'(model_tests) || ahb_read_data[1] !== 32'(model_ambiguous))
+      fail($sformatf("TEST_COUNT %0d and AMBIG_COUNT %0d where the model counts %0d and %0d", ahb_read_data[0], ahb_read_data[1],
+                     model_tests, model_ambiguous));
+    else $display("counters: TEST_COUNT %0d, AMBIG_COUNT %0d", ahb_read_data[0], ahb_read_data[1]);
+  endtask
+
+  // common sequences
+  task automatic start_up();
+    versions.push_back(RESET_SETTINGS);
+    hclk_step(4);
+    hresetn = 1;
+    clk_step(8);
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    clk_step(4);
+    settle_settings();
+  endtask
+
+  task automatic wait_done(int limit = 20000);
+    int start;
+    start = cycle;
+    while (traffic.ray_queue.size() != 0 || traffic.fill_queue.size() != 0 || building != null || pending.size() != 0) begin
+      clk_step();
+      if (cycle - start > limit) begin
+        fail($sformatf("no progress: %0d rays and %0d words queued, %0d leaves waiting for results", traffic.ray_queue.size(),
+                       traffic.fill_queue.size(), pending.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_rays();
+    while (traffic.ray_queue.size() != 0) clk_step();
+  endtask
+
+  task automatic wait_leaf_opened(int index);
+    while (first_fill_edge.size() <= index) clk_step();
+  endtask
+
+  task automatic wait_leaf_closed(int index);
+    while (first_fill_edge.size() <= index || (building != null && building.index == index)) clk_step();
+  endtask
+
+  function automatic int leaf_overhead(int first, int last);
+    int worst;
+    worst = 0;
+    for (int k = first + 3; k <= last; k++)
+      if (first_fill_edge[k] - first_fill_edge[k - 1] - 64 > worst) worst = first_fill_edge[k] - first_fill_edge[k - 1] - 64;
+    return worst;
+  endfunction
+
+  // tests
+  task automatic test_workload();
+    traffic.load_scene();
+    wait_rays();
+    for (int leaf = 0; leaf < 16; leaf++) begin
+      traffic.workload_leaf(leaf);
+      traffic.push_leaf();
+    end
+    traffic.check_window_rule();
+    wait_done();
+    $display("FIGURE leaf_overhead_cycles %0d", leaf_overhead(0, 15));
+    check_counters();
+  endtask
+
+  task automatic test_mesh();
+    point_t corner [8];
+    int faces [12][3];
+    logic [511:0] cube [12];
+    point_t origins [$];
+    point_t dirs [$];
+    point_t through [5];
+    int entering;
+    for (int k = 0; k < 8; k++) corner[k] = point(k % 2, (k / 2) % 2, k / 4);
+    faces = '{'{0, 2, 3}, '{0, 3, 1}, '{4, 5, 7}, '{4, 7, 6}, '{0, 4, 6}, '{0, 6, 2},
+              '{1, 3, 7}, '{1, 7, 5}, '{0, 1, 5}, '{0, 5, 4}, '{2, 6, 7}, '{2, 7, 3}};
+    for (int f = 0; f < 12; f++) cube[f] = triangle(corner[faces[f][0]], corner[faces[f][1]], corner[faces[f][2]], f + 1);
+
+    // through the corners
+    through[0] = point(1, 1, 1);
+    through[1] = point(1, 2, 3);
+    through[2] = point(-2, 1, 1);
+    through[3] = point(1, -1, 2);
+    through[4] = point(0, 1, 1);
+    for (int k = 0; k < 8; k++)
+      for (int d = 0; d < 5; d++) begin
+        origins.push_back(plus(corner[k], through[d], -3.0));
+        dirs.push_back(through[d]);
+      end
+
+    // along the edges both ways, and across their midpoints
+    for (int a = 0; a < 8; a++)
+      for (int b = a + 1; b < 8; b++) begin
+        point_t e;
+        point_t middle;
+        e = plus(corner[b], corner[a], -1.0);
+        if (e.x * e.x + e.y * e.y + e.z * e.z != 1.0) continue;
+        origins.push_back(plus(corner[a], e, -2.0));
+        dirs.push_back(e);
+        origins.push_back(plus(corner[b], e, 2.0));
+        dirs.push_back(plus(point(0, 0, 0), e, -1.0));
+        middle = plus(corner[a], e, 0.5);
+        origins.push_back(plus(middle, through[0], -3.0));
+        dirs.push_back(through[0]);
+        origins.push_back(plus(middle, point(2, -1, 1), -3.0));
+        dirs.push_back(point(2, -1, 1));
+      end
+
+    // along the face diagonals, and across the face centres
+    for (int f = 0; f < 12; f += 2) begin
+      point_t e;
+      e = plus(corner[faces[f][2]], corner[faces[f][0]], -1.0);
+      origins.push_back(plus(corner[faces[f][0]], e, -1.0));
+      dirs.push_back(e);
+      origins.push_back(plus(plus(corner[faces[f][0]], e, 0.5), point(1, 2, 5), -3.0));
+      dirs.push_back(point(1, 2, 5));
+    end
+
+    entering = 0;
+    for (int group = 0; group * 8 < origins.size(); group++) begin
+      for (int s = 0; s < 8; s++) begin
+        int k;
+        k = (group * 8 + s) % origins.size();
+        traffic.origin[s] = origins[k];
+        traffic.dir[s] = dirs[k];
+        traffic.queue_ray(s, fp_vector(origins[k]), fp_vector(dirs[k]), INFINITY);
+        if (group * 8 + s < origins.size()) entering += traffic.mesh_ray(s, cube);
+      end
+      wait_rays();
+      for (int f = 0; f < 12; f++) traffic.add(cube[f]);
+      traffic.push_leaf();
+      for (int f = 0; f < 12; f++) begin
+        traffic.add(cube[f]);
+        traffic.push_leaf();
+      end
+      wait_done();
+    end
+    $display("mesh: %0d rays, %0d of them enter the cube and hit one triangle at entry", origins.size(), entering);
+  endtask
+
+  task automatic test_overload();
+    traffic.load_scene();
+    wait_rays();
+    for (int leaf = 0; leaf < 6; leaf++) begin
+      int unsigned base;
+      base = 1000 * (leaf + 1);
+      for (int k = 0; k < 48; k++) begin
+        real z;
+        z = -4.0 + (k * 7 + leaf) % 13;
+        if (k >= 30) begin
+          if (k % 3 == 0) traffic.add(traffic.hit_triangle((k + leaf) % 8, 3.0 + k % 5, 0.5, k, base + k), 1);
+          else traffic.add(traffic.miss_triangle(leaf * 48 + k, base + k), 0);
+        end else begin
+          case (k % 5)
+            0: traffic.add(traffic.cover_triangle(z, base + k), 8);
+            1: traffic.add(traffic.row_triangle((k + leaf) % 2, z, base + k), 4);
+            2: traffic.add(traffic.half_triangle((k + leaf) % 2, z, base + k), 4);
+            3: traffic.add(traffic.edge_triangle((k + leaf) % 8, 2.0 + k % 4, (k % 2) ? 3.0e-5 : -3.0e-5, base + k), 1);
+            default: traffic.add(traffic.hit_triangle((k * 3 + leaf) % 8, 1.0 + k % 6, 0.4, k, base + k), 1);
+          endcase
+        end
+      end
+      traffic.push_leaf();
+    end
+    wait_done(30000);
+    if (model_ambiguous == 0) fail("test construction: no ambiguous verdicts");
+    check_counters();
+  endtask
+
+  task automatic test_settings();
+    logic [31:0] data;
+    int waits;
+    int previous;
+    int results;
+
+    // register access
+    expect_register(CONTROL, 32'h1);
+    expect_register(TILE_ENABLE, 32'hFF);
+    expect_register(TMIN, 32'h0);
+    expect_register(STATUS, 32'h0, 32'h7);
+    expect_register(8'h18, 32'h0);
+    expect_register(8'hFC, 32'h0);
+    ahb_write(8'h18, 32'hFFFFFFFF);
+    expect_register(8'h18, 32'h0);
+    ahb_write(STATUS, 32'hFFFFFFFF);
+    ahb_write(TEST_COUNT, 32'h12345678);
+    expect_register(TEST_COUNT, 32'h0);
+    ahb_write(TMIN, 32'h3F800000, 3'd1);
+    ahb_write(TMIN, 32'h3F800000, 3'd0);
+    ahb_write(8'h0A, 32'h3F800000, 3'd1);
+    expect_register(TMIN, 32'h0);
+    ahb_read(TILE_ENABLE, data, waits, 3'd0);
+    if (data !== 32'hFF) fail($sformatf("byte read of TILE_ENABLE gives %08x", data));
+    ahb_write(CONTROL, 32'hFFFFFFFF);
+    expect_register(CONTROL, 32'h1);
+    settle_settings();
+
+    // t-min and tile enables changed while a leaf streams
+    traffic.load_scene();
+    wait_rays();
+    traffic.depth_leaf(0, 64);
+    traffic.push_leaf();
+    traffic.depth_leaf(1, 256);
+    traffic.push_leaf();
+    traffic.depth_leaf(2, 64);
+    traffic.push_leaf();
+    traffic.depth_leaf(3, 64);
+    traffic.push_leaf();
+
+    // the fourth leaf goes into the second leaf's bank, so its first transfer shows that the second leaf streams
+    wait_leaf_opened(3);
+    previous = versions.size() - 1;
+    ahb_write(TMIN, to_fp32(4.0));
+    ahb_write(TILE_ENABLE, 32'hF0);
+    limit_leaf(1, previous, previous);
+    limit_leaf(2, previous + 1, previous + 2);
+    limit_leaf(3, previous + 1, previous + 2);
+    settle_settings();
+    traffic.scene_tiles = 8'hF0;
+    traffic.depth_leaf(4, 64);
+    traffic.push_leaf();
+
+    // a ray loaded into a disabled tile, then the tile enabled
+    traffic.place_ray(1, point(0.0, -3.0, -8.0), point(0.0, 0.0, 1.0), to_fp32(50.0));
+    wait_rays();
+    traffic.add(triangle(point(-0.4, -3.4, -3.0), point(0.5, -3.3, -3.0), point(0.0, -2.4, -3.0), 77), 0);
+    for (int k = 0; k < 7; k++) traffic.add(traffic.miss_triangle(k, 200 + k), 0);
+    traffic.push_leaf();
+    wait_done();
+    ahb_write(TILE_ENABLE, 32'hFF);
+    settle_settings();
+    traffic.scene_tiles = 8'hFF;
+    traffic.add(triangle(point(-0.4, -3.4, -3.0), point(0.5, -3.3, -3.0), point(0.0, -2.4, -3.0), 78), 1);
+    for (int k = 0; k < 7; k++) traffic.add(traffic.miss_triangle(k, 300 + k), 0);
+    traffic.push_leaf();
+    wait_done();
+    expect_register(TMIN, to_fp32(4.0));
+    expect_register(TILE_ENABLE, 32'hFF);
+
+    // leaves held while CONTROL.ENABLE is clear
+    ahb_write(CONTROL, 32'h0);
+    settle_settings();
+    results = result_transfers;
+    previous = first_fill_edge.size();
+    for (int leaf = 0; leaf < 3; leaf++) begin
+      traffic.depth_leaf(10 + leaf, 32);
+      traffic.push_leaf();
+    end
+    clk_step(600);
+    if (result_transfers != results) fail("results came while CONTROL.ENABLE was clear");
+    if (first_fill_edge.size() != previous + 2)
+      fail($sformatf("%0d leaves taken while CONTROL.ENABLE was clear, where both banks hold two", first_fill_edge.size() - previous));
+    expect_register(CONTROL, 32'h0);
+    ahb_write(CONTROL, 32'h1);
+    wait_done();
+    check_counters();
+  endtask
+
+  task automatic test_short_leaves();
+    traffic.load_scene();
+    wait_rays();
+    for (int round = 0; round < 2; round++) begin
+      int unsigned base;
+      base = 10000 * (round + 1);
+      for (int k = 0; k < 30; k++) traffic.add(traffic.row_triangle((k + round) % 2, -4.0 + (k * 5) % 11, base + k), 4);
+      traffic.add(traffic.miss_triangle(round, base + 30), 0);
+      traffic.add(traffic.miss_triangle(round + 1, base + 31), 0);
+      traffic.push_leaf();
+
+      if (round == 0) traffic.add(traffic.hit_triangle(2, 3.0, 0.5, 0.1, base + 100), 1);
+      else traffic.add(traffic.miss_triangle(5, base + 100), 0);
+      traffic.push_leaf();
+
+      traffic.add(traffic.hit_triangle(5, 4.0, 0.5, 0.2, base + 200), 1);
+      traffic.add(traffic.miss_triangle(6, base + 201), 0);
+      traffic.push_leaf();
+
+      for (int k = 0; k < 13; k++) begin
+        if (k == 9) traffic.add(traffic.hit_triangle(1, 2.5, 0.5, 0.3, base + 300 + k), 1);
+        else if (k == 10) traffic.add(traffic.hit_triangle(6, 5.5, 0.5, 0.4, base + 300 + k), 1);
+        else if (k == 11 && round == 1) traffic.add(traffic.cover_triangle(7.0, base + 300 + k), 8);
+        else traffic.add(traffic.miss_triangle(7 + k, base + 300 + k), 0);
+      end
+      traffic.push_leaf();
+    end
+    wait_done(30000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    int waits;
+    int programmed;
+    int release_cycle;
+    int leaf;
+
+    ahb_write(TMIN, to_fp32(3.0));
+    ahb_write(TILE_ENABLE, 32'h7E);
+    settle_settings();
+    programmed = versions.size() - 1;
+    traffic.scene_tiles = 8'h7E;
+    traffic.load_scene();
+    wait_rays();
+    ready_mode = 1;
+    ready_percent = 30;
+    for (int k = 0; k < 4; k++) begin
+      traffic.depth_leaf(k, 64);
+      traffic.push_leaf();
+    end
+    while (leaves_checked == 0) clk_step();
+    traffic.place_ray(3, point(0.0, -3.0, -8.0), point(0.0, 0.0, 1.0), to_fp32(50.0));
+    wait_rays();
+
+    // rst_n alone, while a counter read waits
+    fork
+      ahb_read(TEST_COUNT, data, waits);
+      begin
+        hclk_step(3);
+        clk_step();
+        rst_n = 0;
+        reset_fall_cycle = cycle;
+        reset_rise_cycle = 1 << 30;
+      end
+    join
+    traffic.forget_rays();
+    hclk_step(8);
+    ahb_read(TEST_COUNT, data, waits);
+    if (data !== 0 || waits != 0) fail($sformatf("counter read during the compute reset gave %08x after %0d wait states", data, waits));
+    expect_register(STATUS, 32'h6, 32'h6);
+
+    // a ray and a first fill transfer offered before release
+    traffic.queue_ray(2, fp_vector(traffic.origin[2]), fp_vector(traffic.dir[2]), to_fp32(100.0));
+    leaf = first_fill_edge.size();
+    traffic.depth_leaf(20, 64);
+    traffic.push_leaf();
+    clk_step(4);
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    release_cycle = cycle;
+    wait_leaf_opened(leaf);
+    wait_rays();
+    if (last_ray_edge != release_cycle + 3 || first_fill_edge[leaf] != release_cycle + 3)
+      fail($sformatf("rst_n rose before edge 1, the ray was taken at edge %0d and the first fill at edge %0d, both due at edge 3",
+                     last_ray_edge - release_cycle, first_fill_edge[leaf] - release_cycle));
+    wait_leaf_closed(leaf);
+    limit_leaf(leaf, programmed, programmed);
+    wait_done();
+
+    // traffic again with the settings programmed before the reset
+    expect_register(TMIN, to_fp32(3.0));
+    expect_register(TILE_ENABLE, 32'h7E);
+    expect_register(STATUS, 32'h4, 32'h6);
+    traffic.load_scene();
+    wait_rays();
+    ready_mode = 0;
+    for (int k = 0; k < 3; k++) begin
+      traffic.depth_leaf(21 + k, 64);
+      traffic.push_leaf();
+    end
+    wait_done();
+    check_counters();
+    expect_register(STATUS, 32'h0, 32'h6);
+  endtask
+
+  task automatic test_reset_hclk();
+    logic [31:0] data;
+    int waits;
+    int previous;
+
+    ahb_write(TMIN, to_fp32(3.0));
+    ahb_write(TILE_ENABLE, 32'h3C);
+    settle_settings();
+    previous = versions.size() - 1;
+    traffic.scene_tiles = 8'h3C;
+    traffic.load_scene();
+    wait_rays();
+    traffic.depth_leaf(0, 256);
+    traffic.push_leaf();
+    traffic.depth_leaf(1, 64);
+    traffic.push_leaf();
+    traffic.depth_leaf(2, 64);
+    traffic.push_leaf();
+    wait_leaf_opened(2);
+
+    // hresetn alone, while a counter read waits
+    fork
+      ahb_read(TEST_COUNT, data, waits);
+      begin
+        hclk_step(3);
+        hresetn = 0;
+        written = RESET_SETTINGS;
+        new_version(written);
+      end
+    join
+    wait_leaf_closed(0);
+    limit_leaf(0, previous, previous);
+    hclk_step(3);
+
+    // a write in the first cycle after release
+    hresetn = 1;
+    written.tmin = to_fp32(0.5);
+    new_version(written);
+    ahb_requests.push_back('{write: 1'b1, address: TMIN, data: to_fp32(0.5), size: 3'd2});
+    ahb_aligned = 1;
+    ahb_run();
+    expect_register(TMIN, to_fp32(0.5));
+    expect_register(TILE_ENABLE, 32'hFF);
+    expect_register(CONTROL, 32'h1);
+    settle_settings();
+    traffic.scene_tiles = 8'hFF;
+    for (int k = 0; k < 3; k++) begin
+      traffic.depth_leaf(3 + k, 64);
+      traffic.push_leaf();
+    end
+    wait_done();
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    traffic.load_scene();
+    wait_rays();
+    ready_mode = 3;
+    for (int leaf = 0; leaf < 5; leaf++) begin
+      traffic.workload_leaf(leaf);
+      traffic.push_leaf();
+    end
+    clk_step(800);
+    if (leaves_closed < 3) fail($sformatf("only %0d leaves were taken while res_ready was low", leaves_closed));
+    ready_mode = 2;
+    for (int leaf = 5; leaf < 10; leaf++) begin
+      traffic.depth_leaf(leaf, 64);
+      traffic.push_leaf();
+    end
+    wait_done(30000);
+    ready_mode = 1;
+    ready_percent = 15;
+    for (int leaf = 10; leaf < 16; leaf++) begin
+      if (leaf % 2) traffic.workload_leaf(leaf);
+      else traffic.depth_leaf(leaf, 16);
+      traffic.push_leaf();
+    end
+    wait_done(30000);
+    check_counters();
+  endtask
+
+  task automatic test_ray_order();
+    int leaf;
+    traffic.load_scene();
+    wait_rays();
+    traffic.order_leaf(0, 128);
+    traffic.push_leaf();
+    traffic.order_leaf(1, 64);
+    traffic.push_leaf();
+    wait_leaf_opened(1);
+    traffic.queue_ray(3, fp_vector(point(0.0, -3.0, -8.0)), fp_vector(point(0.0, 0.0, 1.0)), to_fp32(100.0));
+    wait_rays();
+    if (last_ray_edge <= first_fill_edge[1] || first_result_edge.size() != 0)
+      fail("test construction: the new ray was not taken between the second leaf's first fill and the first leaf's results");
+    traffic.order_leaf(2, 64);
+    traffic.push_leaf();
+    wait_done();
+
+    // a ray and a first fill transfer on one edge
+    do @(negedge clk); while (ray_ready !== 1'b1 || fill_ready !== 1'b1);
+    #(0.05);
+    leaf = first_fill_edge.size();
+    traffic.queue_ray(3, fp_vector(point(1.0, -3.0, -8.0)), fp_vector(point(0.0, 0.0, 1.0)), to_fp32(100.0));
+    traffic.order_leaf(3, 64);
+    traffic.push_leaf();
+    traffic.order_leaf(4, 16);
+    traffic.push_leaf();
+    wait_done();
+    if (last_ray_edge != first_fill_edge[leaf])
+      fail($sformatf("test construction: ray taken at edge %0d, first fill at edge %0d", last_ray_edge, first_fill_edge[leaf]));
+  endtask
+
+  task automatic test_long_leaves();
+    traffic.load_scene();
+    wait_rays();
+    traffic.long_leaf(0, 256);
+    traffic.push_leaf();
+    traffic.long_leaf(1, 256);
+    traffic.push_leaf();
+    traffic.long_leaf(2, 256);
+    traffic.push_leaf(1);
+    traffic.add(traffic.hit_triangle(4, 2.5, 0.5, 0.0, 9001), 1);
+    traffic.push_leaf();
+    traffic.add(traffic.miss_triangle(3, 9002), 0);
+    traffic.push_leaf();
+    traffic.long_leaf(3, 256);
+    traffic.push_leaf();
+    traffic.add(traffic.hit_triangle(6, 2.5, 0.5, 0.0, 9003), 1);
+    traffic.push_leaf();
+    traffic.check_window_rule();
+    wait_done();
+    if (first_fill_edge.size() != 7) fail($sformatf("%0d leaves seen where 257 transfers without fill_last make two", first_fill_edge.size()));
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    logic [31:0] tmin_choices [6];
+    int pick;
+    tmin_choices = '{32'h0, 32'h80000000, to_fp32(1.5), 32'hFF800000, to_fp32(-2.0), 32'h7FC00000};
+    pick = $urandom_range(99);
+    if (pick >= 40) begin
+      ahb_write(TMIN, tmin_choices[(pick < 90) ? pick % 5 : 5]);
+      if ($urandom_range(3) == 0) ahb_write(TILE_ENABLE, 32'($urandom_range(255)));
+      settle_settings();
+    end
+    for (int s = 0; s < 8; s++) traffic.random_ray(s);
+    ready_mode = 1;
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      fill_gap_percent = ($urandom_range(3) == 0) ? $urandom_range(60) : 0;
+      ready_percent = $urandom_range(100, 20);
+      if ($urandom_range(99) < 35) repeat ($urandom_range(3, 1)) traffic.random_ray($urandom_range(7));
+      traffic.random_leaf(($urandom_range(9) == 0) ? $urandom_range(256, 65) : $urandom_range(64, 1));
+      traffic.push_leaf();
+      if ($urandom_range(4) == 0) clk_step($urandom_range(200));
+    end
+    wait_done(30000);
+  endtask
+
+  task automatic test_ties();
+    int overhead;
+    for (int k = 0; k < 8; k++) begin
+      traffic.origin[k] = point(8.0 * (k % 4) - 12.0, 8.0 * (k / 4) - 4.0, -10.0);
+      traffic.dir[k] = point((k % 3 == 1) ? 1.0 : 0.0, (k % 3 == 2) ? -1.0 : 0.0, (k % 3 == 0) ? 1.0 : 8.0);
+      traffic.across_u[k] = point(1, 0, 0);
+      traffic.across_v[k] = point(0, 1, 0);
+      traffic.across_w[k] = point(0, 0, 1);
+    end
+
+    // two rays led by x and y, far from the others and out of the planes that hold them
+    traffic.origin[3] = point(-22.0, 30.0, 0.0);
+    traffic.dir[3] = point(8.0, 0.0, 1.0);
+    traffic.across_u[3] = point(0, 1, 0);
+    traffic.across_v[3] = point(0, 0, 1);
+    traffic.across_w[3] = point(1, 0, 0);
+    traffic.origin[7] = point(30.0, -22.0, 3.0);
+    traffic.dir[7] = point(0.0, 8.0, -1.0);
+    traffic.across_u[7] = point(0, 0, 1);
+    traffic.across_v[7] = point(1, 0, 0);
+    traffic.across_w[7] = point(0, 1, 0);
+    for (int k = 0; k < 8; k++) traffic.queue_ray(k, fp_vector(traffic.origin[k]), fp_vector(traffic.dir[k]), INFINITY);
+    wait_rays();
+
+    for (int leaf = 0; leaf < 12; leaf++) begin
+      traffic.tie_leaf(leaf);
+      traffic.push_leaf();
+    end
+    traffic.check_window_rule();
+    wait_done();
+    overhead = leaf_overhead(0, 11);
+    $display("ties: leaf overhead %0d cycles", overhead);
+    if (overhead > 13) fail($sformatf("leaves with zero edge products followed %0d cycles apart", 64 + overhead));
+  endtask
+
+  initial begin
+    wait (clk_period > 0.0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "mesh": test_mesh();
+      "overload": test_overload();
+      "settings": test_settings();
+      "short_leaves": test_short_leaves();
+      "reset_clk": test_reset_clk();
+      "reset_hclk": test_reset_hclk();
+      "backpressure": test_backpressure();
+      "ray_order": test_ray_order();
+      "long_leaves": test_long_leaves();
+      "random": test_random();
+      "ties": test_ties();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
