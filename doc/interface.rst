@@ -53,7 +53,7 @@ fill_data      in    [511:0], the triangle word
 fill_last      in    the word is the last of its leaf
 ============== ===== ==========================================================
 
-A leaf holds 1 to 256 triangles. The 256th transfer of a leaf ends it whether ``fill_last`` is high or not, and the next transfer starts a new leaf. Leaves are tested in the order of their first transfers. ``fill_ready`` is low while both banks hold leaves that have not started streaming, while the addresses that the next transfer would overwrite may still be read, and for one cycle at most when a read and a write meet on one bank.
+A leaf holds 1 to 256 triangles. The 256th transfer of a leaf ends it whether ``fill_last`` is high or not, and the next transfer starts a new leaf. Leaves are tested in the order of their first transfers. The fill port has an input buffer of one word, so one transfer more than the banks can take may be accepted and held there. Apart from that word, ``fill_ready`` is low while both banks hold leaves that have not started streaming, while the addresses that the next transfer would overwrite may still be read, and for one cycle at most when a read and a write meet on one bank.
 
 Triangle word
 ~~~~~~~~~~~~~

@@ -1313,8 +1313,10 @@ module rti_tb;
     end
     clk_step(600);
     if (result_transfers != results) fail("results came while CONTROL.ENABLE was clear");
-    if (first_fill_edge.size() != previous + 2)
-      fail($sformatf("%0d leaves taken while CONTROL.ENABLE was clear, where both banks hold two", first_fill_edge.size() - previous));
+    // the input buffer may hold the first word of a third leaf, and nothing more
+    if (first_fill_edge.size() == previous + 3 && building != null && building.size == 1) begin
+    end else if (first_fill_edge.size() != previous + 2)
+      fail($sformatf("%0d leaves taken while CONTROL.ENABLE was clear, where both banks and the input buffer hold two and one word", first_fill_edge.size() - previous));
     expect_register(CONTROL, 32'h0);
     ahb_write(CONTROL, 32'h1);
     wait_done();

@@ -90,7 +90,7 @@ module rti_tri_buffer (
     if (!rst_n) begin
       write_valid <= 1'b0;
       skid_valid <= 1'b0;
-      fill_ready <= 1'b0;
+      fill_ready <= 1'b1;
     end else begin
       write_valid <= take ? (skid_valid | transfer) : !write_free;
       skid_valid <= !take & (skid_valid | transfer);

@@ -1,0 +1,119 @@
+# modes: func and shift as sign-off names them, flow when the flow reads this file itself
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "rti_top.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set clk_period 10000
+  set hclk_period 10000
+} else {
+  set clk_period 943
+  set hclk_period 2500
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# scan enable
+# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that its
+# buffer tree is built and the shift paths are repaired at speed.
+if {$mode eq "func"} {
+  # scan_en low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # scan_en high while the chains shift
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# fakeram_256x128 has a typical view only, so its arcs carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hclk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" {ray_* res_* fill_* ahb_* scan_* rst_n hresetn}]
+set_load 5 [all_outputs]
+
+# ray, result and fill ports, from the mean clock arrival
+# In shift every budget grows with the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set scale [expr {$clk_period / 943.0}]
+foreach {pattern budget} {ray_* 377 res_* 424 fill_* 519} {
+  set budget [expr {$budget * $scale}]
+  set inputs [get_ports -filter "direction == input" $pattern]
+  set outputs [get_ports -filter "direction == output" $pattern]
+  set_input_delay {*}$outside -max $budget $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max $budget $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# ahb-lite, against the hclk pin
+set ahb_budget [expr {1250 * $hclk_period / 2500.0}]
+set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay -clock hclk -max $ahb_budget $ahb_inputs
+set_input_delay -clock hclk -min 0 $ahb_inputs
+set_output_delay -clock hclk -max $ahb_budget $ahb_outputs
+set_output_delay -clock hclk -min 0 $ahb_outputs
+
+# scan ports
+# Chains 0 to 91 run on clk and 92 to 95 on hclk. The tester side keeps half a cycle each way.
+set clk_chains {}
+set hclk_chains {}
+for {set index 0} {$index < 96} {incr index} {
+  if {$index < 92} {
+    lappend clk_chains "scan_in\[$index\]" "scan_out\[$index\]"
+  } else {
+    lappend hclk_chains "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+}
+foreach {clock period chains} [list clk $clk_period $clk_chains hclk $hclk_period $hclk_chains] {
+  set inputs [get_ports -filter "direction == input" $chains]
+  set outputs [get_ports -filter "direction == output" $chains]
+  set_input_delay -clock $clock -max [expr {$period / 2.0}] $inputs
+  set_input_delay -clock $clock -min 0 $inputs
+  set_output_delay -clock $clock -max [expr {$period / 2.0}] $outputs
+  set_output_delay -clock $clock -min 0 $outputs
+}
+
+# scan_en is static in each mode and changes only between shift and capture, with the clocks at
+# 10 ns. The flow therefore bounds it to half a shift cycle instead of timing it at speed.
+if {$mode eq "flow"} {
+  set_input_delay -clock clk 0 [get_ports scan_en]
+  set_max_delay 5000 -from [get_ports scan_en]
+}
+
+# resets
+# rst_n is asserted asynchronously at the reset synchronizer, so it is bounded to one clk period
+# instead of timed against a clock, and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion, no hold check
+
+# hresetn is an hclk input, but its copy into clk goes through a synchronizer. That path is
+# bounded to one clk period and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] $clk_period
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk] ;# synchronized in clk, no hold check
+
+# clock domain crossings
+# The settings and snapshot handshakes cross through rti_sync pairs, and the data they qualify is
+# held stable until the acknowledge returns. Each crossing is bounded to one clk period, so the data
+# settles before the request can be seen two clk edges later, and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $clk_period ;# same bound back to hclk
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# synchronized crossing, no hold check
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# synchronized crossing, no hold check

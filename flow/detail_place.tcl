@@ -1,0 +1,28 @@
+source flow/platform.tcl
+set out_dir $::env(OUT_DIR)
+set design $::env(DESIGN)
+
+read_db $out_dir/8_stitch.odb
+read_timing_libs SS {*}$::env(EXTRA_LIBS)
+read_constraints constraints/$design.sdc
+set_wire_parasitics
+set_dont_use $repair_dont_use_cells
+estimate_parasitics -placement
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# electrical and setup repair
+repair_design
+repair_timing -setup -setup_margin 10 -max_passes 200 -repair_tns 100
+report_design_area
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/9_placed.odb
