@@ -141,3 +141,11 @@ top-check: $(TOP)/8_stitch.odb
 
 flow-clean:
 	rm -rf $(TILE) $(TOP)
+
+# ci
+.PHONY: ci
+ci:
+	signoff run signoff/rti_top.toml -j 8 --only lock,design,bench --out build/ci/top-function
+	signoff run signoff/rti_tile.toml -j 8 --only lock,design,bench --out build/ci/tile-function
+	$(MAKE) ci-flow
+	signoff run signoff/rti_tile.toml --early build/rti_tile/8_stitch.odb --out build/ci/tile-early

@@ -6,7 +6,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan and clockin
 
 ## Status
 
-Not signed off. The RTL, the reference model and the testbench are in place; the physical flow reaches placement. See the table below for what is measured and the open items.
+Not signed off. The RTL, the reference model and the testbench are in place, and all twelve bench runs pass (leaf overhead 0 cycles). The tile places at +60 ps worst slack at SS. The top reached placement only on an earlier RTL, at -2.2 ns, with the exact unit as the cause; its timing repair is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
