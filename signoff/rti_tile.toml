@@ -6,6 +6,10 @@ synth = "build/rti_tile/1_synth.v"
 odb = "build/rti_tile/final.odb"
 gds = "build/rti_tile/final.gds"
 
+# the top's SRAMs, which the bench simulates around the tile
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rti_tile.sdc"]
