@@ -45,12 +45,9 @@ set gate_args {}
 foreach lib [gate_libs SS] {
   lappend gate_args -liberty $lib
 }
-set constr $out_dir/abc.constr
-set file [open $constr w]
-puts $file "set_driving_cell BUFx4_ASAP7_75t_L"
-puts $file "set_load 5.0"
-close $file
-abc -D $period -constr $constr {*}$gate_args {*}$dont_use_args
+# Mapping is timed without port constraints, so ABC adds no buffers; fanout and drive are
+# repaired after placement, where the loads are known.
+abc -D $period {*}$gate_args {*}$dont_use_args
 
 setundef -zero
 splitnets
