@@ -149,3 +149,48 @@ ci:
 	signoff run signoff/rti_tile.toml -j 8 --only lock,design,bench --out build/ci/tile-function
 	$(MAKE) ci-flow
 	signoff run signoff/rti_tile.toml --early build/rti_tile/8_stitch.odb --out build/ci/tile-early
+	$(MAKE) top-synth tile-abstract
+	signoff run signoff/rti_top.toml --early build/rti_top/1_synth.v --out build/ci/top-early
+
+# unit benches
+UNIT_DIR := build/unit
+VERILATOR_UNIT := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	--output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 -Itb
+UNIT_MODELS := tests/models/ICGx2_ASAP7_75t_L.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+EXACT_RTL := $(sort $(wildcard rtl/exact/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+
+.PHONY: unit unit-tile unit-exact unit-stream unit-control top-sram-access
+unit: unit-tile unit-exact unit-stream unit-control
+
+unit-tile:
+	@mkdir -p $(UNIT_DIR)
+	$(VERILATOR_UNIT) --top-module rti_tile_unit_tb --Mdir $(UNIT_DIR)/tile \
+		tb/rti_model_pkg.sv tests/unit/rti_tile_unit_tb.sv $(TILE_RTL) $(UNIT_MODELS) > $(UNIT_DIR)-tile.log 2>&1
+	$(UNIT_DIR)/tile/Vrti_tile_unit_tb > $(UNIT_DIR)-tile.run.log 2>&1; grep -q "^BENCH PASS" $(UNIT_DIR)-tile.run.log
+
+unit-exact:
+	@mkdir -p $(UNIT_DIR)
+	for m in 3 6; do \
+	  $(VERILATOR_UNIT) --top-module rti_exact_unit_tb -GEXACT_MULTIPLIERS=$$m --Mdir $(UNIT_DIR)/exact$$m \
+	    tb/rti_model_pkg.sv tests/unit/rti_exact_unit_tb.sv $(EXACT_RTL) $(UNIT_MODELS) > $(UNIT_DIR)-exact$$m.log 2>&1 || exit 1; \
+	  $(UNIT_DIR)/exact$$m/Vrti_exact_unit_tb > $(UNIT_DIR)-exact$$m.run.log 2>&1; \
+	  grep -q "^BENCH PASS" $(UNIT_DIR)-exact$$m.run.log || { echo "exact unit bench failed at M=$$m"; exit 1; }; \
+	done
+
+unit-stream unit-control: unit-%:
+	@mkdir -p $(UNIT_DIR)
+	$(VERILATOR_UNIT) --top-module rti_$*_unit_tb --Mdir $(UNIT_DIR)/$* \
+		tb/rti_model_pkg.sv tests/unit/rti_$*_unit_tb.sv $(TOP_RTL) $(TILE_RTL) $(UNIT_MODELS) > $(UNIT_DIR)-$*.log 2>&1
+	$(UNIT_DIR)/$*/Vrti_$*_unit_tb > $(UNIT_DIR)-$*.run.log 2>&1; grep -q "^BENCH PASS" $(UNIT_DIR)-$*.run.log
+
+# SRAM pin access: the SRAM nets alone routed on the placed top
+top-sram-access: $(TOP)/sram_access.odb
+$(TOP)/sram_access.odb: export DESIGN := rti_top
+$(TOP)/sram_access.odb: export OUT_DIR := $(TOP)
+$(TOP)/sram_access.odb: $(TOP)/9_placed.odb flow/sram_access.tcl
+	$(call run,sram_access,$(OPENROAD) flow/sram_access.tcl)
+
+# layout pictures
+%/placed.png: %/9_placed.odb flow/picture.tcl flow/picture_view.tcl
+	env ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(@D)/logs/picture.log 2>&1
+	test -s $@

@@ -48,12 +48,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "directio
 set_load 5 [all_outputs]
 
 # ray, result and fill ports, from the mean clock arrival
-# In shift every budget grows with the period.
+# In shift every data port gets half the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set scale [expr {$clk_period / 943.0}]
 foreach {pattern budget} {ray_* 377 res_* 424 fill_* 519} {
-  set budget [expr {$budget * $scale}]
+  if {$mode eq "shift"} {
+    set budget 5000
+  }
   set inputs [get_ports -filter "direction == input" $pattern]
   set outputs [get_ports -filter "direction == output" $pattern]
   set_input_delay {*}$outside -max $budget $inputs
@@ -63,16 +64,24 @@ foreach {pattern budget} {ray_* 377 res_* 424 fill_* 519} {
 }
 
 # ahb-lite, against the hclk pin
-set ahb_budget [expr {1250 * $hclk_period / 2500.0}]
-set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set ahb_budget [expr {$mode eq "shift" ? 5000 : 1250}]
+set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set_input_delay -clock hclk -max $ahb_budget $ahb_inputs
 set_input_delay -clock hclk -min 0 $ahb_inputs
 set_output_delay -clock hclk -max $ahb_budget $ahb_outputs
 set_output_delay -clock hclk -min 0 $ahb_outputs
 
+# hresetn is released on an hclk edge and resets the slave synchronously, so it is timed into
+# every slave register with the AHB budget. Having no budget of its own in the specification, it
+# counts from the mean hclk arrival.
+set reset_budget [expr {$mode eq "shift" ? 5000 : 1250}]
+set_input_delay {*}[at_mean_arrival hclk] -max $reset_budget [get_ports hresetn]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+
 # scan ports
-# Chains 0 to 91 run on clk and 92 to 95 on hclk. The tester side keeps half a cycle each way.
+# Chains 0 to 91 run on clk and 92 to 95 on hclk. The tester side keeps half a cycle each way,
+# counted from the mean arrival like the other ports of each clock.
 set clk_chains {}
 set hclk_chains {}
 for {set index 0} {$index < 96} {incr index} {
@@ -85,10 +94,11 @@ for {set index 0} {$index < 96} {incr index} {
 foreach {clock period chains} [list clk $clk_period $clk_chains hclk $hclk_period $hclk_chains] {
   set inputs [get_ports -filter "direction == input" $chains]
   set outputs [get_ports -filter "direction == output" $chains]
-  set_input_delay -clock $clock -max [expr {$period / 2.0}] $inputs
-  set_input_delay -clock $clock -min 0 $inputs
-  set_output_delay -clock $clock -max [expr {$period / 2.0}] $outputs
-  set_output_delay -clock $clock -min 0 $outputs
+  set at_clock [at_mean_arrival $clock]
+  set_input_delay {*}$at_clock -max [expr {$period / 2.0}] $inputs
+  set_input_delay {*}$at_clock -min 0 $inputs
+  set_output_delay {*}$at_clock -max [expr {$period / 2.0}] $outputs
+  set_output_delay {*}$at_clock -min 0 $outputs
 }
 
 # scan_en is static in each mode and changes only between shift and capture, with the clocks at
