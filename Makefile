@@ -23,7 +23,7 @@ define run
 	echo "$(DESIGN) $(1) done in $$seconds s"
 endef
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-stitch tile-place tile-timing \
+.PHONY: tile-check-bad tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-stitch tile-place tile-timing \
 	tile-abstract tile-check ci-flow \
 	top-synth top-floorplan top-pins top-macros top-pdn top-scan top-global top-stitch top-place top-timing \
 	top-check flow-clean
@@ -84,7 +84,14 @@ $(TILE)/rti_tile_%.lib: $(TILE)/9_placed.odb flow/abstract_lib.tcl
 tile-check: $(TILE)/8_stitch.odb
 	env ODB=$< LEVEL=rti_tile $(OPENROAD) scripts/check_floorplan.tcl
 
-ci-flow: tile-check
+# the check must reject a pin on the wrong edge
+tile-check-bad: $(TILE)/8_stitch.odb
+	env ODB=$< BAD_ODB=$(TILE)/bad_pin_edge.odb $(OPENROAD) tests/cases/bad_pin_edge.tcl > $(TILE)/logs/bad_pin_edge.log 2>&1
+	if env ODB=$(TILE)/bad_pin_edge.odb LEVEL=rti_tile $(OPENROAD) scripts/check_floorplan.tcl > $(TILE)/logs/check_bad.log 2>&1; then \
+	  echo "the floorplan check passed a pin on the west edge"; exit 1; fi
+	grep -q "^FAIL pin_edges" $(TILE)/logs/check_bad.log
+
+ci-flow: tile-check tile-check-bad
 
 # top
 top-synth: $(TOP)/1_synth.v
