@@ -93,8 +93,11 @@ module rti_tb;
   logic [95:0]  scan_in = '0;
   logic [95:0]  scan_out;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // a second slave on the bus, whose data phase can stretch while ours waits in its address phase
+  logic other_hreadyout = 1;
+  bit other_data_phase = 0;
+
+  assign ahb_hready = other_data_phase ? other_hreadyout : ahb_hreadyout;
 
   rti_top dut (
     .clk(clk),
@@ -229,6 +232,16 @@ module rti_tb;
     return point(a.x + scale * b.x, a.y + scale * b.y, a.z + scale * b.z);
   endfunction
 
+  // component k takes a, the next two b and c, cyclically
+  function automatic point_t turned(int k, real a, real b, real c);
+    /*verilator no_inline_task*/
+    real value [3];
+    value[k] = a;
+    value[(k + 1) % 3] = b;
+    value[(k + 2) % 3] = c;
+    return point(value[0], value[1], value[2]);
+  endfunction
+
   function automatic logic [95:0] fp_vector(point_t p);
     /*verilator no_inline_task*/
     return {to_fp32(p.z), to_fp32(p.y), to_fp32(p.x)};
@@ -328,12 +341,14 @@ module rti_tb;
     endfunction
 
     // eight rays along +z in two rows of four, two units apart
-    function void load_scene();
+    function void load_scene(logic [7:0] slots = 8'hFF);
       for (int k = 0; k < 8; k++) begin
         logic [31:0] tmax;
         tmax = (k == 7) ? INFINITY : to_fp32((k == 6) ? 25.0 : 100.0);
-        place_ray(k, point(-3.0 + 2.0 * (k % 4), -1.0 + 2.0 * (k / 4), -8.0), point(0.02 * (k % 4) - 0.03, 0.015 * (k / 4) - 0.0075, 1.0),
-                  tmax);
+        // a slot left out keeps its geometry, so that triangles can still be aimed at it
+        origin[k] = point(-3.0 + 2.0 * (k % 4), -1.0 + 2.0 * (k / 4), -8.0);
+        dir[k] = point(0.02 * (k % 4) - 0.03, 0.015 * (k / 4) - 0.0075, 1.0);
+        if (slots[k]) queue_ray(k, fp_vector(origin[k]), fp_vector(dir[k]), tmax);
       end
     endfunction
 
@@ -639,6 +654,36 @@ module rti_tb;
                        enters ? 2 : 0));
       return enters;
     endfunction
+
+    // moment component k of rays k and k + 4 is 16385 x 32766 = 2^29 - 2, which rounds to 2^15 at 15 bits and is
+    // rounded again to 2^14 at the next exponent. The true ray meets edge AB, and only that rounding decides which of
+    // the two triangles sharing AB it hits.
+    function void rounding_leaf(int unsigned base);
+      real across;
+      real speed;
+      across = 16385.0 / 16384.0;
+      speed = 32766.0 / 16384.0;
+      for (int k = 0; k < 3; k++) begin
+        point_t a;
+        point_t b;
+        logic [511:0] pair [2];
+        place_ray(k, turned(k, 0.0, across, -0.5), turned(k, 0.0, 0.0, speed), to_fp32(100.0));
+        place_ray(k + 4, turned(k, 0.0, across, 0.5), turned(k, 0.0, 0.0, -speed), to_fp32(100.0));
+        a = turned(k, -1.0, across, 0.0);
+        b = turned(k, 1.0, across, 0.0);
+        pair[0] = triangle(a, b, turned(k, 0.0, across - 1.0, 0.0), base + 10 * k);
+        pair[1] = triangle(b, a, turned(k, 0.0, across + 1.0, 0.0), base + 10 * k + 1);
+        for (int s = k; s < 8; s += 4) begin
+          if (component(scene[s].m, k) != ((s < 4) ? 16384 : -16384))
+            fail($sformatf("test construction: moment %0d of slot %0d did not round to 2^14 after the carry", k, s));
+          if (model_exact(scene[s], pair[0][479:0]).hit + model_exact(scene[s], pair[1][479:0]).hit != 1)
+            fail($sformatf("test construction: slot %0d hits both or neither of the triangles on its edge", s));
+        end
+        add(pair[0]);
+        add(pair[1]);
+      end
+      for (int k = 0; k < 10; k++) add(miss_triangle(4 * k + 3, base + 100 + k), 0);
+    endfunction
   endclass
 
   traffic_c traffic = new();
@@ -785,6 +830,7 @@ module rti_tb;
   int leaves_closed = 0;
   int leaves_checked = 0;
   int result_transfers = 0;
+  int fill_transfers = 0;
   int last_ray_edge = -1;
 
   ray_t rays_now [8];
@@ -895,6 +941,7 @@ module rti_tb;
 
       // a ray on the same edge as a first fill transfer is the older
       if (fill_valid && fill_ready) begin
+        fill_transfers++;
         if (building == null) open_leaf();
         building.words[building.size] = fill_data;
         building.size++;
@@ -932,16 +979,20 @@ module rti_tb;
   end
 
   // AHB-Lite master, one batch of pipelined transfers at a time
+  // other addresses the second slave, which inserts stall wait states
   typedef struct packed {
     logic        write;
     logic [7:0]  address;
     logic [31:0] data;
     logic [2:0]  size;
+    logic        other;
+    logic [3:0]  stall;
   } ahb_request_t;
 
   ahb_request_t ahb_requests [$];
   logic [31:0] ahb_read_data [$];
   int ahb_waits [$];
+  int ahb_taken [$];
   int ahb_batches = 0;
   int ahb_batches_done = 0;
   bit ahb_aligned = 0;
@@ -959,15 +1010,17 @@ module rti_tb;
       count = ahb_requests.size();
       ahb_read_data.delete();
       ahb_waits.delete();
+      ahb_taken.delete();
       ahb_aborted = 0;
       for (int k = 0; k < count; k++) begin
         ahb_read_data.push_back('0);
         ahb_waits.push_back(0);
+        ahb_taken.push_back(0);
       end
       if (!ahb_aligned) hclk_step();
       while (issued < count || current >= 0) begin
         if (issued < count) begin
-          ahb_hsel = 1;
+          ahb_hsel = !ahb_requests[issued].other;
           ahb_htrans = 2'b10;
           ahb_haddr = ahb_requests[issued].address;
           ahb_hwrite = ahb_requests[issued].write;
@@ -977,14 +1030,17 @@ module rti_tb;
           ahb_htrans = 2'b00;
         end
         if (current >= 0) ahb_hwdata = ahb_requests[current].data;
-        ahb_data_phase = current >= 0;
+        ahb_data_phase = current >= 0 && !ahb_requests[current].other;
+        other_data_phase = current >= 0 && ahb_requests[current].other;
+        other_hreadyout = !other_data_phase || ahb_waits[current] >= int'(ahb_requests[current].stall);
         @(negedge hclk);
         if (!hresetn) begin
           ahb_aborted = 1;
           break;
         end
-        if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hready === 1'b1) begin
           if (current >= 0) ahb_read_data[current] = ahb_hrdata;
+          if (issued < count) ahb_taken[issued] = hcycle;
           current = (issued < count) ? issued : -1;
           if (issued < count) issued++;
         end else if (current >= 0) begin
@@ -1000,6 +1056,8 @@ module rti_tb;
       ahb_hsel = 0;
       ahb_htrans = 2'b00;
       ahb_data_phase = 0;
+      other_data_phase = 0;
+      other_hreadyout = 1;
       ahb_requests.delete();
       ahb_aligned = 0;
       ahb_batches_done++;
@@ -1019,7 +1077,7 @@ module rti_tb;
   endtask
 
   task automatic ahb_write(logic [7:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
-    ahb_requests.push_back('{write: 1'b1, address: address, data: data, size: size});
+    ahb_requests.push_back('{write: 1'b1, address: address, data: data, size: size, other: 1'b0, stall: 4'd0});
     if (size == 3'd2 && (address == CONTROL || address == TILE_ENABLE || address == TMIN)) begin
       if (address == CONTROL) written.enable = data[0];
       if (address == TILE_ENABLE) written.tiles = data[7:0];
@@ -1031,7 +1089,7 @@ module rti_tb;
   endtask
 
   task automatic ahb_read(logic [7:0] address, output logic [31:0] data, output int waits, input logic [2:0] size = 3'd2);
-    ahb_requests.push_back('{write: 1'b0, address: address, data: '0, size: size});
+    ahb_requests.push_back('{write: 1'b0, address: address, data: '0, size: size, other: 1'b0, stall: 4'd0});
     ahb_run();
     data = ahb_read_data[0];
     waits = ahb_waits[0];
@@ -1060,13 +1118,44 @@ module rti_tb;
   endtask
 
   task automatic check_counters();
-    ahb_requests.push_back('{write: 1'b0, address: TEST_COUNT, data: '0, size: 3'd2});
-    ahb_requests.push_back('{write: 1'b0, address: AMBIG_COUNT, data: '0, size: 3'd2});
+    ahb_requests.push_back('{write: 1'b0, address: TEST_COUNT, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: AMBIG_COUNT, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
     ahb_run();
     if (ahb_read_data[0] !== 32'(model_tests) || ahb_read_data[1] !== 32'(model_ambiguous))
       fail($sformatf("TEST_COUNT %0d and AMBIG_COUNT %0d where the model counts %0d and %0d", ahb_read_data[0], ahb_read_data[1],
                      model_tests, model_ambiguous));
     else $display("counters: TEST_COUNT %0d, AMBIG_COUNT %0d", ahb_read_data[0], ahb_read_data[1]);
+  endtask
+
+  // a lone AMBIG_COUNT read whose address phase lies an even or odd number of hclk cycles after the reference.
+  // Consecutive counter reads are tried at both parities, because a fault that toggles the snapshot reuse flag shows
+  // at only one of them.
+  task automatic expect_ambiguous(int reference, int parity, output int taken);
+    hclk_step();
+    while ((hcycle + 1 - reference) % 2 != parity) hclk_step();
+    expect_register(AMBIG_COUNT, 32'(model_ambiguous));
+    taken = ahb_taken[0];
+    if ((taken - reference) % 2 != parity)
+      fail($sformatf("test construction: AMBIG_COUNT read %0d hclk cycles after the last, where the distance was to be %s",
+                     taken - reference, parity ? "odd" : "even"));
+  endtask
+
+  // transfers to the second slave must leave ours untouched, and ours must wait out a stretched data phase
+  task automatic check_other_slave();
+    ahb_requests.push_back('{write: 1'b1, address: TMIN, data: 32'h40490FDB, size: 3'd2, other: 1'b1, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b1, address: TILE_ENABLE, data: 32'h0F, size: 3'd2, other: 1'b1, stall: 4'd2});
+    ahb_requests.push_back('{write: 1'b0, address: TEST_COUNT, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: AMBIG_COUNT, data: '0, size: 3'd2, other: 1'b1, stall: 4'd3});
+    ahb_requests.push_back('{write: 1'b1, address: CONTROL, data: 32'h0, size: 3'd2, other: 1'b1, stall: 4'd1});
+    ahb_requests.push_back('{write: 1'b0, address: TMIN, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: TILE_ENABLE, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: CONTROL, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_run();
+    if (ahb_read_data[2] !== 32'(model_tests)) fail($sformatf("TEST_COUNT read behind a stretched transfer gives %08x", ahb_read_data[2]));
+    if (ahb_read_data[5] !== written.tmin || ahb_read_data[6] !== 32'(written.tiles) || ahb_read_data[7] !== 32'(written.enable))
+      fail($sformatf("writes with ahb_hsel low changed the settings to CONTROL %08x TILE_ENABLE %08x TMIN %08x",
+                     ahb_read_data[7], ahb_read_data[6], ahb_read_data[5]));
+    if (ahb_waits[5] != 0 || ahb_waits[6] != 0 || ahb_waits[7] != 0) fail("a settings read behind transfers to the second slave took wait states");
   endtask
 
   // common sequences
@@ -1204,6 +1293,9 @@ module rti_tb;
   endtask
 
   task automatic test_overload();
+    int taken;
+    expect_register(AMBIG_COUNT, 32'h0);
+    taken = ahb_taken[0];
     traffic.load_scene();
     wait_rays();
     for (int leaf = 0; leaf < 6; leaf++) begin
@@ -1229,6 +1321,7 @@ module rti_tb;
     end
     wait_done(30000);
     if (model_ambiguous == 0) fail("test construction: no ambiguous verdicts");
+    expect_ambiguous(taken, 0, taken);
     check_counters();
   endtask
 
@@ -1237,6 +1330,7 @@ module rti_tb;
     int waits;
     int previous;
     int results;
+    int words;
 
     // register access
     expect_register(CONTROL, 32'h1);
@@ -1256,6 +1350,7 @@ module rti_tb;
     expect_register(TMIN, 32'h0);
     ahb_read(TILE_ENABLE, data, waits, 3'd0);
     if (data !== 32'hFF) fail($sformatf("byte read of TILE_ENABLE gives %08x", data));
+    check_other_slave();
     ahb_write(CONTROL, 32'hFFFFFFFF);
     expect_register(CONTROL, 32'h1);
     settle_settings();
@@ -1302,11 +1397,12 @@ module rti_tb;
     expect_register(TMIN, to_fp32(4.0));
     expect_register(TILE_ENABLE, 32'hFF);
 
-    // leaves held while CONTROL.ENABLE is clear
+    // leaves held while CONTROL.ENABLE is clear, both banks free since the last leaf has left
     ahb_write(CONTROL, 32'h0);
     settle_settings();
     results = result_transfers;
     previous = first_fill_edge.size();
+    words = fill_transfers;
     for (int leaf = 0; leaf < 3; leaf++) begin
       traffic.depth_leaf(10 + leaf, 32);
       traffic.push_leaf();
@@ -1317,6 +1413,8 @@ module rti_tb;
     if (first_fill_edge.size() == previous + 3 && building != null && building.size == 1) begin
     end else if (first_fill_edge.size() != previous + 2)
       fail($sformatf("%0d leaves taken while CONTROL.ENABLE was clear, where both banks and the input buffer hold two and one word", first_fill_edge.size() - previous));
+    if (fill_transfers - words < 64 || fill_transfers - words > 65)
+      fail($sformatf("%0d words taken while CONTROL.ENABLE was clear, where two leaves of 32 and the input buffer hold 64 or 65", fill_transfers - words));
     expect_register(CONTROL, 32'h0);
     ahb_write(CONTROL, 32'h1);
     wait_done();
@@ -1324,6 +1422,24 @@ module rti_tb;
   endtask
 
   task automatic test_short_leaves();
+    int taken;
+    expect_register(AMBIG_COUNT, 32'h0);
+    taken = ahb_taken[0];
+
+    // slots 1, 2, 5 and 7 hold no ray since reset, and triangles are placed on their paths
+    traffic.load_scene(8'h59);
+    wait_rays();
+    traffic.depth_leaf(0, 32);
+    traffic.push_leaf();
+    traffic.add(traffic.cover_triangle(3.0, 500), 4);
+    traffic.add(traffic.hit_triangle(2, 2.0, 0.5, 0.0, 501), 0);
+    traffic.add(traffic.hit_triangle(5, 2.0, 0.5, 0.0, 502), 0);
+    traffic.push_leaf();
+    wait_done();
+    if (model_ambiguous == 0) fail("test construction: no ambiguous verdicts");
+    expect_ambiguous(taken, 1, taken);
+    check_counters();
+
     traffic.load_scene();
     wait_rays();
     for (int round = 0; round < 2; round++) begin
@@ -1467,7 +1583,7 @@ module rti_tb;
     hresetn = 1;
     written.tmin = to_fp32(0.5);
     new_version(written);
-    ahb_requests.push_back('{write: 1'b1, address: TMIN, data: to_fp32(0.5), size: 3'd2});
+    ahb_requests.push_back('{write: 1'b1, address: TMIN, data: to_fp32(0.5), size: 3'd2, other: 1'b0, stall: 4'd0});
     ahb_aligned = 1;
     ahb_run();
     expect_register(TMIN, to_fp32(0.5));
@@ -1562,6 +1678,16 @@ module rti_tb;
     wait_done();
     if (first_fill_edge.size() != 7) fail($sformatf("%0d leaves seen where 257 transfers without fill_last make two", first_fill_edge.size()));
     check_counters();
+
+    // TEST_COUNT on past 2^16, into its upper half
+    for (int leaf = 4; leaf < 34; leaf++) begin
+      traffic.long_leaf(leaf, 256);
+      traffic.push_leaf();
+    end
+    traffic.check_window_rule();
+    wait_done();
+    if (model_tests < 65600) fail($sformatf("test construction: %0d tests do not reach the upper half of TEST_COUNT", model_tests));
+    check_counters();
   endtask
 
   task automatic test_random();
@@ -1620,6 +1746,12 @@ module rti_tb;
     overhead = leaf_overhead(0, 11);
     $display("ties: leaf overhead %0d cycles", overhead);
     if (overhead > 13) fail($sformatf("leaves with zero edge products followed %0d cycles apart", 64 + overhead));
+
+    // moments that carry when rounded, one ray per component and sign
+    traffic.rounding_leaf(90000);
+    wait_rays();
+    traffic.push_leaf();
+    wait_done();
   endtask
 
   initial begin
