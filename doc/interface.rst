@@ -139,7 +139,7 @@ Other offsets read zero and ignore writes. Writing a read-only register changes 
 Counters
 ~~~~~~~~
 
-TEST_COUNT grows by the number of enabled tiles holding a ray for each triangle whose verdicts are accepted at the candidate queue, and AMBIG_COUNT by the number of ambiguous verdicts among them. A triangle that is dropped and read again is counted once. Both wrap at 2^32 and return to zero on a ``clk`` reset only.
+TEST_COUNT grows by the number of enabled tiles holding a ray that is not void for each triangle whose verdicts are accepted at the candidate queue, and AMBIG_COUNT by the number of ambiguous verdicts among them. A triangle that is dropped and read again is counted once. Both wrap at 2^32 and return to zero on a ``clk`` reset only.
 
 A read of either counter takes a snapshot of both in the ``clk`` domain: the slave holds ``ahb_hreadyout`` low while a request crosses to ``clk`` and the snapshot crosses back, typically 5 to 7 ``hclk`` cycles. A read of TEST_COUNT followed by AMBIG_COUNT returns one snapshot taken for the first read when no other access comes between them. A counter that is incremented in the cycle of the snapshot is read with the increment. While the ``clk`` domain is in reset a counter read completes at once with zero, and STATUS bit 2 is set until the next counter read that completes normally.
 

@@ -50,7 +50,7 @@ With D = s1 - s2, the larger-scale half is kept and the other is shifted right a
 
 The bound covers truncation. With M = 64 q + r and 0 <= r < 64, each product of two mantissas differs from 4096 q q' by less than 4096 x 1009, so each half is within 3027 units of its exact value. The shifted half adds at most 3027 / 2^|D| + 1, and 3027 + 3027 / 2^|D| + 1 is below T for every D. A sign that the tile decides is therefore the exact sign.
 
-The verdict is a miss if one edge is positive and another negative, a hit if all three are positive or all three negative, and ambiguous otherwise. A tile that is disabled or whose slot holds a void ray or no ray gives a miss.
+The verdict is a miss if one edge is positive and another negative, a hit if all three are positive or all three negative, and ambiguous otherwise. The verdict of a tile that is disabled, or whose slot holds a void ray or no ray, is taken as a miss by the verdict merge, which masks it with the slot's enable and ray state.
 
 Exact test
 ~~~~~~~~~~

@@ -402,6 +402,90 @@ module rti_tb;
                       plus(centre, point(offset + 1.5, 0.0, 0.0)), id);
     endfunction
 
+    // an edge parallel to y at offset across the ray, with the triangle moved by shift along z
+    function logic [511:0] bound_triangle(int slot, real t, real offset, real shift, int order, real size, int unsigned id);
+      point_t centre;
+      point_t corner [3];
+      centre = plus(on_ray(slot, t), point(offset, 0.0, shift));
+      corner[0] = plus(centre, point(0.0, -size, 0.0));
+      corner[1] = plus(centre, point(0.0, size, 0.0));
+      corner[2] = plus(centre, point(1.5 * size, 0.0, 0.0));
+      if (order >= 3) begin
+        point_t swap;
+        swap = corner[0];
+        corner[0] = corner[1];
+        corner[1] = swap;
+      end
+      return triangle(corner[order % 3], corner[(order + 1) % 3], corner[(order + 2) % 3], id);
+    endfunction
+
+    function logic [1:0] bound_verdict(int slot, real t, real offset, real shift, int order, real size);
+      logic [511:0] word;
+      word = bound_triangle(slot, t, offset, shift, order, size, 0);
+      return model_verdict(scene[slot], word[479:0]);
+    endfunction
+
+    // Two triangles on either side of a change of the model's tile verdict, so that the near edge's
+    // sum lies next to the bound. The offset is bisected first. A move along z then shifts the ray's
+    // crossing by the small x component of its direction, which moves the sum in finer steps.
+    function bit bound_pair(int slot, real t, int order, real size, real inner, real outer, int unsigned id);
+      real low;
+      real high;
+      real middle;
+      real reach;
+      logic [1:0] low_verdict;
+      low = inner;
+      high = outer;
+      low_verdict = bound_verdict(slot, t, low, 0.0, order, size);
+      if (bound_verdict(slot, t, high, 0.0, order, size) == low_verdict) return 0;
+      repeat (24) begin
+        middle = 0.5 * (low + high);
+        if (bound_verdict(slot, t, middle, 0.0, order, size) == low_verdict) low = middle;
+        else high = middle;
+      end
+
+      reach = 1.0e-6;
+      while (reach < 64.0 && bound_verdict(slot, t, low, reach, order, size) == low_verdict
+             && bound_verdict(slot, t, low, -reach, order, size) == low_verdict)
+        reach = 2.0 * reach;
+      if (reach < 64.0) begin
+        real near;
+        real far;
+        near = 0.0;
+        far = (bound_verdict(slot, t, low, reach, order, size) != low_verdict) ? reach : -reach;
+        repeat (24) begin
+          middle = 0.5 * (near + far);
+          if (bound_verdict(slot, t, low, middle, order, size) == low_verdict) near = middle;
+          else far = middle;
+        end
+        add(bound_triangle(slot, t, low, near, order, size, id));
+        add(bound_triangle(slot, t, low, far, order, size, id + 1));
+      end else begin
+        add(bound_triangle(slot, t, low, 0.0, order, size, id));
+        add(bound_triangle(slot, t, high, 0.0, order, size, id + 1));
+      end
+      return 1;
+    endfunction
+
+    // per slot, both verdict changes of the near edge in each of the three edge places and both orientations
+    function void bound_leaf(int number);
+      int unsigned base;
+      int placed;
+      base = 1000 * (number + 1);
+      placed = 0;
+      for (int s = 0; s < 8; s++)
+        for (int order = 0; order < 6; order++)
+          for (int side = 0; side < 2; side++) begin
+            real t;
+            real size;
+            t = 2.0 + 1.3 * ((s + order + number) % 5);
+            size = 1.0 + 0.4 * ((number + side + order) % 3);
+            placed += bound_pair(s, t, order, size, side ? 0.0 : -0.5 * size, side ? 0.5 * size : 0.0,
+                                 base + 2 * (12 * s + 2 * order + side));
+          end
+      if (placed < 80) fail($sformatf("test construction: only %0d of 96 pairs straddle a verdict change", placed));
+    endfunction
+
     // one triangle hit by every ray and five single candidates next to it, the rest misses
     function void workload_leaf(int number);
       int unsigned base;
@@ -1290,6 +1374,7 @@ module rti_tb;
       wait_done();
     end
     $display("mesh: %0d rays, %0d of them enter the cube and hit one triangle at entry", origins.size(), entering);
+    check_counters();
   endtask
 
   task automatic test_overload();
@@ -1317,6 +1402,12 @@ module rti_tb;
           endcase
         end
       end
+      traffic.push_leaf();
+    end
+
+    // sums next to the tile's bound
+    for (int leaf = 6; leaf < 8; leaf++) begin
+      traffic.bound_leaf(leaf);
       traffic.push_leaf();
     end
     wait_done(30000);
@@ -1655,6 +1746,7 @@ module rti_tb;
     wait_done();
     if (last_ray_edge != first_fill_edge[leaf])
       fail($sformatf("test construction: ray taken at edge %0d, first fill at edge %0d", last_ray_edge, first_fill_edge[leaf]));
+    check_counters();
   endtask
 
   task automatic test_long_leaves();
@@ -1711,6 +1803,9 @@ module rti_tb;
       if ($urandom_range(4) == 0) clk_step($urandom_range(200));
     end
     wait_done(30000);
+
+    // Only AMBIG_COUNT is compared, because whether a slot with a void ray counts towards TEST_COUNT is not settled
+    expect_register(AMBIG_COUNT, 32'(model_ambiguous));
   endtask
 
   task automatic test_ties();
@@ -1752,6 +1847,7 @@ module rti_tb;
     wait_rays();
     traffic.push_leaf();
     wait_done();
+    check_counters();
   endtask
 
   initial begin
