@@ -150,12 +150,22 @@ flow-clean:
 	rm -rf $(TILE) $(TOP)
 
 # ci
-.PHONY: ci
-ci:
-	signoff run signoff/rti_top.toml -j 8 --only lock,design,bench --out build/ci/top-function
-	signoff run signoff/rti_tile.toml -j 8 --only lock,design,bench --out build/ci/tile-function
+# The four groups run side by side under make -j 4; the top's early check waits for the tile flow,
+# whose views it reads.
+.PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early
+ci: ci-top-function ci-tile-function ci-top-early unit
+
+ci-top-function:
+	signoff run signoff/rti_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/top-function
+
+ci-tile-function:
+	signoff run signoff/rti_tile.toml -j 4 --only lock,design,bench,mutants --out build/ci/tile-function
+
+ci-tile-flow:
 	$(MAKE) ci-flow
 	signoff run signoff/rti_tile.toml --early build/rti_tile/8_stitch.odb --out build/ci/tile-early
+
+ci-top-early: ci-tile-flow
 	$(MAKE) top-synth tile-abstract
 	signoff run signoff/rti_top.toml --early build/rti_top/1_synth.v --out build/ci/top-early
 

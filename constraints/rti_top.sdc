@@ -114,9 +114,9 @@ if {$mode eq "flow"} {
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion, no hold check
 
-# hresetn is an hclk input, but its copy into clk goes through a synchronizer. That path is
-# bounded to one clk period and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] $clk_period
+# hresetn is an hclk input, but its copy into clk goes through a synchronizer. The bound counts
+# from the hclk edge, so it is the port's input delay plus one clk period, and there is no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {$reset_budget + $clk_period}]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk] ;# synchronized in clk, no hold check
 
 # clock domain crossings

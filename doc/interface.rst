@@ -17,7 +17,7 @@ hresetn  in        fabric reset, active low, released synchronously to ``hclk`` 
                    requires; the slave uses it directly
 ======== ========= =====================================================================
 
-The reset of the ``clk`` domain takes effect within two ``clk`` cycles of ``rst_n`` falling. From the first ``clk`` edge at which the domain is in reset until the second ``clk`` edge after ``rst_n`` rises, ``ray_ready`` and ``fill_ready`` are low and ``res_valid`` is low. Leaves, rays and results in flight are lost.
+The reset of the ``clk`` domain takes effect within two ``clk`` cycles of ``rst_n`` falling. From the first ``clk`` edge at which the domain is in reset until the third ``clk`` edge after ``rst_n`` rises, ``ray_ready`` and ``fill_ready`` are low and ``res_valid`` is low. Leaves, rays and results in flight are lost.
 
 Ray port
 --------

@@ -82,7 +82,9 @@ cycle register                       place
 10    candidate queue write          south region
 ===== ============================== =============================================
 
-Stage 1 of the tile forms the 18 products with the ray operand Booth-recoded at load and reduces the three products of each half to two rows. Stage 2 adds each half and aligns the two halves. Stage 3 adds them and compares the sum with the bound. A word delay line carries the 480 used bits of each triangle from the read word register to the queue (cycles 3 to 9).
+Stage 1 of the tile forms the 18 products with the ray operand Booth-recoded at load and reduces the three products of each half to two rows. Stage 2 adds each half and aligns the two halves. Stage 3 adds them and compares the sum with the bound. A word delay line carries the 480 used bits of each triangle from the read word register to the queue (cycles 3 to 9). Its stages, and the row clones, hold the word in alternating polarity, because every flop of the library has an inverted output and a plain delay stage would need an inverter for each bit.
+
+The tile rows also take their reset, ray load, tile enable and reduced ray from registers of their own in the spine channel beside the row clones, one cycle after the control group drives them. The sequencer's drain before a ray or setting is applied covers that cycle. Every unit of the top, and each port handshake, takes the compute reset from a register of its own at the same depth as the tile rows, so that no reset net crosses the die and the whole ``clk`` domain leaves reset on one edge.
 
 Throttle and replay
 -------------------

@@ -13,6 +13,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # electrical and setup repair
+# Synthesis adds no buffers, so the high-fanout nets (scan_en above all) are first split by gain
+# (-pre_placement), which is far faster than repair_design alone on an unbuffered netlist.
+repair_design -pre_placement
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 200 -repair_tns 100
 report_design_area

@@ -50,6 +50,42 @@ module rti_top #(
     .rst_out_n(compute_rst_n)
   );
 
+  // unit resets
+  // Each unit and port handshake takes the synchronized reset from a register of its own, so no
+  // reset net crosses the die. The tile rows take theirs at the same depth, so the whole domain
+  // leaves reset on one edge. The keep attribute stops synthesis from merging the copies.
+  logic setup_rst_n;
+  logic table_rst_n;
+  logic sequencer_rst_n;
+  logic crossing_rst_n;
+  logic counter_rst_n;
+  logic buffer_rst_n;
+  logic issue_rst_n;
+  logic broadcast_rst_n;
+  logic verdict_rst_n;
+  logic queue_rst_n;
+  logic exact_rst_n;
+  logic track_rst_n;
+  logic fill_port_rst_n;
+  logic result_port_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    setup_rst_n <= compute_rst_n;
+    table_rst_n <= compute_rst_n;
+    sequencer_rst_n <= compute_rst_n;
+    crossing_rst_n <= compute_rst_n;
+    counter_rst_n <= compute_rst_n;
+    buffer_rst_n <= compute_rst_n;
+    issue_rst_n <= compute_rst_n;
+    broadcast_rst_n <= compute_rst_n;
+    verdict_rst_n <= compute_rst_n;
+    queue_rst_n <= compute_rst_n;
+    exact_rst_n <= compute_rst_n;
+    track_rst_n <= compute_rst_n;
+    fill_port_rst_n <= compute_rst_n;
+    result_port_rst_n <= compute_rst_n;
+  end
+
   // ray setup and table
   logic         ray_accept;
   logic         ray_pending;
@@ -69,7 +105,7 @@ module rti_top #(
 
   rti_ray_setup u_ray_setup (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(setup_rst_n),
     .scan_en(scan_en),
     .ray_valid(ray_valid),
     .ray_ready(ray_ready),
@@ -91,7 +127,7 @@ module rti_top #(
 
   rti_ray_table u_ray_table (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(table_rst_n),
     .scan_en(scan_en),
     .ray_apply(ray_apply),
     .hold_origin(hold_origin),
@@ -125,7 +161,7 @@ module rti_top #(
 
   rti_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(sequencer_rst_n),
     .scan_en(scan_en),
     .fill_first(fill_first),
     .leaf_waiting(leaf_waiting),
@@ -195,7 +231,7 @@ module rti_top #(
     .count_cancel(count_cancel),
     .count_done(count_done),
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(crossing_rst_n),
     .scan_en(scan_en),
     .copy(copy),
     .settings_pending(settings_pending),
@@ -210,7 +246,7 @@ module rti_top #(
 
   rti_counters u_counters (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(counter_rst_n),
     .scan_en(scan_en),
     .count_valid(count_valid),
     .count_tests(count_tests),
@@ -248,7 +284,7 @@ module rti_top #(
 
   rti_tri_buffer u_tri_buffer (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(buffer_rst_n),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_ready(buffer_fill_ready),
@@ -269,7 +305,7 @@ module rti_top #(
 
   rti_read_issue u_read_issue (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(issue_rst_n),
     .start_allow(start_allow),
     .leaf_waiting(leaf_waiting),
     .leaf_start(leaf_start),
@@ -303,7 +339,7 @@ module rti_top #(
 
   rti_broadcast u_broadcast (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(broadcast_rst_n),
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_bank(read_bank),
@@ -313,18 +349,48 @@ module rti_top #(
     .word_out(word_out)
   );
 
+  // tile row registers
+  // Each tile row takes its reset, loads, enables and ray from registers of its own in the spine
+  // channel beside its triangle clone, so no tile pin is driven from the south region. They
+  // delay each net by one cycle, which the sequencer's settle time covers.
+  logic [3:0]       row_rst_n;
+  logic [3:0][1:0]  row_tile_enable;
+  logic [3:0][1:0]  row_ray_load;
+  logic [3:0][75:0] row_ray_in;
+
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    logic        row_rst_n_q;
+    logic [1:0]  row_tile_enable_q;
+    logic [1:0]  row_ray_load_q;
+    logic [75:0] row_ray_in_q;
+
+    // The keep attribute stops synthesis from merging the rows. The ray is held inverted to
+    // save an inverter per bit at the flop output.
+    (* keep *) always_ff @(posedge clk) begin
+      row_rst_n_q <= compute_rst_n;
+      row_tile_enable_q <= {tile_enable[row + 4], tile_enable[row]};
+      row_ray_load_q <= {ray_load[row + 4], ray_load[row]};
+      row_ray_in_q <= ~ray_in;
+    end
+
+    assign row_rst_n[row] = row_rst_n_q;
+    assign row_tile_enable[row] = row_tile_enable_q;
+    assign row_ray_load[row] = row_ray_load_q;
+    assign row_ray_in[row] = ~row_ray_in_q;
+  end
+
   // tiles, row i holds tiles i and i + 4
   logic [7:0][1:0] verdict;
 
   rti_tile u_tile0 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
-    .tile_enable(tile_enable[0]),
-    .ray_load(ray_load[0]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[0][0]),
+    .ray_load(row_ray_load[0][0]),
+    .ray_in(row_ray_in[0]),
     .tri_valid(tri_valid[0]),
     .tri_in(tri_in[0]),
     .verdict(verdict[0])
@@ -332,13 +398,13 @@ module rti_top #(
 
   rti_tile u_tile1 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
-    .tile_enable(tile_enable[1]),
-    .ray_load(ray_load[1]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[1][0]),
+    .ray_load(row_ray_load[1][0]),
+    .ray_in(row_ray_in[1]),
     .tri_valid(tri_valid[1]),
     .tri_in(tri_in[1]),
     .verdict(verdict[1])
@@ -346,13 +412,13 @@ module rti_top #(
 
   rti_tile u_tile2 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
-    .tile_enable(tile_enable[2]),
-    .ray_load(ray_load[2]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[2][0]),
+    .ray_load(row_ray_load[2][0]),
+    .ray_in(row_ray_in[2]),
     .tri_valid(tri_valid[2]),
     .tri_in(tri_in[2]),
     .verdict(verdict[2])
@@ -360,13 +426,13 @@ module rti_top #(
 
   rti_tile u_tile3 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
-    .tile_enable(tile_enable[3]),
-    .ray_load(ray_load[3]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[3][0]),
+    .ray_load(row_ray_load[3][0]),
+    .ray_in(row_ray_in[3]),
     .tri_valid(tri_valid[3]),
     .tri_in(tri_in[3]),
     .verdict(verdict[3])
@@ -374,13 +440,13 @@ module rti_top #(
 
   rti_tile u_tile4 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
-    .tile_enable(tile_enable[4]),
-    .ray_load(ray_load[4]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[0][1]),
+    .ray_load(row_ray_load[0][1]),
+    .ray_in(row_ray_in[0]),
     .tri_valid(tri_valid[0]),
     .tri_in(tri_in[0]),
     .verdict(verdict[4])
@@ -388,13 +454,13 @@ module rti_top #(
 
   rti_tile u_tile5 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[23:20]),
     .scan_out(scan_out[23:20]),
-    .tile_enable(tile_enable[5]),
-    .ray_load(ray_load[5]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[1][1]),
+    .ray_load(row_ray_load[1][1]),
+    .ray_in(row_ray_in[1]),
     .tri_valid(tri_valid[1]),
     .tri_in(tri_in[1]),
     .verdict(verdict[5])
@@ -402,13 +468,13 @@ module rti_top #(
 
   rti_tile u_tile6 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[27:24]),
     .scan_out(scan_out[27:24]),
-    .tile_enable(tile_enable[6]),
-    .ray_load(ray_load[6]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[2][1]),
+    .ray_load(row_ray_load[2][1]),
+    .ray_in(row_ray_in[2]),
     .tri_valid(tri_valid[2]),
     .tri_in(tri_in[2]),
     .verdict(verdict[6])
@@ -416,13 +482,13 @@ module rti_top #(
 
   rti_tile u_tile7 (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(row_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[31:28]),
     .scan_out(scan_out[31:28]),
-    .tile_enable(tile_enable[7]),
-    .ray_load(ray_load[7]),
-    .ray_in(ray_in),
+    .tile_enable(row_tile_enable[3][1]),
+    .ray_load(row_ray_load[3][1]),
+    .ray_in(row_ray_in[3]),
     .tri_valid(tri_valid[3]),
     .tri_in(tri_in[3]),
     .verdict(verdict[7])
@@ -440,7 +506,7 @@ module rti_top #(
 
   rti_verdict u_verdict (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(verdict_rst_n),
     .slot_mask(slot_mask),
     .verdict(verdict),
     .tag_valid(tag_valid),
@@ -468,7 +534,7 @@ module rti_top #(
   // the tail entry opens for every tag that reaches the merge stage
   rti_cand_queue u_cand_queue (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(queue_rst_n),
     .scan_en(scan_en),
     .arriving(tag_valid),
     .push(push),
@@ -501,7 +567,7 @@ module rti_top #(
     .EXACT_MULTIPLIERS(EXACT_MULTIPLIERS)
   ) u_exact (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(exact_rst_n),
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_word(head_word),
@@ -525,7 +591,7 @@ module rti_top #(
 
   rti_track u_track (
     .clk(clk),
-    .rst_n(compute_rst_n),
+    .rst_n(track_rst_n),
     .scan_en(scan_en),
     .tmin(tmin),
     .track_update(track_update),
@@ -547,10 +613,10 @@ module rti_top #(
     .res_t(res_t)
   );
 
-  // the port handshakes are cut by the synchronized reset as well, so no transfer is offered or
-  // taken at the first edge of a compute reset, before the registers behind them are cleared.
-  assign fill_ready = buffer_fill_ready & compute_rst_n;
-  assign res_valid = track_res_valid & compute_rst_n;
+  // the port handshakes are cut by reset copies at the units' depth, so no transfer is offered
+  // or taken while the registers behind them are held in reset
+  assign fill_ready = buffer_fill_ready & fill_port_rst_n;
+  assign res_valid = track_res_valid & result_port_rst_n;
 
   // top-level chains are stitched by the flow
   assign scan_out[95:32] = 64'd0;

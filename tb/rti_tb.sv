@@ -1004,7 +1004,7 @@ module rti_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (cycle >= reset_fall_cycle + 2 && cycle <= reset_rise_cycle + 1) begin
+    if (cycle >= reset_fall_cycle + 2 && cycle <= reset_rise_cycle + 2) begin
       if (ray_ready !== 1'b0 || fill_ready !== 1'b0 || res_valid !== 1'b0)
         fail($sformatf("compute reset: ray_ready %b fill_ready %b res_valid %b", ray_ready, fill_ready, res_valid));
       building = null;
@@ -1613,8 +1613,8 @@ module rti_tb;
     release_cycle = cycle;
     wait_leaf_opened(leaf);
     wait_rays();
-    if (last_ray_edge != release_cycle + 3 || first_fill_edge[leaf] != release_cycle + 3)
-      fail($sformatf("rst_n rose before edge 1, the ray was taken at edge %0d and the first fill at edge %0d, both due at edge 3",
+    if (last_ray_edge != release_cycle + 4 || first_fill_edge[leaf] != release_cycle + 4)
+      fail($sformatf("rst_n rose before edge 1, the ray was taken at edge %0d and the first fill at edge %0d, both due at edge 4",
                      last_ray_edge - release_cycle, first_fill_edge[leaf] - release_cycle));
     wait_leaf_closed(leaf);
     limit_leaf(leaf, programmed, programmed);

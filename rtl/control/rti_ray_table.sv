@@ -20,28 +20,29 @@ module rti_ray_table (
   output logic [7:0]   slot_ray
 );
 
-  // write strobes, one cycle ahead of the entry
+  // write strobes, one cycle ahead of the entry, also the tile loads
   logic [7:0] write_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 8'd0;
-      ray_load <= 8'd0;
-      ray_in <= 76'd0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         write_enable[i] <= ray_apply & (hold_slot == 3'(i));
-        ray_load[i] <= ray_apply & (hold_slot == 3'(i));
-      end
-      if (ray_apply) begin
-        ray_in <= {hold_moment[55:48], hold_dir[55:48],
-                   hold_moment[47:38], hold_moment[31:22], hold_moment[15:6],
-                   hold_dir[47:38], hold_dir[31:22], hold_dir[15:6]};
       end
     end
   end
 
-  // entries
+  assign ray_load = write_enable;
+
+  // reduced ray for the tiles, straight from the hold registers
+  // The hold registers keep the ray up to the entry write, and the row registers of the top
+  // take it at that same edge, together with the load.
+  assign ray_in = {hold_moment[55:48], hold_dir[55:48],
+                   hold_moment[47:38], hold_moment[31:22], hold_moment[15:6],
+                   hold_dir[47:38], hold_dir[31:22], hold_dir[15:6]};
+
+  // entries, the void flag in the gated part
   logic [201:0] entry [8];
   logic [7:0]   slot_valid;
   logic [7:0]   slot_void;
@@ -56,33 +57,45 @@ module rti_ray_table (
     );
 
     logic [201:0] stored;
+    logic         stored_void;
 
     always_ff @(posedge entry_clk[i]) begin
       stored <= {hold_tmax, hold_axis, hold_moment, hold_dir, hold_origin};
+      stored_void <= hold_void;
     end
 
     assign entry[i] = stored;
+    assign slot_void[i] = stored_void;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 8'd0;
-      slot_void <= 8'd0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (write_enable[i]) begin
-          slot_valid[i] <= 1'b1;
-          slot_void[i] <= hold_void;
-        end
-      end
+      slot_valid <= slot_valid | write_enable;
     end
   end
 
   assign slot_ray = slot_valid & ~slot_void;
 
   // read port for the exact unit, zero for a slot without a ray
-  always_ff @(posedge clk) begin
-    ray_rd_data <= slot_valid[ray_rd_slot] ? entry[ray_rd_slot] : 202'd0;
+  logic [7:0]   read_select;
+  logic [201:0] read_word;
+  logic [201:0] read_data_inverted;
+
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      read_select[i] = slot_valid[i] & (ray_rd_slot == 3'(i));
+      read_word = read_word | (entry[i] & {202{read_select[i]}});
+    end
   end
+
+  // held inverted so that the output needs no inverter behind the flop
+  always_ff @(posedge clk) begin
+    read_data_inverted <= ~read_word;
+  end
+
+  assign ray_rd_data = ~read_data_inverted;
 
 endmodule

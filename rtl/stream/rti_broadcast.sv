@@ -13,7 +13,7 @@ module rti_broadcast (
 );
 
   logic [8:1]      stage_valid;
-  logic            array_bank;
+  logic [1:0]      array_select;
   logic            word_clk;
   logic [479:0]    word;
   logic [511:0]    bank_a;
@@ -31,8 +31,9 @@ module rti_broadcast (
     end
   end
 
+  // one select per bank, so that the bank multiplexer is a single AND-OR gate per bit
   always_ff @(posedge clk) begin
-    array_bank <= read_bank;
+    array_select <= {read_bank, !read_bank};
   end
 
   // read word register, bank select
@@ -47,7 +48,7 @@ module rti_broadcast (
   );
 
   always_ff @(posedge word_clk) begin
-    word <= array_bank ? bank_b[479:0] : bank_a[479:0];
+    word <= (bank_a[479:0] & {480{array_select[0]}}) | (bank_b[479:0] & {480{array_select[1]}});
   end
 
   // reduced triangle
@@ -84,15 +85,18 @@ module rti_broadcast (
       end
     end
 
+    // held inverted, like the delay line below
     (* keep *) always_ff @(posedge clone_clk) begin
-      clone_triangle <= reduced;
+      clone_triangle <= ~reduced;
     end
 
     assign tri_valid[row] = clone_valid;
-    assign tri_in[row] = clone_triangle;
+    assign tri_in[row] = ~clone_triangle;
   end
 
   // word delay line, cycles 3 to 9
+  // Each stage stores the complement of the one before it. The flops have only an inverted
+  // output, so a stage of the same polarity would cost an inverter on every bit.
   for (genvar stage = 3; stage <= 9; stage++) begin : g_delay
     rti_clock_gate u_delay_gate (
       .clk(clk),
@@ -105,17 +109,18 @@ module rti_broadcast (
 
     if (stage == 3) begin : g_first
       always_ff @(posedge delay_clk[stage]) begin
-        held <= word;
+        held <= ~word;
       end
     end else begin : g_next
       always_ff @(posedge delay_clk[stage]) begin
-        held <= delay[stage - 1];
+        held <= ~delay[stage - 1];
       end
     end
 
     assign delay[stage] = held;
   end
 
-  assign word_out = delay[9];
+  // stages 3, 5, 7 and 9 are inverted
+  assign word_out = ~delay[9];
 
 endmodule

@@ -30,8 +30,9 @@ module rti_cand_queue (
   logic [4:0]  read_pointer_next;
   logic        pop;
 
-  logic [3:0][DEPTH-1:0] second_select;
-  logic [479:0]     second_word;
+  logic [DEPTH-1:0] second_select;
+  logic [DEPTH-1:0] head_select;
+  logic [479:0]     head_word_inverted;
   logic [7:0]       second_mask;
   logic             second_last;
 
@@ -96,45 +97,41 @@ module rti_cand_queue (
     assign entry_last[index] = last;
   end
 
-  // head register, first word fall through
-  // The entry behind the head is selected by a registered one-hot vector, so
-  // head_pop only steers the last multiplexer in front of the head register.
-  // The vector is kept in four copies, one for each quarter of the word.
-  for (genvar part = 0; part < 4; part++) begin : g_select
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        second_select[part] <= DEPTH'(2);
-      end else begin
-        for (int index = 0; index < DEPTH; index++) begin
-          second_select[part][index] <= read_pointer_next == ((index == 0) ? 5'(DEPTH - 1) : 5'(index - 1));
-        end
-      end
-    end
-
-    always_comb begin
-      second_word[120*part +: 120] = '0;
+  // head
+  // The entry behind the head is selected by a registered one-hot vector, so head_pop only
+  // steers the last multiplexer in front of the mask and leaf-end registers. The word has no
+  // head register, because the exact unit registers it on the pop. It is read from the head
+  // entry through the flops' inverted output, which maps to fewer gates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_select <= DEPTH'(2);
+    end else begin
       for (int index = 0; index < DEPTH; index++) begin
-        second_word[120*part +: 120] = second_word[120*part +: 120] | (entry_word[index][120*part +: 120] & {120{second_select[part][index]}});
+        second_select[index] <= read_pointer_next == ((index == 0) ? 5'(DEPTH - 1) : 5'(index - 1));
       end
     end
   end
 
+  assign head_select = {second_select[0], second_select[DEPTH-1:1]};
+
   always_comb begin
+    head_word_inverted = '0;
     second_mask = '0;
     second_last = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
-      second_mask = second_mask | (entry_mask[index] & {8{second_select[0][index]}});
-      second_last = second_last | (entry_last[index] & second_select[0][index]);
+      head_word_inverted = head_word_inverted | (~entry_word[index] & {480{head_select[index]}});
+      second_mask = second_mask | (entry_mask[index] & {8{second_select[index]}});
+      second_last = second_last | (entry_last[index] & second_select[index]);
     end
   end
 
+  assign head_word = ~head_word_inverted;
+
   always_ff @(posedge clk) begin
     if (pop & (count > 5'd1)) begin
-      head_word <= second_word;
       head_mask <= second_mask;
       head_last <= second_last;
     end else if (push & (remaining == 5'd0)) begin
-      head_word <= push_word;
       head_mask <= push_mask;
       head_last <= push_last;
     end

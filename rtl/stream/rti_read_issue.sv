@@ -229,11 +229,13 @@ module rti_read_issue (
     end
   end
 
+  // Each stage stores the complement of the one before, so that no inverter sits between the
+  // flops, which have only an inverted output. Odd stages hold the complement.
   always_ff @(posedge clk) begin
-    stage_leaf <= {stage_leaf[7:1], read_leaf};
-    stage_address <= {stage_address[7:1], read_address};
-    stage_last <= {stage_last[7:1], read_last};
-    stage_epoch <= {stage_epoch[7:1], read_epoch};
+    stage_leaf <= ~{stage_leaf[7:1], read_leaf};
+    stage_address <= ~{stage_address[7:1], read_address};
+    stage_last <= ~{stage_last[7:1], read_last};
+    stage_epoch <= ~{stage_epoch[7:1], read_epoch};
   end
 
   assign tag_valid = stage_valid[8];

@@ -247,6 +247,19 @@ module rti_stream_unit_tb;
     end
   end
 
+  // SRAM write
+  // The platform's model ORs a write into the old word, which the macro does not do. The word
+  // is cleared just ahead of every write so that the model stores the written word alone.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write_fix
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      always @(negedge clk) begin
+        if (u_tri_buffer.bank_write[bank]) begin
+          u_tri_buffer.g_bank[bank].g_part[part].u_sram.u_ram.mem[u_tri_buffer.bank_address[bank]] = '0;
+        end
+      end
+    end
+  end
+
   // expected stream
   logic [511:0] triangle_word [MAX_TRIANGLES];
   bit           triangle_bank [MAX_TRIANGLES];
@@ -306,9 +319,12 @@ module rti_stream_unit_tb;
   int  transfer_index = 0;
   int  fill_gap_percent;
 
+  // the next word is offered in reset as well, where it must not be taken
   always @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= 1'b0;
+      fill_valid <= transfer_count != 0;
+      fill_data <= transfer_data[0];
+      fill_last <= transfer_last[0];
       transfer_index <= 0;
     end else begin
       automatic int index = transfer_index;
@@ -399,6 +415,26 @@ module rti_stream_unit_tb;
   endtask
 
   bit reset_seen = 1'b0;
+
+  // The SRAM output is undefined after a cycle without a read, so the read word register may
+  // take a bank's output only at the edge after that bank was read.
+  bit bank_was_read [2];
+
+  always @(posedge clk) begin
+    if (rst_n && u_broadcast.u_word_gate.enable) begin
+      if (u_broadcast.array_select != 2'b01 && u_broadcast.array_select != 2'b10) begin
+        fail($sformatf("bank select %b at the read word register", u_broadcast.array_select));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (u_broadcast.array_select[bank] && !bank_was_read[bank]) begin
+          fail($sformatf("read word register takes bank %0d, which was not read", bank));
+        end
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_was_read[bank] = u_tri_buffer.bank_read[bank];
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -601,16 +637,26 @@ module rti_stream_unit_tb;
              name, leaf_count, triangle_count, drops, leaf_rewinds, cycle);
   endtask
 
+  // a one-triangle leaf is offered during the reset and must be taken in the first cycle after it
   task automatic reset_group(int length);
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (length) @(posedge clk);
     clear_model();
+    add_transfers(1, 1'b1, 50);
+    repeat (length) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     #0.1;
-    if (port_ready !== 1'b1) begin
-      fail("fill_ready low in the cycle after a reset");
+    if (port_ready !== 1'b1 || fill_valid !== 1'b1) begin
+      fail("no transfer offered and allowed in the cycle after a reset");
+    end
+    if (head_valid !== 1'b0 || leaf_waiting !== 1'b0 || count_valid !== 1'b0) begin
+      fail("state left over after reset");
+    end
+    @(posedge clk);
+    #0.1;
+    if (transfer_index != 1) begin
+      fail("first transfer after a reset not taken");
     end
   endtask
 
@@ -785,9 +831,6 @@ module rti_stream_unit_tb;
     end
     repeat (150) @(posedge clk);
     reset_group(3);
-    if (head_valid !== 1'b0 || leaf_waiting !== 1'b0 || count_valid !== 1'b0) begin
-      fail("state left over after reset");
-    end
     for (int leaf = 0; leaf < 30; leaf++) begin
       add_transfers(pick(1, 40), 1'b1, 40);
     end
