@@ -111,7 +111,7 @@ $(TOP)/%: export EXTRA_LEFS := $(TILE)/rti_tile.lef
 $(TOP)/%: export EXTRA_LIBS := $(TILE)/rti_tile_SS.lib
 $(TOP)/%: export SCAN_GROUPS := clk 32 91 hclk 92 95
 $(TOP)/%: export PLACE_DENSITY := 0.60
-$(TOP)/%: export PLACE_TIMING_DRIVEN := 0
+$(TOP)/%: export PLACE_TIMING_DRIVEN := 1
 
 $(TOP)/1_synth.v: flow/synth.tcl flow/platform.tcl $(TOP_RTL) $(TILE)/rti_tile_SS.lib
 	$(call run,synth,env RTL_FILES="$(TOP_RTL)" BLOCK_LIBS="$(TILE)/rti_tile_SS.lib" PERIOD_PS=943 $(YOSYS) flow/synth.tcl)
@@ -150,10 +150,11 @@ flow-clean:
 	rm -rf $(TILE) $(TOP)
 
 # ci
-# The four groups run side by side under make -j 4; the top's early check waits for the tile flow,
-# whose views it reads.
+# The groups run side by side under make -j 4; the top's early check waits for the tile flow,
+# whose views it reads. The exact unit's bench takes about ten minutes to compile at each M, so
+# it is run by hand (make unit-exact) and left out of CI.
 .PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early
-ci: ci-top-function ci-tile-function ci-top-early unit
+ci: ci-top-function ci-tile-function ci-top-early unit-tile unit-stream unit-control
 
 ci-top-function:
 	signoff run signoff/rti_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/top-function

@@ -80,8 +80,10 @@ set_input_delay {*}[at_mean_arrival hclk] -max $reset_budget [get_ports hresetn]
 set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
 
 # scan ports
-# Chains 0 to 91 run on clk and 92 to 95 on hclk. The tester side keeps half a cycle each way,
-# counted from the mean arrival like the other ports of each clock.
+# Chains 0 to 91 run on clk and 92 to 95 on hclk. In shift the tester side keeps half a cycle each
+# way. At speed the chain ports are only held, and the tile chains run up to 500 um from their
+# south pins, so the tester side keeps 100 ps and the wires get the rest of the cycle. Both count
+# from the mean arrival like the other ports of each clock.
 set clk_chains {}
 set hclk_chains {}
 for {set index 0} {$index < 96} {incr index} {
@@ -95,9 +97,10 @@ foreach {clock period chains} [list clk $clk_period $clk_chains hclk $hclk_perio
   set inputs [get_ports -filter "direction == input" $chains]
   set outputs [get_ports -filter "direction == output" $chains]
   set at_clock [at_mean_arrival $clock]
-  set_input_delay {*}$at_clock -max [expr {$period / 2.0}] $inputs
+  set budget [expr {$mode eq "shift" ? $period / 2.0 : 100}]
+  set_input_delay {*}$at_clock -max $budget $inputs
   set_input_delay {*}$at_clock -min 0 $inputs
-  set_output_delay {*}$at_clock -max [expr {$period / 2.0}] $outputs
+  set_output_delay {*}$at_clock -max $budget $outputs
   set_output_delay {*}$at_clock -min 0 $outputs
 }
 
