@@ -183,6 +183,30 @@ top outline          about 195 um by 675 um (2:7 as laid, long side north to sou
 spine                about 85 um wide between the tile columns
 ==================== ===========================================================
 
+Sizes from synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+The counts below come from ``make top-synth`` (Yosys, ABC at 943 ps, flops mapped to DFFHQN before the scan swap, no buffers). The first column is the full RTL as first synthesized with this script (commit 00ea857), the second the RTL after the area work on the delay line, the queue, the ray table and the exact unit.
+
+========================================= ============ ============
+unit                                      first        current
+========================================= ============ ============
+tile (each of eight)                      9,643        9,537
+exact unit, M = 6                         34,747       23,822
+candidate queue (20 x 489 bits)           18,021       15,156
+word delay line, row clones, read word    10,508       5,279
+ray setup                                 7,759        7,797
+ray table                                 5,462        2,798
+closest-hit tracking and output buffer    4,722        3,753
+buffer, read issue, verdict, control      5,946        6,271
+top's own logic                           87,165       64,876
+whole design (eight tiles and the top)    164,309      141,172
+========================================= ============ ============
+
+Flops are 24,181 of the top's current cells. The plan's estimate of 25,000 cells for the tile was high by a factor of 2.6, and the top's 35,000 low by a factor of 1.9, mainly because every flop of the queue and the delay line is a scan flop of its own and the exact unit needs ten 16 x 16 multipliers, not six.
+
+``EXACT_MULTIPLIERS`` is 6. At 3 the exact unit has 17,500 cells and the whole design about 134,800, so 6 is the value in the accepted range that brings the design nearest the specification's 220,000 cells. The top's own logic is above the sign-off bar of 60,000 cells (1.5 times the planned 40,000) at M = 6, and is listed as open. Lowering M to pass that bar would halve the exact unit's rate, so it was not done; at M = 3 the top would have about 58,600 cells.
+
 The tile stack takes the north 476 um: four rows of 110 um with channels of at most 12 um. Tiles 0 to 3 form the west column, facing east, and tiles 4 to 7 the east column, mirrored to face west. Beside the stack bank A stands as a column of four SRAMs on the west side of the spine (mirrored, pins east) and bank B on the east side (pins west). SRAM pair *k* holds word bits 128 *k* + 127 to 128 *k*, and the pair holding the plane and ID is southmost. The channel between the SRAM columns, about 35 um, holds the read issue, the read word registers, the row clones and the verdict captures. The fill input registers sit at its north end below the ``fill_*`` pins. The south region, about 200 um tall, holds the delay line's end, the candidate queue, the exact unit, tracking, the ray setup and table near the west pins, and the AHB-Lite slave near the south pins.
 
 Clock, power and test

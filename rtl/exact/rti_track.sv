@@ -72,8 +72,9 @@ module rti_track (
   logic [31:0]      t_key;
   logic [31:0]      kept_key;
   logic             win;
-  logic             win_clk;
   logic [2:0]       win_slot;
+  logic [7:0]       slot_load;
+  logic             win_clk;
   logic [31:0]      win_t;
   logic [31:0]      win_id;
   logic             compare_gate;
@@ -86,13 +87,19 @@ module rti_track (
   assign closer = !kept_hit[track_slot] || t_key < kept_key ||
                   (t_key == kept_key && track_id < kept_id[track_slot]);
 
+  // A win is written one cycle later through the clock gate of its slot,
+  // whose enable is decoded into a register of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_gate <= 1'b0;
       win <= 1'b0;
+      slot_load <= '0;
     end else begin
       compare_gate <= track_update_next & ~track_hold_next;
       win <= track_update & ~track_hold & accept & closer;
+      for (int s = 0; s < 8; s++) begin
+        slot_load[s] <= win & (win_slot == 3'(s));
+      end
     end
   end
 
@@ -113,30 +120,32 @@ module rti_track (
     if (!rst_n) begin
       kept_hit <= '0;
     end else begin
-      if (copy) begin
-        kept_hit <= '0;
-      end
-      if (win) begin
-        kept_hit[win_slot] <= 1'b1;
-      end
+      kept_hit <= (copy ? '0 : kept_hit) | slot_load;
     end
   end
 
-  logic track_clk;
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] slot_t;
+    logic [31:0] slot_id;
 
-  rti_clock_gate u_track_gate (
-    .clk(clk),
-    .enable(win),
-    .scan_en(scan_en),
-    .gclk(track_clk)
-  );
+    rti_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_load[s]),
+      .scan_en(scan_en),
+      .gclk(slot_clk)
+    );
 
-  always_ff @(posedge track_clk) begin
-    kept_t[win_slot] <= win_t;
-    kept_id[win_slot] <= win_id;
+    always_ff @(posedge slot_clk) begin
+      slot_t <= win_t;
+      slot_id <= win_id;
+    end
+
+    assign kept_t[s] = slot_t;
+    assign kept_id[s] = slot_id;
   end
 
-  // output buffer
+  // output buffer, with the t and ID of a slot without a hit cleared on the way out
   logic             buffer_clk;
   logic [7:1]       buffer_hit;
   logic [7:1][31:0] buffer_id;
@@ -152,14 +161,46 @@ module rti_track (
   always_ff @(posedge buffer_clk) begin
     for (int s = 1; s < 8; s++) begin
       buffer_hit[s] <= kept_hit[s];
-      buffer_id[s] <= kept_hit[s] ? kept_id[s] : '0;
-      buffer_t[s] <= kept_hit[s] ? kept_t[s] : '0;
+      buffer_id[s] <= kept_id[s];
+      buffer_t[s] <= kept_t[s];
     end
   end
 
   logic [2:0] next_slot;
+  logic [3:0][7:1] pick;
+  logic [31:0] pick_id;
+  logic [31:0] pick_t;
+  logic        pick_hit;
 
   assign next_slot = res_slot + 3'd1;
+
+  // the slot after res_slot as a one-hot register, in four copies for the fanout
+  for (genvar c = 0; c < 4; c++) begin : g_pick
+    logic [7:1] bits;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n || copy) begin
+        bits <= 7'd1;
+      end else if (res_valid && res_ready) begin
+        bits <= {bits[6:1], 1'b0};
+      end
+    end
+
+    assign pick[c] = bits;
+  end
+
+  always_comb begin
+    pick_hit = 1'b0;
+    pick_id = '0;
+    pick_t = '0;
+    for (int s = 1; s < 8; s++) begin
+      pick_hit = pick_hit | (pick[0][s] & buffer_hit[s]);
+      for (int b = 0; b < 32; b++) begin
+        pick_id[b] = pick_id[b] | (pick[1 + b % 3][s] & buffer_hit[s] & buffer_id[s][b]);
+        pick_t[b] = pick_t[b] | (pick[1 + (b + 1) % 3][s] & buffer_hit[s] & buffer_t[s][b]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,9 +224,9 @@ module rti_track (
         res_t <= '0;
       end else begin
         res_slot <= next_slot;
-        res_hit <= buffer_hit[next_slot];
-        res_id <= buffer_id[next_slot];
-        res_t <= buffer_t[next_slot];
+        res_hit <= pick_hit;
+        res_id <= pick_id;
+        res_t <= pick_t;
       end
     end
   end
