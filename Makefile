@@ -47,6 +47,7 @@ $(TILE)/%: export EXTRA_LIBS :=
 $(TILE)/%: export SCAN_GROUPS := clk 0 3
 $(TILE)/%: export PLACE_DENSITY := 0.65
 $(TILE)/%: export PLACE_TIMING_DRIVEN := 1
+$(TILE)/%: export GAIN_BUFFERING := 0
 
 $(TILE)/1_synth.v: flow/synth.tcl flow/platform.tcl $(TILE_RTL)
 	$(call run,synth,env RTL_FILES="$(TILE_RTL)" BLOCK_LIBS="" PERIOD_PS=943 $(YOSYS) flow/synth.tcl)
@@ -112,6 +113,7 @@ $(TOP)/%: export EXTRA_LIBS := $(TILE)/rti_tile_SS.lib
 $(TOP)/%: export SCAN_GROUPS := clk 32 91 hclk 92 95
 $(TOP)/%: export PLACE_DENSITY := 0.60
 $(TOP)/%: export PLACE_TIMING_DRIVEN := 1
+$(TOP)/%: export GAIN_BUFFERING := 1
 
 $(TOP)/1_synth.v: flow/synth.tcl flow/platform.tcl $(TOP_RTL) $(TILE)/rti_tile_SS.lib
 	$(call run,synth,env RTL_FILES="$(TOP_RTL)" BLOCK_LIBS="$(TILE)/rti_tile_SS.lib" PERIOD_PS=943 $(YOSYS) flow/synth.tcl)

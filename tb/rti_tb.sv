@@ -768,6 +768,194 @@ module rti_tb;
       end
       for (int k = 0; k < 10; k++) add(miss_triangle(4 * k + 3, base + 100 + k), 0);
     endfunction
+
+    // values along a lead axis, a second axis and the third one
+    function point_t place(int lead, int other, real along, real across, real normal);
+      real value [3];
+      value[lead] = along;
+      value[other] = across;
+      value[3 - lead - other] = normal;
+      return point(value[0], value[1], value[2]);
+    endfunction
+
+    // an edge (along, across) with lead x across - other x along = 1, its largest part in [2^14, 2^15)
+    function bit unit_edge(longint lead, longint other, output longint along, output longint across);
+      longint r0;
+      longint r1;
+      longint s0;
+      longint s1;
+      longint t0;
+      longint t1;
+      longint quotient;
+      longint swap;
+      r0 = lead;
+      r1 = other;
+      s0 = 1;
+      s1 = 0;
+      t0 = 0;
+      t1 = 1;
+
+      // extended euclid
+      while (r1 != 0) begin
+        quotient = r0 / r1;
+        swap = r0 - quotient * r1;
+        r0 = r1;
+        r1 = swap;
+        swap = s0 - quotient * s1;
+        s0 = s1;
+        s1 = swap;
+        swap = t0 - quotient * t1;
+        t0 = t1;
+        t1 = swap;
+      end
+      if (r0 != 1) return 0;
+      for (int k = -3; k <= 3; k++) begin
+        longint size;
+        along = k * lead - t0;
+        across = k * other + s0;
+        size = (along < 0) ? -along : along;
+        if (size >= 16384 && size < 32768 && (across < 0 ? -across : across) < size) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Each ray lies in the plane x_p = c and meets an edge of that plane at a small angle, with d x e of one
+    // mantissa unit along p, so only the cross product along p splits the two triangles on the edge. That is
+    // axis j for rays led by the axis before p and axis i for the others. Every edge line is kept exact,
+    // because the ray passes within 2^-14 of both ends of the edge. A draw that meets the triangles of
+    // another slot is drawn again.
+    function void crossing_leaf(int unsigned base);
+      logic [511:0] pair [8][2];
+      bit placed [8];
+      for (int s = 0; s < 8; s++) begin
+        placed[s] = 0;
+        for (int attempt = 0; attempt < 12 && !placed[s]; attempt++) begin
+          int plane;
+          int lead;
+          int other;
+          longint lead_step;
+          longint other_step;
+          longint along;
+          longint across;
+          real scale;
+          real level;
+          point_t centre;
+          point_t edge_step;
+          point_t ray_origin;
+          point_t ray_dir;
+          int flip;
+          plane = $urandom_range(2);
+          lead = ($urandom_range(3) != 0) ? (plane + 1) % 3 : (plane + 2) % 3;
+          other = 3 - plane - lead;
+          do begin
+            lead_step = $urandom_range(32767, 16384);
+            other_step = $urandom_range(lead_step - 1, 1);
+          end while (!unit_edge(lead_step, other_step, along, across));
+          if ($urandom_range(1)) begin
+            lead_step = -lead_step;
+            across = -across;
+          end
+          if ($urandom_range(1)) begin
+            other_step = -other_step;
+            along = -along;
+          end
+          if ($urandom_range(1)) begin
+            along = -along;
+            across = -across;
+          end
+
+          // the ray meets the edge at its middle c e_p, with t = 1
+          scale = 2.0 ** ($urandom_range(24) - 12.0);
+          level = ($urandom_range(1) ? 16384.0 : -16384.0) * scale;
+          ray_origin = place(lead, other, -scale * lead_step, -scale * other_step, level);
+          ray_dir = place(lead, other, scale * lead_step, scale * other_step, 0.0);
+          centre = place(lead, other, 0.0, 0.0, level);
+          edge_step = place(lead, other, scale * along, scale * across, 0.0);
+          flip = $urandom_range(1);
+          pair[s][0] = triangle(plus(centre, edge_step, -1.0), plus(centre, edge_step), place(lead, other, 0.0, 0.0, 2.0 * level),
+                                base + 2 * s + flip);
+          pair[s][1] = triangle(plus(centre, edge_step), plus(centre, edge_step, -1.0), place(lead, other, 0.0, 0.0, 0.5 * level),
+                                base + 2 * s + 1 - flip);
+          scene[s] = model_ray(fp_vector(ray_origin), fp_vector(ray_dir), INFINITY);
+          placed[s] = 1;
+          for (int r = 0; r < s; r++)
+            if (placed[r])
+              for (int k = 0; k < 2; k++)
+                if (model_exact(scene[s], pair[r][k][479:0]).hit || model_exact(scene[r], pair[s][k][479:0]).hit) placed[s] = 0;
+          if (placed[s]) place_ray(s, ray_origin, ray_dir, INFINITY);
+        end
+        if (!placed[s]) place_ray(s, point(0.0, 0.0, 0.0), point(0.0, 0.0, 0.0), INFINITY);
+      end
+
+      for (int s = 0; s < 8; s++)
+        if (placed[s]) begin
+          int hits;
+          hits = model_exact(scene[s], pair[s][0][479:0]).hit + model_exact(scene[s], pair[s][1][479:0]).hit;
+          if (hits != 1) fail($sformatf("test construction: slot %0d hits %0d triangles on its edge", s, hits));
+          add(pair[s][0]);
+          add(pair[s][1]);
+        end
+    endfunction
+
+    // Rays along an axis k onto a right triangle across it, with every operand of t = (Z - o_k) / d_k exact.
+    // The cases set n.o against the offset from far below to far above, with n.o of a few units, with heavy
+    // cancellation and with quotients on a rounding midpoint.
+    function void numerator_leaf(int unsigned base);
+      logic [511:0] target [8];
+      for (int s = 0; s < 8; s++) begin
+        int k;
+        int pick;
+        real first;
+        real second;
+        real sense;
+        real origin_k;
+        real level;
+        real leg;
+        real width;
+        point_t corner [3];
+        k = s % 3;
+        first = ((s / 3 == 1) ? -1.0 : 1.0) * 2.0 ** 20;
+        second = ((s / 3 == 2) ? -1.0 : 1.0) * 2.0 ** 20;
+        first = first + ((first < 0.0) ? -64.0 : 64.0) * $urandom_range(255);
+        second = second + ((second < 0.0) ? -64.0 : 64.0) * $urandom_range(255);
+        sense = $urandom_range(1) ? 1.0 : -1.0;
+        pick = $urandom_range(99);
+        if (pick < 40) begin
+          // plane far beyond the origin, t on or next to a midpoint
+          origin_k = 64.0 * (($urandom_range(2) == 0) ? $urandom_range(3, 1) : $urandom_range(8191, 1));
+          if ($urandom_range(1)) origin_k = -origin_k;
+          level = sense * 128.0 * $urandom_range(16777215, 8388608);
+        end else if (pick < 60) begin
+          // both terms of the same size
+          origin_k = 64.0 * $urandom_range(1023, 1) * ($urandom_range(1) ? 1.0 : -1.0);
+          level = origin_k + sense * 64.0 * $urandom_range(1023, 1);
+        end else if (pick < 80) begin
+          // a few units apart, so that most leading bits cancel
+          origin_k = 64.0 * $urandom_range(8191, 4096) * ($urandom_range(1) ? 1.0 : -1.0);
+          level = origin_k + sense * 64.0 * $urandom_range(3, 1);
+        end else begin
+          // plane through or next to the world origin, with n.o the upper term
+          origin_k = -sense * 64.0 * $urandom_range(8191, 1024);
+          level = (($urandom_range(1) ? 1.0 : -1.0)) * 64.0 * $urandom_range(3, 0);
+        end
+        place_ray(s, turned(k, origin_k, first, second), turned(k, sense * 2.0 ** ($urandom_range(12) - 6.0), 0.0, 0.0), INFINITY);
+
+        // legs of 2^20 and of m x 2^6 give a normal of m x 2^26 without rounding
+        leg = 2.0 ** 20;
+        width = 64.0 * (($urandom_range(1) ? 16384.0 : $urandom_range(16383, 8192)));
+        corner[0] = turned(k, level, first - leg / 4.0, second - width / 4.0);
+        corner[1] = turned(k, level, first + 0.75 * leg, second - width / 4.0);
+        corner[2] = turned(k, level, first - leg / 4.0, second + 0.75 * width);
+        if ($urandom_range(1)) target[s] = triangle(corner[0], corner[1], corner[2], base + s);
+        else target[s] = triangle(corner[0], corner[2], corner[1], base + s);
+      end
+
+      for (int s = 0; s < 8; s++)
+        for (int r = 0; r < 8; r++)
+          if (model_exact(scene[s], target[r][479:0]).hit != (r == s))
+            fail($sformatf("test construction: slot %0d %s the triangle aimed at slot %0d", s, (r == s) ? "misses" : "hits", r));
+      for (int s = 0; s < 8; s++) add(target[s]);
+    endfunction
   endclass
 
   traffic_c traffic = new();
@@ -1847,6 +2035,22 @@ module rti_tb;
     wait_rays();
     traffic.push_leaf();
     wait_done();
+
+    // ties decided by the second cross product, and by the first
+    for (int round = 0; round < 12; round++) begin
+      traffic.crossing_leaf(200000 + 100 * round);
+      wait_rays();
+      traffic.push_leaf();
+      wait_done();
+    end
+
+    // numerator alignment and rounding
+    for (int round = 0; round < 16; round++) begin
+      traffic.numerator_leaf(300000 + 100 * round);
+      wait_rays();
+      traffic.push_leaf();
+      wait_done();
+    end
     check_counters();
   endtask
 

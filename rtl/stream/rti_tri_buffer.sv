@@ -24,6 +24,9 @@ module rti_tri_buffer (
 
   logic         transfer;
   logic [7:0]   port_address;
+  logic [7:0]   port_step;
+  logic         port_at_zero;
+  logic         port_at_top;
   logic         port_bank;
   logic         port_end;
 
@@ -56,17 +59,25 @@ module rti_tri_buffer (
 
   // leaf bookkeeping at the port
   assign transfer = fill_valid & fill_ready;
-  assign port_end = fill_last | (port_address == 8'd255);
+  // The next address and its flags are kept in registers, so that fill_valid and fill_last,
+  // which arrive late in the cycle, only select between them.
+  assign port_end = fill_last | port_at_top;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_address <= 8'd0;
+      port_step <= 8'd1;
+      port_at_zero <= 1'b1;
+      port_at_top <= 1'b0;
       port_bank <= 1'b0;
       fill_first <= 1'b0;
     end else begin
-      fill_first <= transfer & (port_address == 8'd0);
+      fill_first <= transfer & port_at_zero;
       if (transfer) begin
-        port_address <= port_end ? 8'd0 : port_address + 8'd1;
+        port_address <= port_end ? 8'd0 : port_step;
+        port_step <= port_end ? 8'd1 : port_step + 8'd1;
+        port_at_zero <= port_end;
+        port_at_top <= !port_end & (port_step == 8'd255);
         port_bank <= port_bank ^ port_end;
       end
     end
