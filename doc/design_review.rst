@@ -102,7 +102,7 @@ Second review
      - ``hresetn`` used as a synchronous reset but bounded only by ``set_max_delay``: a release 1.25 ns after the edge plus 1.5 ns of reset tree misses the 2.5 ns period, and part of the slave leaves reset a cycle late.
      - medium
      - ``hresetn`` is an ``hclk`` input with the AHB budget, so setup and hold to every slave register are checked. Only its path into the ``clk`` synchronizer is bounded by ``set_max_delay``.
-     - sign-off timing in ``func``; ``reset_hclk``
+     - placed top timing (run top4: setup and hold reported into the slave registers); ``reset_hclk``
    * - S5
      - After ``rst_n`` alone a one-triangle leaf could start with the reset mask and t-min before the settings copy arrived.
      - medium

@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 # keep the signal nets that reach an SRAM pin
 # Every other net is removed from this copy, so the trial routes only the SRAM pins and their
 # neighbours in the channel. The clock is left to the clock tree stage.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 set kept 0
 set removed 0
 foreach net [$block getNets] {

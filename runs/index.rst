@@ -26,3 +26,53 @@ Each run that decided something has a record beside this table. Figures are at S
      - -
      - -
      - 1,447 (cells)
+   * - `top_size <top_size.rst>`_
+     - cea7a60
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 64,432 cells (sign-off count)
+   * - `top_placed <top_placed.rst>`_ (top3)
+     - cea7a60
+     - top
+     - placement
+     - -90.9
+     - -0.59
+     - not timed
+     - -
+     - -
+     - 48,007 (56%)
+   * - `top_placed <top_placed.rst>`_ (top4)
+     - f7e537b
+     - top
+     - placement
+     - -41.5
+     - -0.15
+     - not timed
+     - -
+     - -
+     - 48,021 (56%)
+   * - tile placement (``make tile-timing``)
+     - f7e537b
+     - tile
+     - placement
+     - +54.5
+     - 0
+     - not timed
+     - -
+     - -
+     - 1,447 (60%)
+   * - `sram_access <sram_access.rst>`_
+     - f7e537b
+     - top (SRAM nets)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -

@@ -1,7 +1,7 @@
 Size of the top's own logic
 ===========================
 
-Run ``top-size`` on the working tree that became commit @SIZE_COMMIT@: ``make top-synth``, then ``signoff run signoff/rti_top.toml --only size``.
+Run ``top-size`` on the working tree that became commit cea7a60: ``make top-synth``, then ``signoff run signoff/rti_top.toml --only size``.
 
 ::
 
