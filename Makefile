@@ -80,6 +80,7 @@ $(TILE)/%: export INPUT_STAGE :=
 # Hold inside the tile reads 4 to 6 ps worse flat than alone, so the tile keeps that margin.
 $(TILE)/%: export HOLD_MARGIN := 6
 $(TILE)/%: export HOLD_BUFFER_PERCENT := 20
+$(TILE)/%: export HOLD_DELAY_CELLS := 0
 $(TILE)/%: export CTS_SETUP_REPAIR := 1
 $(TILE)/%: export GRT_HOLD_REPAIR := 1
 $(TILE)/%: export GRT_INCREMENTAL := 1
@@ -103,7 +104,7 @@ $(TILE)/6_scan.odb: $(TILE)/5_pdn.odb $(call stamp,flow/platform.tcl flow/scan_s
 $(TILE)/7_global.odb: $(TILE)/6_scan.odb $(call stamp,flow/platform.tcl flow/global_place.tcl)
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(TILE)/8_stitch.odb: $(TILE)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl)
+$(TILE)/8_stitch.odb: $(TILE)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl flow/scan_lib.tcl)
 	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
 $(TILE)/9_placed.odb: $(TILE)/8_stitch.odb $(call stamp,flow/platform.tcl flow/detail_place.tcl)
@@ -181,10 +182,11 @@ $(TOP)/%: export CLOCK_BALANCE := 1
 $(TOP)/%: export CLOCK_STRUCTURE := 1
 $(TOP)/%: export INPUT_STAGE := u_tri_buffer/u_fill_stage
 $(TOP)/%: export HOLD_MARGIN := 3
-# After the tree about 23,500 endpoints of the top miss hold at FF, most of them scan links by a few
-# ps. Hold repair is held to about 3% of the cells, which takes the worst of them, and the rest are
-# listed as open.
+# With the chains stitched within clock groups after the tree, about 2,400 endpoints of the top miss
+# hold at FF before repair (placement parasitics), which takes about 1,600 cells with the delay
+# cells freed. The limit of 3% of the cells leaves room over that.
 $(TOP)/%: export HOLD_BUFFER_PERCENT := 3
+$(TOP)/%: export HOLD_DELAY_CELLS := 1
 # setup is repaired once, on global-route parasitics, because a pass after the tree takes ten minutes
 $(TOP)/%: export CTS_SETUP_REPAIR := 0
 # Hold repair under incremental global routing ran for over half an hour on the top without ending.
@@ -216,7 +218,7 @@ $(TOP)/6_scan.odb: $(TOP)/5_pdn.odb $(call stamp,flow/platform.tcl flow/scan_swa
 $(TOP)/7_global.odb: $(TOP)/6_scan.odb $(call stamp,flow/platform.tcl flow/global_place.tcl)
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(TOP)/8_stitch.odb: $(TOP)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl)
+$(TOP)/8_stitch.odb: $(TOP)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl flow/scan_lib.tcl)
 	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
 $(TOP)/9_placed.odb: $(TOP)/8_stitch.odb $(call stamp,flow/platform.tcl flow/detail_place.tcl)
@@ -225,7 +227,7 @@ $(TOP)/9_placed.odb: $(TOP)/8_stitch.odb $(call stamp,flow/platform.tcl flow/det
 $(TOP)/reports/timing_placed.rpt: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/timing_report.tcl)
 	$(call run,timing,$(OPENROAD) flow/timing_report.tcl)
 
-$(TOP)/10_cts.odb: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/cts.tcl flow/clock_top.tcl flow/clock_report.tcl flow/clock_balance.tcl constraints/rti_top.sdc)
+$(TOP)/10_cts.odb: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/cts.tcl flow/clock_top.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_lib.tcl flow/scan_restitch.tcl constraints/rti_top.sdc)
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(TOP)/11_grt.odb: $(TOP)/10_cts.odb $(call stamp,flow/platform.tcl flow/global_route.tcl)

@@ -1,21 +1,27 @@
 # leaf balancing after the tree
 # The tree builder hangs clock gates on a tree of their own and leaves their branches up to about
-# 100 ps apart, which breaks hold on most scan paths. Each leaf net is therefore measured at the
-# slow corner and brought up to the latest leaf of its clock by buffers ahead of its driver. A
-# hardened block counts with its own insertion delay from its timing view.
+# 100 ps apart, which breaks hold on most scan paths. Each group of registers is therefore measured
+# at every corner of the session and brought up to the latest group of its clock by buffers ahead
+# of its driver. A branch of delay buffers scales with the cells and a branch of wire does not, so a
+# group gets only as many buffers as every corner asks for. A hardened block counts with its own
+# insertion delay from its timing view at each corner.
 
-# {cell insertion} of each hardened block's timing view
-proc block_insertion {lib_files} {
+source /opt/signoff/sdc.tcl
+
+# {cell {corner insertion}} of each hardened block's timing views, named for the slow corner
+proc block_insertion {lib_files corners} {
   set found [dict create]
   foreach lib_file $lib_files {
-    set file [open $lib_file]
-    set text [read $file]
-    close $file
-    if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]
-        || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-      error "$lib_file has no cell with a max_clock_tree_path"
+    foreach corner $corners {
+      set file [open [string map [list _SS.lib _$corner.lib] $lib_file]]
+      set text [read $file]
+      close $file
+      if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]
+          || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+        error "$lib_file at $corner has no cell with a max_clock_tree_path"
+      }
+      dict set found $cell $corner $insertion
     }
-    dict set found $cell $insertion
   }
   return $found
 }
@@ -39,12 +45,15 @@ proc gate_above {net} {
   }
 }
 
-# {clock {group {arrivals pins}}} over the register and block clock pins
-# A group is the clock gate above its registers, else their leaf net.
+# {clock {group {{corner arrivals} pins}}} over the register and block clock pins, in ps
+# A group is the clock gate above its registers, else their leaf net. Each arrival is the mean of
+# the early and late latency at the pin, at each corner.
 proc group_arrivals {block_insertion} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set groups [dict create]
+  set arrivals [dict create]
+  set pins [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -54,7 +63,7 @@ proc group_arrivals {block_insertion} {
       set extra [dict get $block_insertion $name]
     } elseif {[regexp {^(SDF|DFF)} $name]} {
       set iterm [$inst findITerm CLK]
-      set extra 0.0
+      set extra {}
     } else {
       continue
     }
@@ -69,14 +78,26 @@ proc group_arrivals {block_insertion} {
       set group [list leaf [$net getName]]
     }
     set pin [$inst getName]/[[$iterm getMTerm] getName]
-    set arrival [get_property [sta::find_pin $pin] arrival_max_rise]
-    lappend arrivals($clock,$group) [expr {$arrival + $extra}]
-    lappend pins($clock,$group) $pin
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set latencies [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $latencies $clock]} {
+      error "$pin has no latency of $clock"
+    }
+    dict for {corner seconds} [dict get $latencies $clock] {
+      set offset [expr {[dict exists $extra $corner] ? [dict get $extra $corner] : 0.0}]
+      dict lappend arrivals [list $clock $group $corner] [expr {$seconds * 1e12 + $offset}]
+    }
+    dict lappend pins [list $clock $group] $pin
   }
-  foreach key [lsort [array names arrivals]] {
-    set clock [lindex [split $key ,] 0]
-    set group [join [lrange [split $key ,] 1 end] ,]
-    dict set groups $clock $group [list $arrivals($key) $pins($key)]
+  dict for {key group_pins} $pins {
+    lassign $key clock group
+    set by_corner [dict create]
+    dict for {corner_key values} $arrivals {
+      if {[lrange $corner_key 0 1] eq $key} {
+        dict set by_corner [lindex $corner_key 2] $values
+      }
+    }
+    dict set groups $clock $group [list $by_corner $group_pins]
   }
   return $groups
 }
@@ -116,35 +137,75 @@ set ::port_lead 0.0
 # one round: returns the number of buffers added
 # An early gate gets its delay ahead of its clock pin, and an early leaf ahead of its own clock pins
 # alone, so that no other group on the same net moves. Each buffer is taken a little slower than
-# it is (BUFx2 into a gate about 24 ps, BUFx4 into a leaf about 30 ps at SS), so that the rounds
-# approach the latest group from below instead of passing it, and a group less than one buffer
-# early is left.
+# it is (BUFx2 into a gate about 24 ps, BUFx4 into a leaf about 30 ps at SS, and the slow figure
+# times the ratio of the latest groups at the other corners), so that the rounds approach the
+# latest group from below instead of passing it. A group gets the smallest count that any corner
+# asks for, and a group less than one buffer early at any corner is left.
 proc balance_round {block_insertion tolerance} {
   set block [ord::get_db_block]
   set added 0
   dict for {clock groups} [group_arrivals $block_insertion] {
     set means [dict create]
     dict for {group entry} $groups {
-      dict set means $group [mean [lindex $entry 0]]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
-    puts [format "%s: %d groups, latest %.1f ps, spread of group means %.1f ps" $clock [dict size $means] $target $spread]
-    dict for {group arrival} $means {
-      lassign $group kind name
-      set goal $target
-      if {$kind eq "gate" && $name in $::early_gates} {
-        set goal [expr {$target - $::port_lead}]
+      dict for {corner values} [lindex $entry 0] {
+        dict set means $corner $group [mean $values]
       }
-      set step [expr {$kind eq "gate" ? 26.0 : 34.0}]
-      set count [expr {int(($goal - $arrival) / $step)}]
-      if {$goal - $arrival <= $tolerance || $count == 0} continue
+    }
+    # The latest group sets the target, and the input port gates stand PORT_LEAD (scaled to the
+    # corner) ahead of it: where one of them is itself the latest, the others are brought up to
+    # PORT_LEAD past it, since balancing only adds delay.
+    set targets [dict create]
+    set leads [dict create]
+    dict for {corner corner_means} $means {
+      set target [tcl::mathfunc::max {*}[dict values $corner_means]]
+      dict set targets $corner $target
+      set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $corner_means]]}]
+      puts [format "%s %s: %d groups, latest %.1f ps, spread of group means %.1f ps" $clock $corner \
+        [dict size $corner_means] $target $spread]
+    }
+    set slow ""
+    dict for {corner target} $targets {
+      if {$slow eq "" || $target > [dict get $targets $slow]} {
+        set slow $corner
+      }
+    }
+    dict for {corner corner_means} $means {
+      set lead [expr {$::port_lead * [dict get $targets $corner] / [dict get $targets $slow]}]
+      set latest_early ""
+      dict for {group arrival} $corner_means {
+        if {[lindex $group 0] eq "gate" && [lindex $group 1] in $::early_gates
+            && ($latest_early eq "" || $arrival > $latest_early)} {
+          set latest_early $arrival
+        }
+      }
+      if {$latest_early ne ""} {
+        dict set targets $corner [expr {max([dict get $targets $corner], $latest_early + $lead)}]
+      }
+      dict set leads $corner $lead
+    }
+    dict for {group entry} $groups {
+      lassign $group kind name
+      set count ""
+      dict for {corner target} $targets {
+        set scale [expr {$target / [dict get $targets $slow]}]
+        set goal $target
+        if {$kind eq "gate" && $name in $::early_gates} {
+          set goal [expr {$target - [dict get $leads $corner]}]
+        }
+        set step [expr {($kind eq "gate" ? 26.0 : 34.0) * $scale}]
+        set early [expr {$goal - [dict get $means $corner $group]}]
+        set corner_count [expr {$early <= $tolerance * $scale ? 0 : int($early / $step)}]
+        if {$count eq "" || $corner_count < $count} {
+          set count $corner_count
+        }
+      }
+      if {$count == 0} continue
       if {$kind eq "gate"} {
         set inst [$block findInst $name]
         set loads [list $name/CLK]
         set cell BUFx2_ASAP7_75t_L
       } else {
-        set loads [lindex [dict get $groups $group] 1]
+        set loads [lindex $entry 1]
         set inst [[driver_of [$block findNet $name]] getInst]
         set cell BUFx4_ASAP7_75t_L
       }

@@ -13,22 +13,31 @@ proc view_insertion {lib_file} {
   return $insertion
 }
 
-proc group_of {iterm} {
-  set net [$iterm getNet]
+# the clock gate, clone or gate-depth buffer above a clock net through buffers, or ""
+proc gate_depth_cell {net} {
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return "none"
+      return ""
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]] || [string match clk_ungated_* [$inst getName]]} {
-      return [regsub {_clone[0-9]+$} [$inst getName] ""]
+      return [$inst getName]
     }
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return "none"
+      return ""
     }
     set net [lindex [input_nets $inst] 0]
   }
+}
+
+# the gate group of a clock pin, clones counted with their gate
+proc group_of {iterm} {
+  set cell [gate_depth_cell [$iterm getNet]]
+  if {$cell eq ""} {
+    return "none"
+  }
+  return [regsub {_clone[0-9]+$} $cell ""]
 }
 
 proc clock_report {label tile_lib} {

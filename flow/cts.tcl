@@ -95,15 +95,23 @@ if {$::env(CLOCK_STRUCTURE)} {
 }
 if {$::env(CLOCK_BALANCE)} {
   source flow/clock_balance.tcl
-  set insertion [block_insertion $::env(EXTRA_LIBS)]
+  set insertion [block_insertion $::env(EXTRA_LIBS) $corners]
   set ::early_gates [input_port_gates]
   set ::port_lead 25.0
   puts "input port gates, balanced $::port_lead ps early: $::early_gates"
   for {set round 0} {$round < 5} {incr round} {
-    puts "balancing added [balance_round $insertion 10] buffers"
+    set added [balance_round $insertion 10]
+    puts "balancing added $added buffers"
+    if {$added == 0} break
     estimate_parasitics -placement
   }
   balance_round $insertion 1000
+}
+
+# scan chains within the clock groups of the built tree
+if {$::env(CLOCK_STRUCTURE)} {
+  source flow/scan_restitch.tcl
+  restitch_chains $::env(SCAN_GROUPS) clk $out_dir
 }
 
 # port budgets from the built tree
@@ -125,6 +133,11 @@ if {$::env(CTS_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 10 -max_passes 200 -repair_tns 100
 }
 unset_dont_touch [data_port_buffers]
+# The delay cells HB1xp67 to HB4xp67, which the platform bars with the other weak cells, give a
+# hold fix in one cell where buffers take three or four.
+if {$::env(HOLD_DELAY_CELLS)} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+}
 # hold repair stops with an error at its buffer limit, which is a planned end here
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "hold repair stopped: $message"

@@ -7,37 +7,7 @@ read_timing_libs SS {*}$::env(EXTRA_LIBS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_length 512
-
-# a register that samples, within eight cells, a signal launched by another clock or an asynchronous port
-proc samples_other_domain {inst clock} {
-  set frontier [list [[$inst findITerm D] getNet]]
-  set seen {}
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach bterm [$net getBTerms] {
-        set port [$bterm getName]
-        if {$port eq "rst_n" || ($port eq "hresetn" && $clock ne "hclk")} {
-          return 1
-        }
-      }
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} continue
-      set source [$driver getInst]
-      if {[$source findITerm CLK] ne "NULL" && ![string match ICG* [[$source getMaster] getName]]} {
-        if {[clock_root [$source findITerm CLK]] ne $clock} {
-          return 1
-        }
-        continue
-      }
-      lappend next {*}[input_nets $source]
-    }
-    set frontier $next
-  }
-  return 0
-}
+source flow/scan_lib.tcl
 
 # scan flops by clock
 set flops {}
@@ -88,63 +58,9 @@ foreach {clock first last} $::env(SCAN_GROUPS) {
       lappend chain_flops [lindex $entry 0]
     }
 
-    # A chain must not end on a synchronizer's first stage, so the last other flop moves to the end.
-    if {[samples_other_domain [lindex $chain_flops end] $clock]} {
-      for {set i [expr {[llength $chain_flops] - 2}]} {$i >= 0} {incr i -1} {
-        if {![samples_other_domain [lindex $chain_flops $i] $clock]} break
-      }
-      if {$i < 0} {
-        error "chain $chain of $clock holds synchronizer stages only"
-      }
-      set moved [lindex $chain_flops $i]
-      puts $report "chain [expr {$first + $chain}] would end on [[lindex $chain_flops end] getName], [$moved getName] moved to its end"
-      set chain_flops [concat [lreplace $chain_flops $i $i] [list $moved]]
-    }
-
-    # stitch scan_in to SI, QN to SI, and QN to scan_out
     set index [expr {$first + $chain}]
-    set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      error "scan ports of chain $index missing"
-    }
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_in\[$index\]"]
-      $scan_in connect $net
-    }
-    foreach inst $chain_flops {
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} {
-        $si disconnect
-      }
-      $si connect $net
-      set qn [$inst findITerm QN]
-      set net [$qn getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $qn connect $net
-      }
-    }
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-      $scan_out disconnect
-      set ties {}
-      foreach iterm [$old getITerms] {
-        lappend ties [$iterm getInst]
-        if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          set ties {}
-          break
-        }
-      }
-      if {[llength $ties] && ![llength [$old getBTerms]]} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-      }
-    }
-    $scan_out connect $net
+    set chain_flops [end_off_synchronizer $chain_flops $clock $index $report]
+    stitch_chain $index $chain_flops
 
     puts $report [format "chain %2d  %-5s  %4d flops  %4d inversions  first %s  last %s" $index $clock \
       [llength $chain_flops] [llength $chain_flops] [[lindex $chain_flops 0] getName] [[lindex $chain_flops end] getName]]
