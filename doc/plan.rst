@@ -216,10 +216,16 @@ The tile stack takes the north 297 um: four rows of 71 um with channels of 4.32 
 Clock, power and test
 ---------------------
 
-``clk`` enters on the west edge at the channel between tile rows 1 and 2. The tree is built from that pin by the tree builder with a BUFx12 root, BUFx4 to BUFx12 stages and its wires estimated on M5, where they run. The tile's own tree, from its pin through its clock gates to any flop, is held to about 200 ps, and the top is balanced to the tiles' flops, so insertion is at most 595 ps and skew at most 100 ps over both levels, measured flat. Port registers lie within 30 ps of the mean arrival.
+``clk`` enters on the west edge level with the gap between the tile stack and the south region. Its tree is laid by the flow from the floorplan (``flow/clock_top.tcl``), not by the tree builder alone:
 
-The tree builder gives every clock gate a subtree of its own and leaves them unbalanced (the run record "Top clock tree" gives the figures). After the tree, each clock gate and each ungated leaf net is therefore measured at SS and brought up to the latest group by buffers ahead of its clock pins (a BUFx2 before a gate, a BUFx4 before a leaf's own registers), never more than the lateness. A tile counts with the insertion delay of its timing view. The SRAM clock pins are taken off before the tree, which would otherwise give them a macro tree of their own, and are joined to the nearest register leaf, so that they are clocked with the registers that drive their inputs and the 50 ps input hold is met by hold buffers in the channel.
+- a trunk of two BUFx16f from the pin to a root tap in the spine at the same height;
+- north, a two-level split up the spine channel to one row tap and one channel tap beside each tile row; the row tap drives its two tiles' clock pins and its SRAM pair directly, and the channel tap the top's own registers in the spine channel of that row;
+- south, an H-tree of three levels over the south region to 16 area taps;
+- every top clock gate at the centroid of its registers, cloned where they spread over more than 50 um (454 clones), each gate, clone and gate-depth buffer of the ungated registers hung on the channel tap of its row or the nearest area tap;
+- the tree builder below the taps and gates only, with no delay chain at any root, and its wires estimated on M5, where they run. The trunk, the branches and the taps' nets are routed on M6 and M7 at double width and spacing.
 
-The tile grid has M1 rails, M2 followpins and M5 straps, with its supply pins on M5. The top adds M6 and M7 straps, a macro grid of M5 over the SRAMs' M4 stripes, and M8 and M9 for power alone. The static drop of 3% is shared as 1.0% inside the tile and 2.0% in the top, with each SRAM at 1.5 mW.
+After the tree each gate group (a gate or clone and its registers, or an ungated leaf) is measured at SS and at FF and brought up to the latest group by buffers ahead of its clock pins (a BUFx2 before a gate, a BUFx4 before a leaf's own registers). A group gets the smallest count that either corner asks for, since a branch of buffers and a branch of wire scale differently between the corners. The gates whose registers mostly take input ports are held 25 ps (at SS) ahead of the others, because an input's hold is timed from the mean arrival with no minimum delay. A tile counts with the insertion delay of its timing view. The tile's own tree, from its pin through its clock gates to any flop, is about 180 ps at SS. Over both levels, measured flat, insertion is at most 595 ps (540 ps at placement), skew at most 60 ps, and the gate groups' means lie within 30 ps. Registers on port paths lie within 30 ps of the mean arrival, which the input port gates' lead of 25 ps nearly fills; sign-off's port skew check bounds them at 47 ps (5% of the period).
 
-Every flop is scanned in chains of at most 512 flops that never mix clocks, stitched by placement. Clock gates are ICG cells behind ``rti_clock_gate``, with ``scan_en`` as test enable, and every gate enable comes from a register.
+The tile grid has M1 rails, M2 followpins and M5 straps, with its supply pins on M5. The top adds M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um), a macro grid of M5 over the SRAMs' M4 stripes, and M8 and M9 straps of 1.6 um every 10.8 um for power alone. The tiles' M5 pins are joined from the M6 straps. The top is fed only from bumps on M9, the kit's top routing layer: each rail has a 16 um bump every 50 um in both directions, VSS offset by half a pitch from VDD, and a bump feeds each M9 strap of its net under the pad (``scripts/bump_sources.tcl`` writes them into the top's sign-off configuration). The static drop of 3% per rail is shared as 1.0% inside the tile, fed at its M5 pins, and 2.0% in the top from the bumps with every tile's power included, with each SRAM at 1.5 mW.
+
+Every flop is scanned in chains of at most 512 flops that never mix clocks. The tile's chains and the top's ``hclk`` chains are stitched by placement after global placement. The top's ``clk`` chains are stitched again after the tree: the flops are ordered by the gate, clone or gate-depth buffer above them, then by leaf, so that the two flops of a scan link share their clock path down to a leaf wherever they can, and the 60 chains are cut from that order. Clock gates are ICG cells behind ``rti_clock_gate``, with ``scan_en`` as test enable, and every gate enable comes from a register.

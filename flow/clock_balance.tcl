@@ -151,9 +151,10 @@ proc balance_round {block_insertion tolerance} {
         dict set means $corner $group [mean $values]
       }
     }
-    # The latest group sets the target, and the input port gates stand PORT_LEAD (scaled to the
-    # corner) ahead of it: where one of them is itself the latest, the others are brought up to
-    # PORT_LEAD past it, since balancing only adds delay.
+    # The latest group sets the target, and the input port gates stand PORT_LEAD ahead of it at
+    # every corner, since their inputs' hold at FF needs about as much as at SS: where one of them
+    # comes later than that, the others are brought up to PORT_LEAD past it, since balancing only
+    # adds delay.
     set targets [dict create]
     set leads [dict create]
     dict for {corner corner_means} $means {
@@ -170,7 +171,7 @@ proc balance_round {block_insertion tolerance} {
       }
     }
     dict for {corner corner_means} $means {
-      set lead [expr {$::port_lead * [dict get $targets $corner] / [dict get $targets $slow]}]
+      set lead $::port_lead
       set latest_early ""
       dict for {group arrival} $corner_means {
         if {[lindex $group 0] eq "gate" && [lindex $group 1] in $::early_gates

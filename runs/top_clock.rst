@@ -90,3 +90,51 @@ Global route
 ------------
 
 The global route of this database failed (GRT-0116) after two rounds of 30 congestion iterations, with 499 overflowing edges (M6 202, M4 77, M3 72, M5 70) at 24% usage overall. 351 of the congestion reports lie at the north end of the spine between x 40 and 120 um, on the fill nets: the first SRAM pair reaches the core's north edge, so the fill pins above the SRAM columns had to turn over them into the fill input stage's region. Commit f40b2ae puts the fill pins over the channel between the SRAM columns; it has not been run through the flow yet. Detailed routing was not started.
+
+Chains within clock groups, balancing at both corners
+-----------------------------------------------------
+
+The next run (placed again with the fill pins over the channel, commit f40b2ae, and the tree stage of commit 08b980e before its lead rule was added) changed two things in the tree stage. Balancing (``flow/clock_balance.tcl``) reads each group's mean arrival at SS and at FF, and gives the group the smallest count of buffers that either corner asks for, so that no corner passes the latest group. After balancing, ``flow/scan_restitch.tcl`` orders each clock's flops by the gate, clone or gate-depth buffer above them, then by leaf, each as a serpentine by location, cuts the list into the clock's 60 chains again, and traces the chain list from the database::
+
+    before restitching: scan links on one leaf 3864, parting below a gate 1851, parting above a gate 18911
+    after restitching: scan links on one leaf 21505, parting below a gate 2577, parting above a gate 544
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, placement parasitics
+     - goal
+     - designed structure (6464ce1)
+     - chains within groups, two corners
+   * - insertion at SS, flat
+     - at most 540 ps
+     - 503.0 ps
+     - 463.2 ps
+   * - skew at SS, flat
+     - at most 60 ps
+     - 58.0 ps (33.1 ps at FF)
+     - 51.9 ps (43.2 ps at FF)
+   * - spread of the gated groups' means
+     - within 30 ps
+     - 48.7 ps at SS, 26.2 ps at FF
+     - 39.7 ps at SS, 29.3 ps at FF
+   * - hold endpoints at FF before repair (two corners loaded)
+     - 
+     - 12,769
+     - 2,361
+   * - worst hold before repair, TNS
+     - about -20 ps
+     - -102.5 ps, -59.7 ns
+     - -129.3 ps, -22.2 ns
+   * - hold cells added by repair
+     - fewer than about 2,000
+     - 2,837, stopped at its limit (RSZ-0060)
+     - 1,642, with the delay cells HB1xp67 to HB4xp67 freed
+   * - after repair: setup, hold
+     - 
+     - -52.4 ps, -43.4 ps
+     - -84.9 ps (TNS -3.66 ns), -10.3 ps
+
+The hold misses fell to a fifth and their total to 37%. Of the hold cells, 480 sat on the ``fill_data`` inputs, one a bit, 224 on the ``ray_*`` inputs and 70 on ``ahb_hwdata``: these inputs missed hold at FF, so the input port gates, meant to clock 25 ps ahead of the mean, were not far enough ahead of it there. Their arrivals were not read in this run; the likely cause is that balancing only adds delay and brought the others up to the latest group, not past the port gates by the lead. Balancing now brings every other group past the latest input port gate by the lead (scaled by the ratio of the corners' latest groups), so that the lead holds at both corners. 628 more sat on paths from the word delay line (``u_broadcast/delay[*]_reg``), data paths between gate groups.
+
+The global route of this database was stopped in its second round of congestion iterations. A separate global route of the same database (three rounds, congestion allowed) ended with 1,196 overflowing edges, 495 of 648 congestion reports vertical (M5 479, M3 319, M7 215), all but 36 of them in y 520 to 540 um between x 40 and 120 um, under the input stage. There the placer had pulled all 480 SRAM write registers (each pair stores one part of the word, so each register drives one pair), the stage's output mux (about 1,100 cells in the ten microns below the stage) and the 485 hold cells of the fill inputs. Commit 40b6b7a holds each pair's write registers in the channel beside the pair (regions of 128, 128, 128 and 96 registers), so that the word runs down the channel once.
