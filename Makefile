@@ -77,6 +77,7 @@ $(TILE)/%: export TOP_LAYER := M5
 $(TILE)/%: export CLOCK_BALANCE := 0
 $(TILE)/%: export CLOCK_STRUCTURE := 0
 $(TILE)/%: export INPUT_STAGE :=
+$(TILE)/%: export SRAM_WRITE_PLACE := 0
 # Hold inside the tile reads 4 to 6 ps worse flat than alone, so the tile keeps that margin.
 $(TILE)/%: export HOLD_MARGIN := 6
 $(TILE)/%: export HOLD_BUFFER_PERCENT := 20
@@ -181,6 +182,7 @@ $(TOP)/%: export TOP_LAYER := M7
 $(TOP)/%: export CLOCK_BALANCE := 1
 $(TOP)/%: export CLOCK_STRUCTURE := 1
 $(TOP)/%: export INPUT_STAGE := u_tri_buffer/u_fill_stage
+$(TOP)/%: export SRAM_WRITE_PLACE := 1
 $(TOP)/%: export HOLD_MARGIN := 3
 # With the chains stitched within clock groups after the tree, about 2,400 endpoints of the top miss
 # hold at FF before repair (placement parasitics), which takes about 1,600 cells with the delay

@@ -46,53 +46,6 @@ if {$::env(INPUT_STAGE) ne ""} {
   }
   puts [format "input stage: %d cells in %.1f by %.1f um at the north end of the channel" [llength $members] \
     [expr {double($east - $west) / $dbu}] [expr {double($depth) / $dbu}]]
-
-  # write registers beside their SRAM pair
-  # Each pair stores one part of the word, and each write register drives the data pins of one
-  # pair, through an inverter since the scan flops have only QN. Left free, the placer pulls all of them up to the input stage, whose outputs they read,
-  # and the mux, the registers and the part's data nets then crowd the north end of the channel.
-  # Each pair's write registers are held in the channel beside the pair instead, so that the word
-  # runs down the channel once and each part's data nets stay short.
-  set stage_bottom [expr {$top - $depth}]
-  set parts [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set box [$inst getBBox]
-    set key [list [$box yMin] [expr {min([$box yMax], $stage_bottom)}]]
-    foreach iterm [$inst getITerms] {
-      if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} break
-        set source [$driver getInst]
-        set master [[$source getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
-          dict set parts $key [$source getName] $source
-          break
-        }
-        if {![regexp {^(BUF|INV)} $master]} break
-        set net [lindex [input_nets $source] 0]
-      }
-    }
-  }
-  set index 0
-  dict for {key registers} $parts {
-    lassign $key bottom part_top
-    set region [odb::dbRegion_create $block write_part_$index]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $west $bottom $east $part_top
-    set group [odb::dbGroup_create $region write_part_$index]
-    dict for {name register} $registers {
-      $group addInst $register
-    }
-    puts [format "write registers: %d beside the SRAM pair at y %.1f to %.1f um" [dict size $registers] \
-      [expr {double($bottom) / $dbu}] [expr {double($part_top) / $dbu}]]
-    incr index
-  }
-  if {$index == 0} {
-    error "no write register drives an SRAM's data pins"
-  }
 }
 
 set mode_args [list -routability_driven]

@@ -137,4 +137,4 @@ The next run (placed again with the fill pins over the channel, commit f40b2ae, 
 
 The hold misses fell to a fifth and their total to 37%. Of the hold cells, 480 sat on the ``fill_data`` inputs, one a bit, 224 on the ``ray_*`` inputs and 70 on ``ahb_hwdata``: these inputs missed hold at FF, so the input port gates, meant to clock 25 ps ahead of the mean, were not far enough ahead of it there. Their arrivals were not read in this run; the likely cause is that balancing only adds delay and brought the others up to the latest group, not past the port gates by the lead. Balancing now brings every other group past the latest input port gate by the lead (scaled by the ratio of the corners' latest groups), so that the lead holds at both corners. 628 more sat on paths from the word delay line (``u_broadcast/delay[*]_reg``), data paths between gate groups.
 
-The global route of this database was stopped in its second round of congestion iterations. A separate global route of the same database (three rounds, congestion allowed) ended with 1,196 overflowing edges, 495 of 648 congestion reports vertical (M5 479, M3 319, M7 215), all but 36 of them in y 520 to 540 um between x 40 and 120 um, under the input stage. There the placer had pulled all 480 SRAM write registers (each pair stores one part of the word, so each register drives one pair), the stage's output mux (about 1,100 cells in the ten microns below the stage) and the 485 hold cells of the fill inputs. Commit 40b6b7a holds each pair's write registers in the channel beside the pair (regions of 128, 128, 128 and 96 registers), so that the word runs down the channel once.
+The global route of this database was stopped in its second round of congestion iterations. A separate global route of the same database (three rounds, congestion allowed) ended with 1,196 overflowing edges, 495 of 648 congestion reports vertical (M5 479, M3 319, M7 215), all but 36 of them in y 520 to 540 um between x 40 and 120 um, under the input stage. There the placer had pulled all 480 SRAM write registers (each pair stores one part of the word, so each register drives one pair), the stage's output mux (about 1,100 cells in the ten microns below the stage) and the 485 hold cells of the fill inputs. Commit 40b6b7a held each pair's write registers in a region of the channel beside the pair (128, 128, 128 and 96 registers). Global placement did not converge with those regions: it started below its first timing reweighting overflow and ran its timing repair on the unspread placement for an hour on one thread, and with that threshold lowered to 40%, the main region's overflow still stood at 0.95 after 1,890 iterations, with seven routability reverts, when it was stopped. The regions were taken out again. The detailed placement stage now moves each write register and the inverter behind it (1,946 cells in all, since each SRAM's data pins have inverters of their own) into the channel level with the data pin that they drive, ahead of repair and legalization, from the same global placement.
