@@ -78,6 +78,7 @@ $(TILE)/%: export CLOCK_BALANCE := 0
 $(TILE)/%: export CLOCK_STRUCTURE := 0
 $(TILE)/%: export INPUT_STAGE :=
 $(TILE)/%: export SRAM_WRITE_PLACE := 0
+$(TILE)/%: export ROUTE_ADJUSTMENTS := M2-M5 0.25
 # Hold inside the tile reads 4 to 6 ps worse flat than alone, so the tile keeps that margin.
 $(TILE)/%: export HOLD_MARGIN := 6
 $(TILE)/%: export HOLD_BUFFER_PERCENT := 20
@@ -183,6 +184,10 @@ $(TOP)/%: export CLOCK_BALANCE := 1
 $(TOP)/%: export CLOCK_STRUCTURE := 1
 $(TOP)/%: export INPUT_STAGE := u_tri_buffer/u_fill_stage
 $(TOP)/%: export SRAM_WRITE_PLACE := 1
+# At 0.25 on every layer the global route overflowed at the north end of the spine channel
+# (1,580 edges after three rounds); M2 keeps 0.25 for pin access, and M4 to M7, with few pins
+# under them, hold back 5% (28 edges after three rounds, runs/top_clock.rst).
+$(TOP)/%: export ROUTE_ADJUSTMENTS := M2 0.25 M3 0.15 M4-M7 0.05
 $(TOP)/%: export HOLD_MARGIN := 3
 # With the chains stitched within clock groups after the tree, about 2,400 endpoints of the top miss
 # hold at FF before repair (placement parasitics), which takes about 1,600 cells with the delay

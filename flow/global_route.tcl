@@ -14,7 +14,10 @@ set_dont_use $repair_dont_use_cells
 
 # routing
 set_level_routing_layers
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+# ROUTE_ADJUSTMENTS lists layer ranges and the share of their tracks that the global router holds back.
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 # repair on routed estimates

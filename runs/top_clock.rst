@@ -138,3 +138,26 @@ The next run (placed again with the fill pins over the channel, commit f40b2ae, 
 The hold misses fell to a fifth and their total to 37%. Of the hold cells, 480 sat on the ``fill_data`` inputs, one a bit, 224 on the ``ray_*`` inputs and 70 on ``ahb_hwdata``: these inputs missed hold at FF, so the input port gates, meant to clock 25 ps ahead of the mean, were not far enough ahead of it there. Their arrivals were not read in this run; the likely cause is that balancing only adds delay and brought the others up to the latest group, not past the port gates by the lead. Balancing now brings every other group past the latest input port gate by the lead (scaled by the ratio of the corners' latest groups), so that the lead holds at both corners. 628 more sat on paths from the word delay line (``u_broadcast/delay[*]_reg``), data paths between gate groups.
 
 The global route of this database was stopped in its second round of congestion iterations. A separate global route of the same database (three rounds, congestion allowed) ended with 1,196 overflowing edges, 495 of 648 congestion reports vertical (M5 479, M3 319, M7 215), all but 36 of them in y 520 to 540 um between x 40 and 120 um, under the input stage. There the placer had pulled all 480 SRAM write registers (each pair stores one part of the word, so each register drives one pair), the stage's output mux (about 1,100 cells in the ten microns below the stage) and the 485 hold cells of the fill inputs. Commit 40b6b7a held each pair's write registers in a region of the channel beside the pair (128, 128, 128 and 96 registers). Global placement did not converge with those regions: it started below its first timing reweighting overflow and ran its timing repair on the unspread placement for an hour on one thread, and with that threshold lowered to 40%, the main region's overflow still stood at 0.95 after 1,890 iterations, with seven routability reverts, when it was stopped. The regions were taken out again. The detailed placement stage now moves each write register and the inverter behind it (1,946 cells in all, since each SRAM's data pins have inverters of their own) into the channel level with the data pin that they drive, ahead of repair and legalization, from the same global placement.
+
+Write registers moved, and the router's margins
+-----------------------------------------------
+
+The run of commit 391b3e7 kept the global placement of the run above and moved the 480 write registers and their inverters beside their SRAM pairs in the detailed placement stage. Its tree stage gave the same clock figures within half a picosecond (insertion 463.5 ps, skew 52.3 ps at SS and 43.5 ps at FF, group means 415.4 to 455.2 ps at SS and 262.6 to 291.6 ps at FF), 2,317 hold endpoints at FF before repair and 1,692 hold cells after it, ending at -95.2 ps of setup (TNS -3.63 ns) and -11.9 ps of hold with 49,844 um2 of cells (57%). Again 480 hold cells sat on the ``fill_data`` inputs: read on this database, the latest input port gate stood at 439.7 ps against a mean of 442.1 ps over all registers at SS (274.9 against 279.5 ps at FF), so the lead rule of commit 04b738b, which counted the 25 ps from the latest group, left the port gates 22.6 ps (FF 20.4 ps) short of their lead, since the groups settle about 20 ps below the latest one. Commit 1e981e8 counts the lead from the mean of all registers instead; it has not been run in the tree stage yet.
+
+Moving the write registers did not relieve the north end of the channel. Global routes of this database, three rounds of congestion iterations each with congestion allowed, read the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, three rounds
+     - overflowing edges
+   * - 0.25 of the tracks held back on M2 to M7 (the flow's setting until now)
+     - 1,580 (M5 494, M3 387, M7 345), 841 of 851 reports in y 500 to 560 um
+   * - the same, with the 482 hold cells of the ``fill_*`` inputs removed
+     - 1,026
+   * - 0.15 on M2 to M7
+     - 271
+   * - 0.25 on M2, 0.15 on M3, 0.05 on M4 to M7
+     - 28
+
+The crowding is of wires, not cells: the stage's two entries, its output mux and the hold cells of its inputs sit under 480 pins in a channel about 42 um wide, and the router held a quarter of every layer's tracks back. M2 keeps its margin for pin access, and the layers above M3, with few pins under them, now keep 5% (``ROUTE_ADJUSTMENTS`` in the Makefile).
