@@ -176,3 +176,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - -
      - -
      - 49,861 (57%)
+   * - `top_clock <top_clock.rst>`_ (chains within groups, two corners)
+     - 08b980e
+     - top
+     - global route, stopped with overflow
+     - -84.9 (placement estimate)
+     - -3.66
+     - 2,361 endpoints before repair, -11.9 to -10.3 ps after 1,642 cells
+     - 1,196 (three rounds, separate route)
+     - -
+     - 49,719 (57%)
+   * - `top_clock <top_clock.rst>`_ (write registers moved, router margins)
+     - 72f492c
+     - top
+     - global route
+     - -54.9 (global-route estimate)
+     - -0.71
+     - -10.8 ps (FF) after 1,692 cells
+     - 0
+     - -
+     - 49,857 (57%)

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, 27 checks, commit 37fac3e, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure and is measured at placement and after its tree (`runs/top_clock.rst`); its route and its sign-off run under the changes are not yet done. The last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, 27 checks, commit 37fac3e, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is now free of overflow (`runs/top_clock.rst`); its detailed route and its sign-off run under the changes are not yet done. The last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -19,11 +19,12 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off, 37fac3e |
 | sign-off, top | SIGNOFF PASS | not run on the current design; SIGNOFF FAIL on the first pass | top sign-off, 5215ba3 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
-| compute clock, top | 943 ps at SS | see `runs/top_clock.rst` for the placed top after its tree; routed figures of the first pass in `runs/top_signoff.rst` | 6464ce1 |
-| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 503.0 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics | placed top, 6464ce1 |
-| skew, both levels | at most 60 ps at placement | 58.0 ps at SS, 33.1 ps at FF, same measure | placed top, 6464ce1 |
-| gated groups' means | within 30 ps | 48.7 ps at SS, 26.2 ps at FF, open | placed top, 6464ce1 |
-| hold at FF before repair | about -20 ps | -70.0 ps (FF alone), open | placed top, 6464ce1 |
+| compute clock, top | 943 ps at SS | setup -54.9 ps (TNS -0.71 ns) at SS on global-route estimates after repair, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, 72f492c |
+| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 463.5 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics | placed top, 391b3e7 |
+| skew, both levels | at most 60 ps at placement | 52.3 ps at SS, 43.5 ps at FF, same measure | placed top, 391b3e7 |
+| gated groups' means | within 30 ps | 39.8 ps at SS, 29.0 ps at FF, open | placed top, 391b3e7 |
+| hold at FF before repair | about -20 ps | -129.3 ps worst on 2,317 endpoints (two corners loaded), open; 480 of them the `fill_data` inputs, whose gates stand short of their lead | placed top, 391b3e7 |
+| hold cells after the tree | fewer than about 2,000 | 1,692 (2,837 before the chains were stitched within groups) | placed top, 391b3e7 |
 | latency, read address to queue | fixed, at most 13 cycles | 10 cycles on every verdict (`make latency`) | 9628f3f |
 | leaf overhead (`bench_leaf_overhead_cycles`) | at most 13 cycles | 0 | tile sign-off, 37fac3e |
 | leaf gap, leaves of 8 to 12 triangles | no gap | 22 of 38 late, up to 12 cycles (`make leaf-gap`), open | 9628f3f |
@@ -43,7 +44,8 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top's global route with the fill input stage overflowed at the north end of the spine, where the fill pins above the SRAM columns turn into the stage (499 edges, `runs/top_clock.rst`). The fill pins now stand over the channel between the SRAM columns (commit f40b2ae), not yet run through the flow. The top is not routed with the new structure, and has no sign-off run under the changes. Its tree meets insertion and skew at placement, but the gated groups' means stand 48.7 ps apart at SS and hold at FF before repair is -70.0 ps on about 3,000 endpoints: balancing measures at SS only, so delay-buffer branches and wire branches part at FF, and the scan chains, stitched before the tree, cross the clones' local trees, whose clock paths part at the root with about 30 ps of derate on the uncommon part (`runs/top_clock.rst`). Balancing at both corners and stitching within each gate's group are the next changes.
+- The top is routed globally without overflow (commit 72f492c, with 5% of the tracks held back above M3 where a quarter had been), but its detailed route, finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route (`runs/top_clock.rst`). Setup misses by 54.9 ps (TNS -0.71 ns) and hold by 10.8 ps at global route, with nine pins over the slew limit.
+- The input port gates, meant to clock 25 ps ahead of the mean arrival, stood about 21 ps short of that lead at both corners, because balancing counted the lead from the latest group; every `fill_data` bit took a hold cell. Commit 1e981e8 counts the lead from the mean of all registers; it has not been run in the tree stage. The gated groups' means stand 39.8 ps apart at SS against 30 ps, and hold at FF before repair is -129.3 ps on 2,317 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
