@@ -196,3 +196,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - -
      - 49,857 (57%)
+   * - `top_clock <top_clock.rst>`_ (detailed route)
+     - 72f492c
+     - top
+     - detailed route, first pass stopped at 60%
+     - -
+     - -
+     - -
+     - 0
+     - 30,134 at 60% of the first pass
+     - -

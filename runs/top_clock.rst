@@ -162,4 +162,4 @@ Moving the write registers did not relieve the north end of the channel. Global 
 
 The crowding is of wires, not cells: the stage's two entries, its output mux and the hold cells of its inputs sit under 480 pins in a channel about 42 um wide, and the router held a quarter of every layer's tracks back. M2 keeps its margin for pin access, and the layers above M3, with few pins under them, now keep 5% (``ROUTE_ADJUSTMENTS`` in the Makefile).
 
-With those margins the global route stage (``flow/global_route.tcl``, run by hand on the database of commit 391b3e7 with the settings of commit 72f492c) routed without overflow after nine congestion iterations (1,477,214 um, 20.9% of the tracks), and its repair on global-route estimates took setup from -87.1 ps to -54.9 ps (TNS -0.71 ns), with hold at -10.8 ps at FF, nine pins over the 320 ps slew limit (worst ``output16416/A`` at 404 ps, then three write-data inputs of the third SRAM pair) and 49,857 um2 of cells (57%). The stage took 1,759 s. Detailed routing was started from that database at twelve threads.
+With those margins the global route stage (``flow/global_route.tcl``, run by hand on the database of commit 391b3e7 with the settings of commit 72f492c) routed without overflow after nine congestion iterations (1,477,214 um, 20.9% of the tracks), and its repair on global-route estimates took setup from -87.1 ps to -54.9 ps (TNS -0.71 ns), with hold at -10.8 ps at FF, nine pins over the 320 ps slew limit (worst ``output16416/A`` at 404 ps, then three write-data inputs of the third SRAM pair) and 49,857 um2 of cells (57%). The stage took 1,759 s. Detailed routing was started from that database at twelve threads, alone on the machine. Pin access took about ten minutes; its first pass then reported 15,231 violations at 20%, 28,354 at 50% and 30,134 at 60%, 76 minutes after the start, at about 35 GB, and was stopped there because the session's time was up. The first route of the first pass had taken about 70 minutes in all, so this route is markedly slower; where its violations lie was not read. The next step is this detailed route alone to its end, from the same global route.

@@ -44,7 +44,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top is routed globally without overflow (commit 72f492c, with 5% of the tracks held back above M3 where a quarter had been), but its detailed route, finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route (`runs/top_clock.rst`). Setup misses by 54.9 ps (TNS -0.71 ns) and hold by 10.8 ps at global route, with nine pins over the slew limit.
+- The top is routed globally without overflow (commit 72f492c, with 5% of the tracks held back above M3 where a quarter had been), but its detailed route was stopped at 60% of its first pass (30,134 violations there, 76 minutes in) when the session's time ran out, and finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route (`runs/top_clock.rst`). Setup misses by 54.9 ps (TNS -0.71 ns) and hold by 10.8 ps at global route, with nine pins over the slew limit.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood about 21 ps short of that lead at both corners, because balancing counted the lead from the latest group; every `fill_data` bit took a hold cell. Commit 1e981e8 counts the lead from the mean of all registers; it has not been run in the tree stage. The gated groups' means stand 39.8 ps apart at SS against 30 ps, and hold at FF before repair is -129.3 ps on 2,317 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
