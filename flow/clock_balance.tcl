@@ -151,11 +151,12 @@ proc balance_round {block_insertion tolerance} {
         dict set means $corner $group [mean $values]
       }
     }
-    # The latest group sets the target. An input's hold is timed from the mean arrival of all
-    # registers, so the input port gates must stand PORT_LEAD ahead of that mean at every corner
-    # (their inputs' hold at FF needs about as much as at SS). Where the latest of them is later
-    # than that, the target is raised by the shortfall, since balancing only adds delay and the
-    # mean follows the target.
+    # The latest group sets the target, and the input port gates stand PORT_LEAD ahead of it at
+    # every corner, since their inputs' hold at FF needs about as much as at SS: where one of them
+    # comes later than that, the others are brought up to PORT_LEAD past it, since balancing only
+    # adds delay. An input's hold is timed from the mean arrival of all registers, which settles
+    # below the target, so the lead against that mean is reported. Raising the target by that
+    # shortfall was tried and made hold at FF worse before and after repair (runs/top_clock.rst).
     set targets [dict create]
     set leads [dict create]
     dict for {corner corner_means} $means {
@@ -191,9 +192,7 @@ proc balance_round {block_insertion tolerance} {
         set shortfall [expr {$latest_early + $lead - $sum / $count}]
         puts [format "%s %s: latest input port gate %.1f ps, mean of all registers %.1f ps, lead short by %.1f ps" \
           $clock $corner $latest_early [expr {$sum / $count}] $shortfall]
-        if {$shortfall > 0} {
-          dict set targets $corner [expr {[dict get $targets $corner] + $shortfall}]
-        }
+        dict set targets $corner [expr {max([dict get $targets $corner], $latest_early + $lead)}]
       }
       dict set leads $corner $lead
     }

@@ -163,3 +163,48 @@ Moving the write registers did not relieve the north end of the channel. Global 
 The crowding is of wires, not cells: the stage's two entries, its output mux and the hold cells of its inputs sit under 480 pins in a channel about 42 um wide, and the router held a quarter of every layer's tracks back. M2 keeps its margin for pin access, and the layers above M3, with few pins under them, now keep 5% (``ROUTE_ADJUSTMENTS`` in the Makefile).
 
 With those margins the global route stage (``flow/global_route.tcl``, run by hand on the database of commit 391b3e7 with the settings of commit 72f492c) routed without overflow after nine congestion iterations (1,477,214 um, 20.9% of the tracks), and its repair on global-route estimates took setup from -87.1 ps to -54.9 ps (TNS -0.71 ns), with hold at -10.8 ps at FF, nine pins over the 320 ps slew limit (worst ``output16416/A`` at 404 ps, then three write-data inputs of the third SRAM pair) and 49,857 um2 of cells (57%). The stage took 1,759 s. Detailed routing was started from that database at twelve threads, alone on the machine. Pin access took about ten minutes; its first pass then reported 15,231 violations at 20%, 28,354 at 50% and 30,134 at 60%, 76 minutes after the start, at about 35 GB, and was stopped there because the session's time was up. The first route of the first pass had taken about 70 minutes in all, so this route is markedly slower; where its violations lie was not read. The next step is this detailed route alone to its end, from the same global route.
+
+Lead counted from the mean, and back
+------------------------------------
+
+The tree stage of commit 1e981e8, which raised the balancing target by the input port gates' shortfall against the mean of all registers, was run on a fresh build of the same commits up to placement (same global placement settings and thread count). Each balancing round raised every group to reach the lead, and the mean followed::
+
+    clk SS: latest input port gate 432.8 ps, mean of all registers 418.1 ps, lead short by 39.6 ps
+    balancing added 1724 buffers
+    clk SS: latest input port gate 454.2 ps, mean of all registers 459.0 ps, lead short by 20.2 ps
+    balancing added 1205 buffers
+    clk SS: latest input port gate 471.6 ps, mean of all registers 491.1 ps, lead short by 5.5 ps
+    balancing added 69 buffers
+    clk FF: latest input port gate 297.3 ps, mean of all registers 308.1 ps, lead short by 14.2 ps
+    clock balanced SS: 24522 sinks, insertion 510.5 ps, earliest 461.5 ps, skew 49.0 ps, 123 groups, group means 466.1 to 503.2 ps
+    clock balanced FF: 24522 sinks, insertion 326.4 ps, earliest 289.2 ps, skew 37.2 ps, 123 groups, group means 291.9 to 316.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, placement parasitics
+     - lead from the latest group (391b3e7)
+     - lead from the mean (1e981e8)
+   * - insertion at SS
+     - 463.5 ps
+     - 510.5 ps
+   * - skew at SS, FF
+     - 52.3 ps, 43.5 ps
+     - 49.0 ps, 37.2 ps
+   * - spread of the group means at SS, FF
+     - 39.8 ps, 29.0 ps
+     - 37.1 ps, 24.8 ps
+   * - clock buffers added by balancing
+     - not read
+     - 2,998
+   * - hold endpoints at FF before repair, worst, TNS
+     - 2,317, -129.3 ps, -22.0 ns
+     - 4,025, -129.3 ps, -36.8 ns
+   * - hold cells after repair
+     - 1,692
+     - 2,888, stopped at its limit (RSZ-0060)
+   * - after the stage: setup, hold
+     - -95.2 ps (TNS -3.63 ns), -11.9 ps
+     - -99.0 ps (TNS -5.02 ns), -51.7 ps
+
+The lead still fell 14.2 ps short at FF, and the hold cells moved from the fill inputs to the word delay line: 974 of them drive a ``u_broadcast/delay[*]_reg/D`` pin (628 before), 318 the broadcast edge registers (``g_edge[*].moment``, ``direction``), and none of the first 40 endpoint groups lies at the fill port. The cause of the larger misses between gate groups was not read; a likely one is that each group's added delay buffers lie after the groups part, where the 5% derates count against hold. The rule was taken back to the lead from the latest group (commit of this record), and the shortfall against the mean is still printed.
