@@ -196,8 +196,9 @@ $(TOP)/%: export HOLD_BUFFER_PERCENT := 3
 $(TOP)/%: export HOLD_DELAY_CELLS := 1
 # setup is repaired once, on global-route parasitics, because a pass after the tree takes ten minutes
 $(TOP)/%: export CTS_SETUP_REPAIR := 0
-# Hold repair under incremental global routing ran for over half an hour on the top without ending.
-$(TOP)/%: export GRT_HOLD_REPAIR := 0
+# Hold repair under incremental global routing ran for over half an hour on the top without ending;
+# the top is routed again in full after repair (GRT_INCREMENTAL), so hold is repaired there too.
+$(TOP)/%: export GRT_HOLD_REPAIR := 1
 $(TOP)/%: export GRT_INCREMENTAL := 0
 $(TOP)/%: export EXTRA_GDS := $(TILE)/final.gds
 # The ECO on the routed top repairs hold with the delay cells up to this share of the cells.
