@@ -48,6 +48,116 @@ if {$::env(INPUT_STAGE) ne ""} {
     [expr {double($east - $west) / $dbu}] [expr {double($depth) / $dbu}]]
 }
 
+# write registers beside their SRAM pair
+# Each SRAM pair stores one part of the word, and each write register drives the data pins of one
+# pair through an inverter. Global placement pulls all of them up to the input stage, whose outputs
+# they read, and the stage's mux, the registers and the parts' data nets then overflowed the
+# north end of the channel in global routing. Moved there after global placement, they raised the
+# channel beside the pairs from 57% to 75% of cell area in 10 um squares, and the detailed route
+# there did not converge (runs/top_clock.rst). So each register and the inverters behind it are
+# laid in the channel's rows level with the data pin that they drive, outward from the middle of
+# the channel, and held (FIRM) through global placement, which spreads the other cells around them.
+if {$::env(SRAM_WRITE_PLACE)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bank_a_east 0
+  set bank_b_west [[$block getCoreArea] xMax]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {[regexp {g_bank\\?\[0} [$inst getName]]} {
+      set bank_a_east [expr {max($bank_a_east, [[$inst getBBox] xMax])}]
+    } else {
+      set bank_b_west [expr {min($bank_b_west, [[$inst getBBox] xMin])}]
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set chain {}
+      set net [$iterm getNet]
+      while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        lappend chain $source
+        if {[regexp {^(SDF|DFF)} $master] || ![regexp {^(BUF|INV)} $master]} break
+        set net [lindex [input_nets $source] 0]
+      }
+      if {![llength $chain] || ![regexp {^(SDF|DFF)} [[[lindex $chain end] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend chains [list $y $chain]
+    }
+  }
+  if {![llength $chains]} {
+    error "no write register drives an SRAM's data pins"
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core_south [[$block getCoreArea] yMin]
+  set west [expr {$bank_a_east + round(2.16 * $dbu)}]
+  set east [expr {$bank_b_west - round(2.16 * $dbu)}]
+  set middle [expr {($west + $east) / 2 / $site_width * $site_width}]
+  # each row's extent east and west of the middle
+  set extents [dict create]
+  set placed 0
+  foreach entry [lsort -integer -index 0 $chains] {
+    lassign $entry y all
+    # a register that drives both SRAMs of its pair is laid once, by its first pin
+    set chain {}
+    foreach cell $all {
+      if {[$cell getPlacementStatus] ne "FIRM"} {
+        lappend chain $cell
+      }
+    }
+    if {![llength $chain]} continue
+    set width 0
+    foreach cell $chain {
+      incr width [[$cell getMaster] getWidth]
+    }
+    set home [expr {round(double($y - $core_south - $row_height / 2) / $row_height)}]
+    set done 0
+    for {set step 0} {$step < 40 && !$done} {incr step} {
+      foreach row [list [expr {$home + $step}] [expr {$home - $step}]] {
+        if {![dict exists $extents $row]} {
+          dict set extents $row [list $middle $middle]
+        }
+        lassign [dict get $extents $row] low high
+        if {$high - $middle <= $middle - $low} {
+          if {$high + $width > $east} continue
+          set x $high
+          dict set extents $row [list $low [expr {$high + $width}]]
+        } else {
+          if {$low - $width < $west} continue
+          set x [expr {$low - $width}]
+          dict set extents $row [list [expr {$low - $width}] $high]
+        }
+        foreach cell $chain {
+          $cell setLocation $x [expr {$core_south + $row * $row_height}]
+          $cell setPlacementStatus FIRM
+          incr x [[$cell getMaster] getWidth]
+          incr placed
+        }
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      error "no room in the channel for the write register chain of [[lindex $all end] getName]"
+    }
+  }
+  puts "write registers and their inverters laid beside their SRAM pairs: $placed cells in [llength $chains] chains"
+}
+
+# gain buffering
+# Synthesis adds no buffers, so on the top the high-fanout nets (scan_en above all) are first split
+# by gain (-pre_placement), which is far faster than repair_design alone on an unbuffered netlist.
+# It runs ahead of global placement, which spreads its buffers: added after it, they raised the
+# channel beside the SRAM pairs by another 6% of cell area (runs/top_clock.rst).
+if {$::env(GAIN_BUFFERING)} {
+  repair_design -pre_placement
+}
+
 set mode_args [list -routability_driven]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend mode_args -timing_driven

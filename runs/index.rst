@@ -206,3 +206,33 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 30,134 at 60% of the first pass
      - -
+   * - `top_clock <top_clock.rst>`_ (lead from the mean)
+     - 1e981e8
+     - top
+     - tree
+     - -99.0 (placement estimate)
+     - -5.02
+     - 4,025 endpoints before repair, -51.7 ps after 2,888 cells (limit)
+     - -
+     - -
+     - 50,124 (58%)
+   * - `top_clock <top_clock.rst>`_ (hold at global route)
+     - f170bfb
+     - top
+     - global route
+     - -56.3 (global-route estimate)
+     - -0.75
+     - -10.8 ps (SS, one scan input) after 1,692 + 331 cells
+     - 0
+     - -
+     - 49,882 (57%)
+   * - `top_clock <top_clock.rst>`_ (detailed route, first pass)
+     - f170bfb
+     - top
+     - detailed route, stopped after its first pass
+     - -
+     - -
+     - -
+     - 0
+     - 56,170 after the first pass
+     - -

@@ -86,3 +86,8 @@ With both corners in the session the miss read about twice as large, and a margi
      - 4.37 mW, 0.16%
 
 The skew inside the tile rose by the offset given to the input group, which stays within the port window (26.7 ps against 47 ps). Mutants left three survivors (``input_valid_q``, ``stage1_valid_q`` and ``stage2_valid_q`` stuck at 1), 96.7% and 90% against 85% and 70%.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+On a new machine the tile was built again from an empty build folder at commit 6f3c6b3, whose tile sources and flow scripts give the same tile as 37fac3e (``make top-grt``, which builds the tile to its views, six threads), and a full ``signoff run signoff/rti_tile.toml -j 4`` passed again: SIGNOFF PASS, 28 checks (``goals`` now among them), with ``record`` passing 15 of 15 against the figures above (setup +34.0 ps, hold +3.0 ps, 44,635 um of wire, 4.37 mW). Its detailed route took 907 s. ``make stage-balance`` on that database reads 696.4, 710.7 and 840.6 ps for the three stages, largest difference 144.3 ps against 235.8 ps; the scan shift (four chains, longest 221 flops) and four-state reset checks passed, and the views were read back (``make build/views/rti_tile/read_back.txt``).

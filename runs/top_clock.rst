@@ -208,3 +208,46 @@ The tree stage of commit 1e981e8, which raised the balancing target by the input
      - -99.0 ps (TNS -5.02 ns), -51.7 ps
 
 The lead still fell 14.2 ps short at FF, and the hold cells moved from the fill inputs to the word delay line: 974 of them drive a ``u_broadcast/delay[*]_reg/D`` pin (628 before), 318 the broadcast edge registers (``g_edge[*].moment``, ``direction``), and none of the first 40 endpoint groups lies at the fill port. The cause of the larger misses between gate groups was not read; a likely one is that each group's added delay buffers lie after the groups part, where the 5% derates count against hold. The rule was taken back to the lead from the latest group (commit of this record), and the shortfall against the mean is still printed.
+
+Hold at global route, and the detailed route's first pass
+---------------------------------------------------------
+
+With the rule of 391b3e7 back, the tree stage gave that commit's figures again (insertion 463.5 ps, skew 52.3 ps at SS and 43.5 ps at FF, 2,317 hold endpoints and 1,692 hold cells, 984 s). Its global-route stage now repairs hold as well (commit f170bfb, ``GRT_HOLD_REPAIR``), since the top is routed again in full after repair: setup repair left 416 endpoints missing hold at FF (worst -8.2 ps, TNS -0.48 ns), and hold repair took them to +2.0 ps with 331 delay cells within seconds. After the second route the stage read::
+
+    worst slack max -56.3
+    worst slack min -10.8
+    tns max -745.8
+    u_tri_buffer/g_bank[0].g_part[2].u_sram.write_data[12]_reg/D  320.0  334.7  -14.7 (VIOLATED)
+    Design area 49882 um^2 57% utilization.
+
+The worst hold is one scan input, ``scan_in[73]`` into ``u_exact/carry_b[31]_reg/SI`` at SS, whose register clocks 74 ps after the mean arrival that the port counts from; the next is -3.6 ps, and 17 endpoints miss in all (read on the global-route estimates, both corners loaded). Five pins stand over the slew limit, the worst by 14.7 ps.
+
+Detailed routing of that database (twelve threads, alone on the machine) took 8 min 47 s for pin access and 107 min for its first pass, which ended with 56,170 violations at a peak of 40.9 GB, twice the 28,669 of the first route::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1268      0   1364      0     93      0     73      0
+    EOL                  0   1979      0   1088      0    649      0    201      0     26      0     15
+    Metal Spacing       47   1205      0   5369      0   2238      0   1408      0    113      0     33
+    Recheck              9   3989      0   2784      0   1122      0    360      0     63      0      4
+    Short                0   4440    315   3168     64   1824    148   1174     12    126     14     55
+    eolKeepOut           0  10998      0   3541      0   3551      0   1045      0    139      0     48
+
+The route could not end within the session, so it was stopped at the start of its second iteration. Most violations lie on M2 and M3, where the cells' pins are reached, so the cause was looked for in cell density. Cell area per 10 um square, read from the databases of each stage in the spine channel level with the lowest SRAM pairs (x 70 to 90 um, y 240 to 290 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell area in the 20 by 50 um box
+     - densest 10 um squares of the channel
+   * - global placement
+     - 565 um2 (57%)
+     - 53 to 59%
+   * - detailed placement
+     - 751 um2 (75%), of it 97 um2 of moved write registers and inverters (623 cells) and 57 um2 of gain buffers
+     - 72 to 84%
+   * - tree
+     - not counted
+     - 77 to 95%
+
+Global placement spread the channel to its density target; then the detailed placement stage moved the write registers and their inverters into the channel beside the pairs and buffered the high-fanout nets by gain (8,093 buffers) after placement, and the tree and its hold cells filled the rest, so the candidate queue and the word delay line, which global placement had put there, were packed to 95%. The fix, in the commit of this record: the write registers and their inverters are laid in the channel's rows beside their pins ahead of global placement and held there (FIRM) while it spreads the other cells around them, and gain buffering runs ahead of global placement, which then places its buffers. It is judged at placement below.

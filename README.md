@@ -16,7 +16,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off, 37fac3e |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
 | sign-off, top | SIGNOFF PASS | not run on the current design; SIGNOFF FAIL on the first pass | top sign-off, 5215ba3 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
 | compute clock, top | 943 ps at SS | setup -54.9 ps (TNS -0.71 ns) at SS on global-route estimates after repair, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, 72f492c |
@@ -36,7 +36,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | utilization, top | 52% at the floorplan | 52.04% (`make top-check`) | top floorplan, 37fac3e |
 | static drop, tile | 1.0% | 0.16% | tile sign-off, 37fac3e |
 | static drop, top, fed at bumps on a 50 um grid | 2.0% | not yet run; 4.6% on the first pass's grid, before the M8 and M9 straps were doubled | - |
-| stage balance, tile | within 236 ps | 690.9, 713.7 and 828.2 ps, largest difference 137.3 ps (`make stage-balance`) | routed tile, 4e4ee9a |
+| stage balance, tile | within 236 ps | 696.4, 710.7 and 840.6 ps, largest difference 144.3 ps (`make stage-balance`) | routed tile, build of 6f3c6b3 |
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
 | mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top sign-off, 5215ba3 |
 | coverage, lines and branches | 90% each | 100% and 100% | tile sign-off, 37fac3e |
