@@ -211,7 +211,7 @@ Flops are 24,181 of the top's current cells. The plan's estimate of 25,000 cells
 
 ``EXACT_MULTIPLIERS`` is 6, the largest accepted value. At 3 the exact unit has 17,500 cells and the whole design about 134,800, so 6 brings the design nearest the specification's 220,000 cells. The specification's 20,000 cells for the top did not hold its storage (queue, delay line and ray table), and its estimate for the tile was high. The cell limits are therefore set at twice the corrected sizes, and the outlines at the areas that 58% and 52% give.
 
-The tile stack takes the north 297 um: four rows of 71 um with channels of 4.32 um. Tiles 0 to 3 form the west column, facing east, and tiles 4 to 7 the east column, mirrored to face west. Beside the stack bank A stands as a column of four SRAMs on the west side of the spine (mirrored, pins east) and bank B on the east side (pins west). SRAM pair *k* holds word bits 128 *k* + 127 to 128 *k*, and the pair holding the plane and ID is southmost. The channel between the SRAM columns, about 45 um, holds the read issue, the read word registers, the row clones and the verdict captures. Every ``fill_*`` input is registered in the fill input stage, which is placed in a region at the north end of the channel below the ``fill_*`` pins, and ``fill_ready`` leaves from a register there. The write registers beside each SRAM pair take the word in the next cycle. The south region, about 255 um tall, holds the delay line's end, the candidate queue, the exact unit, tracking, the ray setup and table near the west pins, and the AHB-Lite slave near the south pins.
+The tile stack takes the north 297 um: four rows of 71 um with channels of 4.32 um. Tiles 0 to 3 form the west column, facing east, and tiles 4 to 7 the east column, mirrored to face west. Beside the stack bank A stands as a column of four SRAMs on the west side of the spine (mirrored, pins east) and bank B on the east side (pins west). SRAM pair *k* holds word bits 128 *k* + 127 to 128 *k*, and the pair holding the plane and ID is southmost. The channel between the SRAM columns, about 45 um, holds the read issue, the read word registers, the row clones and the verdict captures. Every ``fill_*`` input is registered in the fill input stage, which is placed in a region at the north end of the channel below the ``fill_*`` pins, and ``fill_ready`` leaves from a register there. The write registers beside each SRAM pair take the word in the next cycle; they and their inverters are laid in the channel's rows level with the data pins that they drive and held there through global placement. The south region, about 255 um tall, holds the delay line's end, the candidate queue, the exact unit, tracking, the ray setup and table near the west pins, and the AHB-Lite slave near the south pins.
 
 Clock, power and test
 ---------------------

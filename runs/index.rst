@@ -236,3 +236,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 56,170 after the first pass
      - -
+   * - `top_clock <top_clock.rst>`_ (write registers laid ahead of global placement)
+     - 036d416
+     - top
+     - tree
+     - -72.0 (placement estimate)
+     - -2.45
+     - 2,278 endpoints before repair, -12.1 ps after 1,836 cells
+     - -
+     - -
+     - 47,406 (55%)

@@ -251,3 +251,68 @@ The route could not end within the session, so it was stopped at the start of it
      - 77 to 95%
 
 Global placement spread the channel to its density target; then the detailed placement stage moved the write registers and their inverters into the channel beside the pairs and buffered the high-fanout nets by gain (8,093 buffers) after placement, and the tree and its hold cells filled the rest, so the candidate queue and the word delay line, which global placement had put there, were packed to 95%. The fix, in the commit of this record: the write registers and their inverters are laid in the channel's rows beside their pins ahead of global placement and held there (FIRM) while it spreads the other cells around them, and gain buffering runs ahead of global placement, which then places its buffers. It is judged at placement below.
+
+The same stages run on the commit of that change (036d416, from the same floorplan database, six threads), against the run of f170bfb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after detailed placement
+     - write registers moved after placement (f170bfb)
+     - laid ahead of global placement (036d416)
+   * - gain buffers
+     - 8,093, after global placement
+     - 4,304, ahead of it
+   * - densest 10 um squares beside the SRAM pairs (x 60 to 100 um, y 240 to 310 um)
+     - 72 to 84%
+     - 45 to 62%
+   * - north end of the channel (y 530 um)
+     - 75 to 81%
+     - 55 to 73%
+   * - setup after repair, placement estimates, ideal clock (margin 10 ps)
+     - -14.9 ps, 12 endpoints within the margin
+     - +6.1 ps, 3 endpoints within the margin
+   * - wire length after legalization (HPWL)
+     - 947,366 um
+     - 842,178 um
+   * - cell area, utilization
+     - 48,537 um2, 56%
+     - 45,960 um2, 53%
+   * - global placement, detailed placement
+     - 1,941 s, 410 s (stage log)
+     - about 10 and 6 minutes (read from the databases' write times)
+
+Its tree stage (same commit, same scripts as f170bfb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree, placement parasitics
+     - f170bfb
+     - 036d416
+   * - insertion at SS, FF
+     - 463.5 ps, 303.5 ps
+     - 468.7 ps, 306.2 ps
+   * - skew at SS, FF
+     - 52.3 ps, 43.5 ps
+     - 59.0 ps, 47.0 ps
+   * - spread of the group means at SS, FF
+     - 39.8 ps, 29.0 ps
+     - 46.0 ps, 33.5 ps
+   * - input port gates short of their lead at SS, FF
+     - 11.9 ps, 19.6 ps
+     - 4.4 ps, 13.9 ps
+   * - hold endpoints at FF before repair, worst, TNS
+     - 2,317, -129.3 ps, -22.0 ns
+     - 2,278, -94.6 ps, -20.6 ns
+   * - hold cells
+     - 1,692
+     - 1,836
+   * - after the stage: setup, hold
+     - -95.2 ps (TNS -3.63 ns), -11.9 ps
+     - -72.0 ps (TNS -2.45 ns), -12.1 ps
+   * - cell area, utilization
+     - 49,844 um2, 57%
+     - 47,406 um2, 55%
+
+Skew and the spread of the group means rose, skew to within 1 ps of its 60 ps goal; setup and area improved. The reason for the wider spread was not read.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, 27 checks, commit 37fac3e, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is now free of overflow (`runs/top_clock.rst`); its detailed route and its sign-off run under the changes are not yet done. The last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session: the last one ended its first pass after 107 minutes with 56,170 violations, from cells packed to 95% in the spine channel beside the lowest SRAM pairs, and the placement has been changed at that cause (commit 036d416) but not yet routed. The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -19,12 +19,12 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
 | sign-off, top | SIGNOFF PASS | not run on the current design; SIGNOFF FAIL on the first pass | top sign-off, 5215ba3 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
-| compute clock, top | 943 ps at SS | setup -54.9 ps (TNS -0.71 ns) at SS on global-route estimates after repair, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, 72f492c |
-| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 463.5 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics | placed top, 391b3e7 |
-| skew, both levels | at most 60 ps at placement | 52.3 ps at SS, 43.5 ps at FF, same measure | placed top, 391b3e7 |
-| gated groups' means | within 30 ps | 39.8 ps at SS, 29.0 ps at FF, open | placed top, 391b3e7 |
-| hold at FF before repair | about -20 ps | -129.3 ps worst on 2,317 endpoints (two corners loaded), open; 480 of them the `fill_data` inputs, whose gates stand short of their lead | placed top, 391b3e7 |
-| hold cells after the tree | fewer than about 2,000 | 1,692 (2,837 before the chains were stitched within groups) | placed top, 391b3e7 |
+| compute clock, top | 943 ps at SS | setup -56.3 ps (TNS -0.75 ns) at SS and hold -10.8 ps on global-route estimates after repair, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, f170bfb |
+| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 468.7 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics (463.5 ps at 391b3e7) | placed top, 036d416 |
+| skew, both levels | at most 60 ps at placement | 59.0 ps at SS, 47.0 ps at FF, same measure (52.3 and 43.5 ps at 391b3e7) | placed top, 036d416 |
+| gated groups' means | within 30 ps | 46.0 ps at SS, 33.5 ps at FF, open (39.8 and 29.0 ps at 391b3e7) | placed top, 036d416 |
+| hold at FF before repair | about -20 ps | -94.6 ps worst on 2,278 endpoints (two corners loaded), open; the input port gates stand short of their lead (counting the lead from the mean made it worse, `runs/top_clock.rst`) | placed top, 036d416 |
+| hold cells after the tree | fewer than about 2,000 | 1,836 (1,692 at 391b3e7, with 331 more at global route at f170bfb) | placed top, 036d416 |
 | latency, read address to queue | fixed, at most 13 cycles | 10 cycles on every verdict (`make latency`) | 9628f3f |
 | leaf overhead (`bench_leaf_overhead_cycles`) | at most 13 cycles | 0 | tile sign-off, 37fac3e |
 | leaf gap, leaves of 8 to 12 triangles | no gap | 22 of 38 late, up to 12 cycles (`make leaf-gap`), open | 9628f3f |
@@ -44,8 +44,8 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top is routed globally without overflow (commit 72f492c, with 5% of the tracks held back above M3 where a quarter had been), but its detailed route was stopped at 60% of its first pass (30,134 violations there, 76 minutes in) when the session's time ran out, and finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route (`runs/top_clock.rst`). Setup misses by 54.9 ps (TNS -0.71 ns) and hold by 10.8 ps at global route, with nine pins over the slew limit.
-- The input port gates, meant to clock 25 ps ahead of the mean arrival, stood about 21 ps short of that lead at both corners, because balancing counted the lead from the latest group; every `fill_data` bit took a hold cell. Commit 1e981e8 counts the lead from the mean of all registers; it has not been run in the tree stage. The gated groups' means stand 39.8 ps apart at SS against 30 ps, and hold at FF before repair is -129.3 ps on 2,317 endpoints against about -20 ps.
+- The top is routed globally without overflow (commit f170bfb, with 5% of the tracks held back above M3 where a quarter had been, and hold repaired there too), but its detailed route ended its first pass after 107 minutes with 56,170 violations, mostly on M2 and M3, and could not end within the session. The cause read is cell density: the spine channel beside the lowest SRAM pairs went from 57% of cell area after global placement to 75% after the write registers were moved there and the gain buffers added, and to 95% in 10 um squares after the tree. Commit 036d416 lays the write registers beside their pairs and buffers by gain ahead of global placement; judged at placement, the densest squares there fell to 62%, setup after repair went from -14.9 to +6.1 ps (ideal clock), wire length by 11% and cell area from 56% to 53% (`runs/top_clock.rst`), but it has not been routed yet. Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route. Setup misses by 56.3 ps (TNS -0.75 ns) and hold by 10.8 ps at global route, with five pins over the slew limit.
+- The input port gates, meant to clock 25 ps ahead of the mean arrival, stand 4.4 ps (SS) and 13.9 ps (FF) short of that lead (commit 036d416), because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. The gated groups' means stand 46.0 ps apart at SS against 30 ps, and hold at FF before repair is -94.6 ps on 2,278 endpoints against about -20 ps (commit 036d416).
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
