@@ -246,3 +246,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - -
      - -
      - 47,406 (55%)
+   * - `top_clock <top_clock.rst>`_ (write registers laid ahead of global placement)
+     - 036d416
+     - top
+     - global route
+     - -54.1 (global-route estimate)
+     - -0.40
+     - -2.2 ps after 1,836 + 172 cells
+     - 0
+     - -
+     - 47,453 (55%)

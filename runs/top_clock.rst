@@ -316,3 +316,13 @@ Its tree stage (same commit, same scripts as f170bfb):
      - 47,406 um2, 55%
 
 Skew and the spread of the group means rose, skew to within 1 ps of its 60 ps goal; setup and area improved. The reason for the wider spread was not read.
+
+Its global-route stage (same scripts as f170bfb) routed without overflow after eight congestion iterations, 1,385,668 um against 1,477,243 um (19.66% of the tracks against 20.91%). After setup repair, 172 hold cells (331 before) and the second route it read::
+
+    worst slack max -54.1
+    worst slack min -2.2
+    tns max -402.3
+    g_row[3].row_ray_in_q[15]_reg/SI      320.0  376.2  -56.2 (VIOLATED)
+    Design area 47453 um^2 55% utilization.
+
+Setup and hold improved (-56.3 ps with TNS -0.75 ns and -10.8 ps before), but 69 pins stand over the 320 ps slew limit against five, most of them by about 1 ps on ``u_cand_queue/entry_word[*]_reg/D`` and the row clones of the broadcast, the worst a scan input of a row register at 376.2 ps. Their cause was not read. This database has not been routed in detail.

@@ -19,7 +19,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
 | sign-off, top | SIGNOFF PASS | not run on the current design; SIGNOFF FAIL on the first pass | top sign-off, 5215ba3 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
-| compute clock, top | 943 ps at SS | setup -56.3 ps (TNS -0.75 ns) at SS and hold -10.8 ps on global-route estimates after repair, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, f170bfb |
+| compute clock, top | 943 ps at SS | setup -54.1 ps (TNS -0.40 ns) at SS and hold -2.2 ps on global-route estimates after repair, with 69 pins over the slew limit, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, 036d416 |
 | insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 468.7 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics (463.5 ps at 391b3e7) | placed top, 036d416 |
 | skew, both levels | at most 60 ps at placement | 59.0 ps at SS, 47.0 ps at FF, same measure (52.3 and 43.5 ps at 391b3e7) | placed top, 036d416 |
 | gated groups' means | within 30 ps | 46.0 ps at SS, 33.5 ps at FF, open (39.8 and 29.0 ps at 391b3e7) | placed top, 036d416 |
@@ -44,7 +44,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top is routed globally without overflow (commit f170bfb, with 5% of the tracks held back above M3 where a quarter had been, and hold repaired there too), but its detailed route ended its first pass after 107 minutes with 56,170 violations, mostly on M2 and M3, and could not end within the session. The cause read is cell density: the spine channel beside the lowest SRAM pairs went from 57% of cell area after global placement to 75% after the write registers were moved there and the gain buffers added, and to 95% in 10 um squares after the tree. Commit 036d416 lays the write registers beside their pairs and buffers by gain ahead of global placement; judged at placement, the densest squares there fell to 62%, setup after repair went from -14.9 to +6.1 ps (ideal clock), wire length by 11% and cell area from 56% to 53% (`runs/top_clock.rst`), but it has not been routed yet. Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route. Setup misses by 56.3 ps (TNS -0.75 ns) and hold by 10.8 ps at global route, with five pins over the slew limit.
+- The top is routed globally without overflow (commit f170bfb, with 5% of the tracks held back above M3 where a quarter had been, and hold repaired there too), but its detailed route ended its first pass after 107 minutes with 56,170 violations, mostly on M2 and M3, and could not end within the session. The cause read is cell density: the spine channel beside the lowest SRAM pairs went from 57% of cell area after global placement to 75% after the write registers were moved there and the gain buffers added, and to 95% in 10 um squares after the tree. Commit 036d416 lays the write registers beside their pairs and buffers by gain ahead of global placement; judged at placement, the densest squares there fell to 62%, setup after repair went from -14.9 to +6.1 ps (ideal clock), wire length by 11% and cell area from 56% to 53% (`runs/top_clock.rst`), and its global route has no overflow with 6% less wire, setup -54.1 ps (TNS -0.40 ns) and hold -2.2 ps after repair, but 69 pins over the slew limit (five before), most by about 1 ps; it has not been routed in detail yet. Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route. At f170bfb setup missed by 56.3 ps (TNS -0.75 ns) and hold by 10.8 ps at global route, with five pins over the slew limit.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stand 4.4 ps (SS) and 13.9 ps (FF) short of that lead (commit 036d416), because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. The gated groups' means stand 46.0 ps apart at SS against 30 ps, and hold at FF before repair is -94.6 ps on 2,278 endpoints against about -20 ps (commit 036d416).
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
