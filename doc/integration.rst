@@ -181,5 +181,4 @@ Open items
 * The top has not passed sign-off. Every figure of the top in this document is ``TBD(run)`` until it does.
 * The SRAM has no layout in the kit. The chip must place the SRAM's own layout in the empty ``fakeram_256x128`` cell of the top's GDS, and its timing rests on the typical view derated by 10%.
 * The three SPEF files of a level are the same extraction, so the block's parasitics do not change with the corner.
-* The top's constraints set a driving cell on ``clk`` and ``hclk`` in every session. The top's Liberty is written only once they leave it out in a timing view, as the tile's constraints do, and until then the views of the top stop at its Liberty.
-* In the ``shift`` mode the test enable of every clock gate is held at 1, and OpenSTA passes no clock edge through such a gate, so an OpenSTA run of the chip in that mode leaves the gated registers untimed. Sign-off times them.
+* In the ``shift`` mode the test enable of every clock gate is held at 1, and OpenSTA then passes only the falling edge through the gate, so an OpenSTA run of the chip in that mode leaves the gated registers untimed unless the constant is set on the loads of the ``scan_en`` tree and the gates' test enables are left free, as ``make flat-timing`` does.

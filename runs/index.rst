@@ -256,3 +256,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - -
      - 47,453 (55%)
+   * - `top_route <top_route.rst>`_ (detailed route of the laid write registers)
+     - 036d416
+     - top
+     - detailed route, stopped in its second pass
+     - -
+     - -
+     - -
+     - 0
+     - 46,569 after the first pass, 35,846 at 30% of the second
+     - -
+   * - `top_route <top_route.rst>`_ (balancing again at global route, not kept)
+     - 036d416 with a trial change
+     - top
+     - global route, stopped before repair
+     - -98.3 (global-route estimate, before repair)
+     - -
+     - -18.1 ps before repair
+     - 0
+     - -
+     - -

@@ -45,3 +45,60 @@ Extracted from its wires (OpenROAD's extractor with the platform's rules, ``flow
 In the same run placement, grid, macros, routing, parasitics and corners passed. Structure, rtl and crossings failed on entries that the configuration lacked (unread fill bits and AHB constants, the renamed ``ray_mark`` flops, the clock crossings); with them added they pass on this layout. The hold misses are the subject of the ECO (``runs/top_eco.rst``).
 
 An earlier run of the stage (commit 3b20bc0) also repaired hold under incremental routing. It found 22,115 endpoints that missed hold at FF, worst -81.3 ps at ``u_tri_buffer.skid_data[164]_reg/D`` (a fill-port input), and did not end within half an hour, so it was stopped and hold repair was left out of the top's global-route stage.
+
+Detailed route of the laid write registers
+------------------------------------------
+
+The global route of commit 036d416 (write registers laid beside their SRAM pairs ahead of global placement, ``runs/top_clock.rst``) was routed in detail by ``make top-gds`` at twelve threads, alone on the machine. Pin access took 4 min 52 s and the first pass 88 min, against 8 min 47 s and 107 min for the placement before::
+
+    [INFO DRT-0199]   Number of violations = 46569.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    916      0   1094      0     71      0     42      0
+    EOL                  0   1776      0    703      0    427      0    144      0     14      0      7
+    Metal Spacing       64   1046      0   3978      0   1676      0   1078      0    108      0     10
+    Short                0   3700    262   2315     43   1198    120    735     11     88      3     29
+    eolKeepOut           0  10086      0   2362      0   2057      0    675      0     68      0     24
+    [INFO DRT-0267] cpu time = 16:29:47, elapsed time = 01:28:20, memory = 35099.11 (MB), peak = 38244.45 (MB)
+    Total wire length = 1224926 um.
+
+The second pass was slow: 37,820 violations after 28 minutes at 20% and 35,846 after 36 minutes at 30%. At that rate the route could not end within the session, so it was stopped. The first route of the first full pass had 28,669 violations after its first pass and 3,952 after its second.
+
+A second run of the same route, with a violation report asked after every pass (``-drc_report_iter_step 1``), gave the same counts at every step, so the route repeats at a fixed thread count, but it wrote no report after the first pass, and it was stopped 30 minutes into the second. Where the violations lie was therefore not read. Cell area and pins per 10 um square of the global-routed database point at two regions: the north end of the spine channel under the fill pins (76 to 81% of cell area, 2,200 to 2,400 pins a square, against about 1,500 in the tile, which routes clean at 63%) and the channel beside the three lowest SRAM pairs (55 to 71%, 1,400 to 1,900 pins).
+
+Setup at global route
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of that global route (-54.1 ps at SS after repair) runs through a 53-bit carry chain of the exact unit, ``u_exact/carry_a[0]_reg`` to ``u_exact/first_value[32]_reg``, 886 ps from clock to data pin. Its registers hang on two clones of one gate, ``u_exact/u_run_gate``, on different area taps. The tree builder put three buffer levels below clone 7 and two below clone 9, so the launch clocks at 498.5 ps and the capture at 420.5 ps::
+
+    386.4 ^ u_exact/u_run_gate.u_icg_clone7/GCLK (ICGx2_ASAP7_75t_L)
+    498.5 ^ u_exact/carry_a[0]_reg/CLK (SDFHx4_ASAP7_75t_L)
+   1306.5 ^ u_exact/u_run_gate.u_icg_clone9/GCLK (ICGx2_ASAP7_75t_L)
+   1363.5 ^ u_exact/first_value[32]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+With the two clocks level the path would meet setup by a few ps. Balancing after the tree had left the 836 groups of ``clk`` (gates, clones and leaves) 51.4 ps apart at SS on placement estimates; the first global route reads them 62.8 ps apart.
+
+A trial balanced the groups again in the global-route stage on its own estimates, before repair, with the rounds of the tree stage (the legalizer had to be set up first: ``insert_buffer`` on routed estimates legalizes each buffer at once and stopped on a division by zero in ``dpl::Opendp::pointOffMacro`` without it). It made the groups worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, before repair
+     - groups apart at SS, FF
+     - latest group at SS
+     - setup, hold
+   * - as routed
+     - 62.8 ps, 41.6 ps
+     - 478.5 ps
+     - -92.9 ps, -23.3 ps
+   * - first round, 307 buffers
+     - 85.6 ps, 44.0 ps
+     - 500.7 ps
+     - 
+   * - second round, 12 buffers
+     - 78.4 ps, 38.9 ps
+     - 500.7 ps
+     - -98.3 ps, -18.1 ps
+
+The first round put some groups past the latest one by 22 ps, so a buffer added on these estimates delays its group by more than the 26 ps per buffer that the rounds count with. The skew by gate groups went from 59.0 ps after the tree to 80.2 ps. The trial was stopped before repair and not kept. Leveling the two subtrees below the clones of one gate, which the tree builder builds one by one, is the next step at the tree stage.
+
+A deeper input stage region was tried for the north end: sized at 35% of cell area instead of half (39.8 by 26.5 um instead of 18.5 um deep), from the same scan-swapped database. Global placement took 535 s, but detailed placement failed on 425 cells, the fill port's input buffers and the ``fill_ready`` output buffer. Global placement had left them at their pins inside the region, of which they are not members, and the region now reaches further than the legalizer's search of 100 rows. The change was taken back; the port buffers of the stage's pins must join the region before it can be deepened.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session: the last one ended its first pass after 107 minutes with 56,170 violations, from cells packed to 95% in the spine channel beside the lowest SRAM pairs, and the placement has been changed at that cause (commit 036d416) but not yet routed. The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session. With the write registers laid beside their SRAM pairs ahead of global placement (commit 036d416) the first pass took 88 minutes and left 46,569 violations (56,170 before), and the second pass cleared them too slowly to end within the session (35,846 after 36 minutes), so it was stopped (`runs/top_route.rst`). The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -44,7 +44,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top is routed globally without overflow (commit f170bfb, with 5% of the tracks held back above M3 where a quarter had been, and hold repaired there too), but its detailed route ended its first pass after 107 minutes with 56,170 violations, mostly on M2 and M3, and could not end within the session. The cause read is cell density: the spine channel beside the lowest SRAM pairs went from 57% of cell area after global placement to 75% after the write registers were moved there and the gain buffers added, and to 95% in 10 um squares after the tree. Commit 036d416 lays the write registers beside their pairs and buffers by gain ahead of global placement; judged at placement, the densest squares there fell to 62%, setup after repair went from -14.9 to +6.1 ps (ideal clock), wire length by 11% and cell area from 56% to 53% (`runs/top_clock.rst`), and its global route has no overflow with 6% less wire, setup -54.1 ps (TNS -0.40 ns) and hold -2.2 ps after repair, but 69 pins over the slew limit (five before), most by about 1 ps; it has not been routed in detail yet. Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route. At f170bfb setup missed by 56.3 ps (TNS -0.75 ns) and hold by 10.8 ps at global route, with five pins over the slew limit.
+- The top's detailed route does not end within a session. On the global route of commit 036d416 (write registers laid beside their SRAM pairs and gain buffering ahead of global placement, no overflow, setup -54.1 ps with TNS -0.40 ns and hold -2.2 ps after repair, 69 pins over the slew limit) the first pass took 88 minutes and left 46,569 violations, mostly on M2 and M3 (56,170 on the placement before), and the second pass stood at 35,846 after 36 minutes. Where the violations lie was not read, since the router wrote no report before it was stopped. The densest regions of that database are the north end of the spine channel under the fill pins (76 to 81% of cell area and about 2,400 pins in 10 um squares) and the channel beside the lowest SRAM pairs (55 to 71%). A deeper region for the fill input stage failed in detailed placement, because the port buffers at its pins are not members of the region (`runs/top_route.rst`). Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stand 4.4 ps (SS) and 13.9 ps (FF) short of that lead (commit 036d416), because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. The gated groups' means stand 46.0 ps apart at SS against 30 ps, and hold at FF before repair is -94.6 ps on 2,278 endpoints against about -20 ps (commit 036d416).
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
