@@ -103,22 +103,22 @@ $(TILE)/5_pdn.odb: $(TILE)/3_pins.odb $(call stamp,flow/platform.tcl flow/pdn_ti
 $(TILE)/6_scan.odb: $(TILE)/5_pdn.odb $(call stamp,flow/platform.tcl flow/scan_swap.tcl)
 	$(call run,scan_swap,$(OPENROAD) flow/scan_swap.tcl)
 
-$(TILE)/7_global.odb: $(TILE)/6_scan.odb $(call stamp,flow/platform.tcl flow/global_place.tcl)
+$(TILE)/7_global.odb: $(TILE)/6_scan.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/global_place.tcl)
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
 $(TILE)/8_stitch.odb: $(TILE)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl flow/scan_lib.tcl)
 	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
-$(TILE)/9_placed.odb: $(TILE)/8_stitch.odb $(call stamp,flow/platform.tcl flow/detail_place.tcl)
+$(TILE)/9_placed.odb: $(TILE)/8_stitch.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/detail_place.tcl)
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 $(TILE)/reports/timing_placed.rpt: $(TILE)/9_placed.odb $(call stamp,flow/platform.tcl flow/timing_report.tcl)
 	$(call run,timing,$(OPENROAD) flow/timing_report.tcl)
 
-$(TILE)/10_cts.odb: $(TILE)/9_placed.odb $(call stamp,flow/platform.tcl flow/cts.tcl constraints/rti_tile.sdc)
+$(TILE)/10_cts.odb: $(TILE)/9_placed.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/cts.tcl constraints/rti_tile.sdc)
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(TILE)/11_grt.odb: $(TILE)/10_cts.odb $(call stamp,flow/platform.tcl flow/global_route.tcl)
+$(TILE)/11_grt.odb: $(TILE)/10_cts.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/global_route.tcl)
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 
 $(TILE)/12_route.odb: $(TILE)/11_grt.odb $(call stamp,flow/platform.tcl flow/detail_route.tcl)
@@ -176,7 +176,10 @@ $(TOP)/%: export OUT_DIR := $(TOP)
 $(TOP)/%: export EXTRA_LEFS := $(TILE)/rti_tile.lef
 $(TOP)/%: export EXTRA_LIBS := $(TILE)/rti_tile_SS.lib
 $(TOP)/%: export SCAN_GROUPS := clk 32 91 hclk 92 95
-$(TOP)/%: export PLACE_DENSITY := 0.60
+# At 0.60 the placer packed the channel to 55 to 71% of cell area and the north end to 76 to 81%
+# once port, hold and clock cells were added, while the top's cells take 35% of the free area, and
+# the detailed route did not converge (runs/top_route.rst). The tile routes clean at 63%.
+$(TOP)/%: export PLACE_DENSITY := 0.50
 $(TOP)/%: export PLACE_TIMING_DRIVEN := 1
 $(TOP)/%: export GAIN_BUFFERING := 1
 $(TOP)/%: export TOP_LAYER := M7
@@ -223,22 +226,22 @@ $(TOP)/5_pdn.odb: $(TOP)/4_macros.odb $(call stamp,flow/platform.tcl flow/pdn_to
 $(TOP)/6_scan.odb: $(TOP)/5_pdn.odb $(call stamp,flow/platform.tcl flow/scan_swap.tcl)
 	$(call run,scan_swap,$(OPENROAD) flow/scan_swap.tcl)
 
-$(TOP)/7_global.odb: $(TOP)/6_scan.odb $(call stamp,flow/platform.tcl flow/global_place.tcl)
+$(TOP)/7_global.odb: $(TOP)/6_scan.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/global_place.tcl)
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
 
 $(TOP)/8_stitch.odb: $(TOP)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl flow/scan_lib.tcl)
 	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
-$(TOP)/9_placed.odb: $(TOP)/8_stitch.odb $(call stamp,flow/platform.tcl flow/detail_place.tcl)
+$(TOP)/9_placed.odb: $(TOP)/8_stitch.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/detail_place.tcl)
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 $(TOP)/reports/timing_placed.rpt: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/timing_report.tcl)
 	$(call run,timing,$(OPENROAD) flow/timing_report.tcl)
 
-$(TOP)/10_cts.odb: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/cts.tcl flow/clock_top.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_lib.tcl flow/scan_restitch.tcl constraints/rti_top.sdc)
+$(TOP)/10_cts.odb: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/cts.tcl flow/clock_top.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_lib.tcl flow/scan_restitch.tcl constraints/rti_top.sdc)
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(TOP)/11_grt.odb: $(TOP)/10_cts.odb $(call stamp,flow/platform.tcl flow/global_route.tcl)
+$(TOP)/11_grt.odb: $(TOP)/10_cts.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/global_route.tcl)
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 
 # detailed routing of the top is most of its run, so it takes twelve threads (its result is repeatable at a fixed count)
@@ -249,7 +252,7 @@ $(TOP)/12_route.odb: $(TOP)/11_grt.odb $(call stamp,flow/platform.tcl flow/detai
 # Timing ECO on the routed top: hold at FF with the delay cells, setup and slew at SS, then the
 # top routed again. Not yet part of the chain to the top's GDS: its route has not been run to the end
 # (runs/top_eco.rst), so final.odb still comes from the first route.
-$(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/eco_repair.tcl)
+$(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/eco_repair.tcl)
 	$(call run,eco_repair,$(OPENROAD) flow/eco_repair.tcl)
 
 $(TOP)/13_eco.odb: private THREADS = 8

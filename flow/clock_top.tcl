@@ -200,12 +200,16 @@ foreach half {0 1} {
   }
 }
 
-# the tap for a point: the channel tap of its row in the spine channel, else the nearest area tap
+# the tap for a point: the channel tap of its row in the spine channel or level with the tile
+# stack, else the nearest area tap
+# A register that the placer left in a gap beside the tile stack went to the nearest area tap; the
+# tree builder then spread that tap's tree over 140 um and moved the tap to the middle of it, onto
+# the lowest tile, and the groups on that tap became the latest of the tree (runs/top_clock.rst).
 set channel_west [expr {$bank_a_east - 2.0}]
 set channel_east [expr {$bank_b_west + 2.0}]
 proc tap_for {x y} {
   global channel_west channel_east stack_bottom row_y channel_tap_nets area_taps
-  if {$x > $channel_west && $x < $channel_east && $y > $stack_bottom - 10.0} {
+  if {$y > $stack_bottom || ($x > $channel_west && $x < $channel_east && $y > $stack_bottom - 10.0)} {
     set best 0
     foreach row {0 1 2 3} {
       if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $best])} {

@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/input_stage.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 set sdc constraints/$design.sdc
@@ -14,9 +15,12 @@ set block [ord::get_db_block]
 if {$::env(CLOCK_STRUCTURE)} {
   source flow/clock_top.tcl
   set_wire_rc -clock -layer M5
+  # The tree builder merges each column of tiles and SRAMs into one blockage that reaches into the
+  # south region, and pushed the buffers of the gates below it out of the die (x = -2.5 um), so it
+  # runs without its obstruction handling; the legalizer then moves any buffer off a macro.
   clock_tree_synthesis -clk_nets [join $local_net_names " "] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 } else {
   # sram clock pins off the tree
   # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
@@ -142,6 +146,7 @@ if {$::env(HOLD_DELAY_CELLS)} {
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "hold repair stopped: $message"
 }
+puts "cells joining the input stage: [join_input_stage]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

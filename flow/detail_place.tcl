@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/input_stage.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 
@@ -31,6 +32,7 @@ repair_design
 repair_timing -setup -setup_margin 10 -max_passes 200 -repair_tns 100
 report_design_area
 
+puts "cells joining the input stage: [join_input_stage]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

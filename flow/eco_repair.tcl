@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/input_stage.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 set sdc constraints/$design.sdc
@@ -101,6 +102,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+puts "cells joining the input stage: [join_input_stage]"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/input_stage.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 
@@ -9,8 +10,11 @@ set_wire_parasitics
 set_dont_use $repair_dont_use_cells
 
 # input stage below its pins
-# The registers of an input stage are held in a region at the north end of the spine channel,
-# as deep as their area at half density, so that no input pin drives a long wire.
+# The registers of an input stage are held in a region at the north end of the spine channel, so
+# that no input pin drives a long wire. Sized at half density, the north end of the channel reached 76
+# to 81% of cell area after repair, with about 2,400 pins in 10 um squares, and the detailed route
+# did not converge (runs/top_route.rst); the region is sized at 35%, and the stage's port buffers,
+# hold cells and clock buffers join it (flow/input_stage.tcl).
 if {$::env(INPUT_STAGE) ne ""} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -36,7 +40,7 @@ if {$::env(INPUT_STAGE) ne ""} {
     }
   }
   set top [[$block getCoreArea] yMax]
-  set depth [expr {round($area / ($east - $west) / 0.5)}]
+  set depth [expr {round($area / ($east - $west) / 0.35)}]
   set region [odb::dbRegion_create $block input_stage]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $west [expr {$top - $depth}] $east $top
@@ -156,6 +160,7 @@ if {$::env(SRAM_WRITE_PLACE)} {
 # channel beside the SRAM pairs by another 6% of cell area (runs/top_clock.rst).
 if {$::env(GAIN_BUFFERING)} {
   repair_design -pre_placement
+  puts "cells joining the input stage: [join_input_stage]"
 }
 
 set mode_args [list -routability_driven]

@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/input_stage.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 set sdc constraints/$design.sdc
@@ -36,6 +37,7 @@ if {$::env(GRT_HOLD_REPAIR)} {
     puts "hold repair stopped: $message"
   }
 }
+puts "cells joining the input stage: [join_input_stage]"
 detailed_placement
 # On the top the incremental end stopped with GRT-0228 (an edge usage of 65535 after repair), so
 # the top is routed again in full instead.
