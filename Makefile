@@ -187,10 +187,13 @@ $(TOP)/%: export CLOCK_BALANCE := 1
 $(TOP)/%: export CLOCK_STRUCTURE := 1
 $(TOP)/%: export INPUT_STAGE := u_tri_buffer/u_fill_stage
 $(TOP)/%: export SRAM_WRITE_PLACE := 1
-# At 0.25 on every layer the global route overflowed at the north end of the spine channel
-# (1,580 edges after three rounds); M2 keeps 0.25 for pin access, and M4 to M7, with few pins
-# under them, hold back 5% (28 edges after three rounds, runs/top_clock.rst).
-$(TOP)/%: export ROUTE_ADJUSTMENTS := M2 0.25 M3 0.15 M4-M7 0.05
+# 25% of every layer's tracks are held back, as in the tile and in the first pass, whose detailed
+# route ended clean. With 15% on M3 and 5% above, the global route packed the south region beyond
+# what the detailed route could build (43,489 violations after its first pass, three quarters of
+# them spread over the south region, runs/top_route.rst). The deeper input stage and the lower
+# density removed the north end's overflow that those margins had hidden: at 25% the tree stage's
+# database of commit 54f13e5 routes globally without overflow.
+$(TOP)/%: export ROUTE_ADJUSTMENTS := M2-M7 0.25
 $(TOP)/%: export HOLD_MARGIN := 3
 # With the chains stitched within clock groups after the tree, about 2,400 endpoints of the top miss
 # hold at FF before repair (placement parasitics), which takes about 1,600 cells with the delay
