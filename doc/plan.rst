@@ -32,7 +32,7 @@ Conversion of the ray
 
 Each FP32 component with a biased exponent of 0 is taken as zero (denormals are flushed). A component with exponent 255 makes the ray void. For a vector that is not all zero, let e be the largest biased exponent among its components and try E = e. Each component x gives M = x x 2^(141 - E), rounded to the nearest integer, ties to even, with the sign applied to the rounded magnitude. If a magnitude reaches 2^15, E becomes e + 1 and every component is rounded again from its exact value. E may reach 255.
 
-The moment m = o x d is formed exactly from the block vectors of origin and direction. Its components are I x 2^(Eo + Ed - 282), with I a 33-bit integer such as Mo_y Md_z - Mo_z Md_y. If every I is zero, m is the zero vector. Otherwise let L be the bit length of the largest |I|. The moment takes E = Eo + Ed + L - 156 and M = I x 2^(15 - L), rounded to nearest even, and a magnitude that reaches 2^15 raises E by one with every component rounded again. A moment whose E is above 255 makes the ray void. A moment whose E is below 1 becomes the zero vector.
+The moment m = o x d is formed exactly from the block vectors of origin and direction. Its components are I x 2^(Eo + Ed - 282), with I a 33-bit integer such as Mo_y Md_z - Mo_z Md_y. If every I is zero, m is the zero vector. Otherwise let L be the bit length of the largest ``|I|``. The moment takes E = Eo + Ed + L - 156 and M = I x 2^(15 - L), rounded to nearest even, and a magnitude that reaches 2^15 raises E by one with every component rounded again. A moment whose E is above 255 makes the ray void. A moment whose E is below 1 becomes the zero vector.
 
 The ray is also void when its direction is the zero vector or t-max is a NaN. A void ray never hits. Infinite t-max is allowed.
 
@@ -46,9 +46,9 @@ The tile uses the leading 10 bits of each mantissa, q = floor(M / 64), in [-512,
 * h1 = sum of q(d_k) q(f_k), at scale s1 = Ed + Ef;
 * h2 = sum of q(e_k) q(m_k), at scale s2 = Ee + Em.
 
-With D = s1 - s2, the larger-scale half is kept and the other is shifted right arithmetically by |D| (floor), giving S. With B = 3072, the bound is T = B + (B >> |D|) + 2. The edge sign is positive when S >= T, negative when S <= -T, and unknown otherwise.
+With D = s1 - s2, the larger-scale half is kept and the other is shifted right arithmetically by ``|D|`` (floor), giving S. With B = 3072, the bound is T = B + (B >> ``|D|``) + 2. The edge sign is positive when S >= T, negative when S <= -T, and unknown otherwise.
 
-The bound covers truncation. With M = 64 q + r and 0 <= r < 64, each product of two mantissas differs from 4096 q q' by less than 4096 x 1009, so each half is within 3027 units of its exact value. The shifted half adds at most 3027 / 2^|D| + 1, and 3027 + 3027 / 2^|D| + 1 is below T for every D. A sign that the tile decides is therefore the exact sign.
+The bound covers truncation. With M = 64 q + r and 0 <= r < 64, each product of two mantissas differs from 4096 q q' by less than 4096 x 1009, so each half is within 3027 units of its exact value. The shifted half adds at most 3027 / 2^``|D|`` + 1, and 3027 + 3027 / 2^|D| + 1 is below T for every D. A sign that the tile decides is therefore the exact sign.
 
 The verdict is a miss if one edge is positive and another negative, a hit if all three are positive or all three negative, and ambiguous otherwise. The verdict of a tile that is disabled, or whose slot holds a void ray or no ray, is taken as a miss by the verdict merge, which masks it with the slot's enable and ray state.
 
@@ -211,7 +211,7 @@ Flops are 24,181 of the top's current cells. The plan's estimate of 25,000 cells
 
 ``EXACT_MULTIPLIERS`` is 6, the largest accepted value. At 3 the exact unit has 17,500 cells and the whole design about 134,800, so 6 brings the design nearest the specification's 220,000 cells. The specification's 20,000 cells for the top did not hold its storage (queue, delay line and ray table), and its estimate for the tile was high. The cell limits are therefore set at twice the corrected sizes, and the outlines at the areas that 58% and 52% give.
 
-The tile stack takes the north 297 um: four rows of 71 um with channels of 4.32 um. Tiles 0 to 3 form the west column, facing east, and tiles 4 to 7 the east column, mirrored to face west. Beside the stack bank A stands as a column of four SRAMs on the west side of the spine (mirrored, pins east) and bank B on the east side (pins west). SRAM pair *k* holds word bits 128 *k* + 127 to 128 *k*, and the pair holding the plane and ID is southmost. The channel between the SRAM columns, about 45 um, holds the read issue, the read word registers, the row clones and the verdict captures. Every ``fill_*`` input is registered in the fill input stage, which is placed in a region at the north end of the channel below the ``fill_*`` pins, and ``fill_ready`` leaves from a register there. The write registers beside each SRAM pair take the word in the next cycle; they and their inverters are laid in the channel's rows level with the data pins that they drive and held there through global placement. The south region, about 255 um tall, holds the delay line's end, the candidate queue, the exact unit, tracking, the ray setup and table near the west pins, and the AHB-Lite slave near the south pins.
+The tile stack takes the north 297 um: four rows of 71 um with channels of 4.32 um. Tiles 0 to 3 form the west column, facing east, and tiles 4 to 7 the east column, mirrored to face west. Beside the stack bank A stands as a column of four SRAMs on the west side of the spine (mirrored, pins east) and bank B on the east side (pins west). SRAM pair *k* holds word bits 128 *k* + 127 to 128 *k*, and the pair holding the plane and ID is southmost. The channel between the SRAM columns, about 45 um, holds the read issue, the read word registers, the row clones and the verdict captures. Every ``fill_*`` input is registered in the fill input stage, which is placed in a region at the north end of the channel below the ``fill_*`` pins, sized at 35% of its registers' area (about 40 by 26.5 um), with its port buffers, hold cells and clock buffers as members, and ``fill_ready`` leaves from a register there. The write registers beside each SRAM pair take the word in the next cycle; they and their inverters are laid in the channel's rows level with the data pins that they drive and held there through global placement. The top is placed at a density of 0.50 (its cells take about 35% of the free area), and its global route holds back 25% of every layer's tracks. The south region, about 255 um tall, holds the delay line's end, the candidate queue, the exact unit, tracking, the ray setup and table near the west pins, and the AHB-Lite slave near the south pins.
 
 Clock, power and test
 ---------------------
@@ -221,8 +221,8 @@ Clock, power and test
 - a trunk of two BUFx16f from the pin to a root tap in the spine at the same height;
 - north, a two-level split up the spine channel to one row tap and one channel tap beside each tile row; the row tap drives its two tiles' clock pins and its SRAM pair directly, and the channel tap the top's own registers in the spine channel of that row;
 - south, an H-tree of three levels over the south region to 16 area taps;
-- every top clock gate at the centroid of its registers, cloned where they spread over more than 50 um (454 clones), each gate, clone and gate-depth buffer of the ungated registers hung on the channel tap of its row or the nearest area tap;
-- the tree builder below the taps and gates only, with no delay chain at any root, and its wires estimated on M5, where they run. The trunk, the branches and the taps' nets are routed on M6 and M7 at double width and spacing.
+- every top clock gate at the centroid of its registers, cloned where they spread over more than 50 um (378 clones at commit 54f13e5), each gate, clone and gate-depth buffer of the ungated registers hung on the channel tap of its row where it lies in the spine channel or level with the tile stack, else on the nearest area tap;
+- the tree builder below the taps and gates only, with no delay chain at any root, its wires estimated on M5, where they run, and without its obstruction handling, which merges each column of macros into one blockage reaching into the south region. The trunk, the branches and the taps' nets are routed on M6 and M7 at double width and spacing.
 
 After the tree each gate group (a gate or clone and its registers, or an ungated leaf) is measured at SS and at FF and brought up to the latest group by buffers ahead of its clock pins (a BUFx2 before a gate, a BUFx4 before a leaf's own registers). A group gets the smallest count that either corner asks for, since a branch of buffers and a branch of wire scale differently between the corners. The gates whose registers mostly take input ports are held 25 ps (at SS) ahead of the others, because an input's hold is timed from the mean arrival with no minimum delay. A tile counts with the insertion delay of its timing view. The tile's own tree, from its pin through its clock gates to any flop, is about 180 ps at SS. Over both levels, measured flat, insertion is at most 595 ps (540 ps at placement), skew at most 60 ps, and the gate groups' means lie within 30 ps. Registers on port paths lie within 30 ps of the mean arrival, which the input port gates' lead of 25 ps nearly fills; sign-off's port skew check bounds them at 47 ps (5% of the period).
 

@@ -276,3 +276,43 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - -
      - -
+   * - `top_clock <top_clock.rst>`_ (first tree stage of the spread placement, stopped)
+     - 54f13e5 before its tree changes
+     - top
+     - tree, stopped in balancing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top_clock <top_clock.rst>`_ (deeper input stage, density 0.50, taps kept in place)
+     - 54f13e5
+     - top
+     - global route
+     - -46.5 functional, -148.0 on the flow's scan_en bound (global-route estimate)
+     - -0.63
+     - -2.9 ps after 1,618 + 151 cells
+     - 0
+     - -
+     - 47,536 (55%)
+   * - `top_route <top_route.rst>`_ (detailed route of the spread placement)
+     - 54f13e5
+     - top
+     - detailed route, stopped after its first pass
+     - -
+     - -
+     - -
+     - 0
+     - 43,489 after the first pass (95 min), three quarters in the south region
+     - -
+   * - `top_route <top_route.rst>`_ (global route at 25% on every layer, trial)
+     - 54f13e5 with the margins of 2e36f44
+     - top
+     - first global route only, no repair
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

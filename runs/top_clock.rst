@@ -326,3 +326,83 @@ Its global-route stage (same scripts as f170bfb) routed without overflow after e
     Design area 47453 um^2 55% utilization.
 
 Setup and hold improved (-56.3 ps with TNS -0.75 ns and -10.8 ps before), but 69 pins stand over the 320 ps slew limit against five, most of them by about 1 ps on ``u_cand_queue/entry_word[*]_reg/D`` and the row clones of the broadcast, the worst a scan input of a row register at 376.2 ps. Their cause was not read. This database has not been routed in detail.
+
+Deeper input stage, lower density, taps kept in place
+-----------------------------------------------------
+
+The run of commit 54f13e5 changed the placement and the tree stage from the scan-swapped database of commit 036d416. The fill input stage's region is sized at 35% of its registers' area (39.8 by 26.5 um instead of 18.5 um deep), and the stage's port buffers, hold cells and clock buffers join it before each legalization: 2 cells in global placement, 523 in detailed placement (the fill port buffers and the ``fill_ready`` buffer) and 604 in the tree stage (hold cells of the fill inputs). The top is placed at a density of 0.50 instead of 0.60. In this run the rule that joins cells to the region had no bound on their location yet, so the buffers of ``scan_in[32]`` to ``scan_in[34]``, whose chains start in the stage, joined it and were legalized 565 um from their pins on the south edge; the committed rule takes only cells within 5 um of the region (``flow/input_stage.tcl``), and the run has not been repeated with it.
+
+Cell area in 10 um squares, read in a session on each database (not part of the flow), fell at the north end of the channel and beside the lowest SRAM pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - densest 10 um square
+     - 036d416
+     - 54f13e5
+   * - after detailed placement
+     - 73%, 2,268 pins (north end)
+     - 64%, 2,212 pins (just below the stage)
+   * - after the tree stage
+     - 81%, 2,335 pins (north end)
+     - 69%, 1,902 pins (beside the lowest SRAM pair)
+
+The first tree stage of this placement came out late: the latest group before balancing at 543.3 ps at SS, the group means 182.1 ps apart, and 2,584 buffers in the first balancing round, so the stage was stopped. The tree built without balancing was read in a scratch session (the stage's script up to the tree): the tree builder had placed the buffers below the gates of the south-west corner at x = -2.5 um, outside the die, and the log reads ``2 blockages from hard placement blockages and placed macros will be used``, so each column of tiles and SRAMs counts as one blockage that reaches down to the lowest SRAM's edge (y = 203 um), over the south region's free rows. Area tap 03 drove, through a gate-depth buffer, one ungated register that the placer had left beside the tile stack (``u_verdict.captured[4]_reg`` at 36.6, 328.1 um); the tree builder spread the tap's tree over y = 189.6 to 328.2 um and moved the tap to the middle of it (20.2, 258.9 um), onto the lowest tile, and the groups on that tap were the latest of the tree. The tree builder now runs with ``-no_obstruction_aware`` (4 buffers outside the core instead of 27, read on the unbalanced tree) and every point level with the tile stack takes its row's channel tap (``flow/clock_top.tcl``); with both, tap 03 stays at (19.7, 215.2 um) and the latest groups are the candidate queue's and the exact unit's.
+
+The tree stage then ran in 918 s (``clock_report`` and the stage's own lines)::
+
+    clock built SS: 24522 sinks, insertion 459.2 ps, earliest 359.1 ps, skew 100.2 ps, 122 groups, group means 369.9 to 451.1 ps
+    balancing added 637 buffers
+    balancing added 178 buffers
+    balancing added 5 buffers
+    balancing added 0 buffers
+    clk SS: latest input port gate 423.4 ps, mean of all registers 438.1 ps, lead short by 10.3 ps
+    clk FF: latest input port gate 270.7 ps, mean of all registers 277.5 ps, lead short by 18.2 ps
+    clock balanced SS: 24522 sinks, insertion 459.2 ps, earliest 411.3 ps, skew 48.0 ps, 122 groups, group means 415.9 to 452.5 ps
+    clock balanced FF: 24522 sinks, insertion 302.9 ps, earliest 259.6 ps, skew 43.3 ps, 122 groups, group means 262.3 to 291.3 ps
+    hold before repair
+    worst slack min -104.7
+    tns min -27797.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree, placement parasitics
+     - 036d416
+     - 54f13e5
+   * - insertion at SS, FF
+     - 468.7 ps, 306.2 ps
+     - 459.2 ps, 302.9 ps
+   * - skew at SS, FF
+     - 59.0 ps, 47.0 ps
+     - 48.0 ps, 43.3 ps
+   * - spread of the group means at SS, FF
+     - 46.0 ps, 33.5 ps
+     - 36.6 ps, 29.0 ps
+   * - balancing buffers
+     - 1,299
+     - 820
+   * - hold endpoints at FF before repair, worst, TNS
+     - 2,278, -94.6 ps, -20.6 ns
+     - 2,047, -104.7 ps, -27.8 ns
+   * - hold cells
+     - 1,836
+     - 1,618
+   * - after the stage: setup, hold
+     - -72.0 ps (TNS -2.45 ns), -12.1 ps
+     - -44.0 ps (TNS -2.07 ns), -8.3 ps
+   * - cell area, utilization
+     - 47,406 um2, 55%
+     - 47,488 um2, 55%
+
+Insertion, skew and the FF spread now meet their goals at placement; the SS spread of the group means (36.6 ps) and hold before repair (-104.7 ps) do not. The path of the worst hold miss before repair was not read in this run.
+
+Its global-route stage (1,761 s) routed without overflow, 1,305,229 um on 18.46% of the tracks (1,385,668 um and 19.66% before; M2 23.83% against 27.89%). Before repair setup read -245.1 ps and hold -19.9 ps; repair took 37 endpoints to -44.2 ps and added 151 hold cells, and after the second route the stage read::
+
+    worst slack max -148.0
+    worst slack min -2.9
+    tns max -628.8
+    u_broadcast/g_row[0].clone_triangle[214]_reg/QN  320.0  338.5  -18.5 (VIOLATED)
+    Design area 47536 um^2 55% utilization.
+
+The -148.0 ps is the flow's 5 ns bound on ``scan_en`` (sign-off holds ``scan_en`` by case analysis in each mode): its net is a chain of about 30 BUFx24 and BUFx16f buffers in series, read in a session on this database (``report_checks`` on global-route estimates). The worst functional path is again the exact unit's carry chain, ``u_exact/first_value[32]_reg/D`` at -46.5 ps. 38 pins stand over the 320 ps slew limit (69 before), the worst by 18.5 ps.

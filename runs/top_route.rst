@@ -102,3 +102,46 @@ A trial balanced the groups again in the global-route stage on its own estimates
 The first round put some groups past the latest one by 22 ps, so a buffer added on these estimates delays its group by more than the 26 ps per buffer that the rounds count with. The skew by gate groups went from 59.0 ps after the tree to 80.2 ps. The trial was stopped before repair and not kept. Leveling the two subtrees below the clones of one gate, which the tree builder builds one by one, is the next step at the tree stage.
 
 A deeper input stage region was tried for the north end: sized at 35% of cell area instead of half (39.8 by 26.5 um instead of 18.5 um deep), from the same scan-swapped database. Global placement took 535 s, but detailed placement failed on 425 cells, the fill port's input buffers and the ``fill_ready`` output buffer. Global placement had left them at their pins inside the region, of which they are not members, and the region now reaches further than the legalizer's search of 100 rows. The change was taken back; the port buffers of the stage's pins must join the region before it can be deepened.
+
+Detailed route of the spread placement
+--------------------------------------
+
+The global route of commit 54f13e5 (deeper input stage region, density 0.50, taps kept in place, ``runs/top_clock.rst``) was routed in detail by ``make top-route`` at twelve threads, alone on the machine, with a violation report after every pass. Pin access took 5 min 32 s. The first pass ran slowly through the middle of the die (violations at 20% to 90% of its work: 10,475, 11,985, 11,985, 19,920, 21,020, 28,480, 29,017, 29,017, at 8, 10, 18, 26, 32, 58, 62 and 81 minutes) and ended after 95 minutes::
+
+    [INFO DRT-0199]   Number of violations = 43489.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    881      0    939      0     68      0     15      0
+    EOL                  0      0   1673      0    566      0    383      0     78      0     20      0      2
+    Metal Spacing       61      0   1015      0   3873      0   1648      0   1007      0     96      0      6
+    Recheck             10      0   4374      0   3052      0   1175      0    296      0     19      0      1
+    Rect Only            0      0      0      0      0      0      0      0      0      0      4      0      0
+    Short                0      1   3595    203   1997     49   1155    152    744      4     47      2      2
+    eolKeepOut           0      0   9906      0   1952      0   1908      0    429      0     72      0      9
+    [INFO DRT-0267] cpu time = 17:10:54, elapsed time = 01:34:50, memory = 36339.38 (MB), peak = 39092.95 (MB)
+    Total wire length = 1147304 um.
+
+Against 46,569 on the route before, the deeper stage and the lower density changed little. The route was stopped after the first pass, since it could not end before the session's limit.
+
+The first pass's report (``reports/route_drc.rpt-0.rpt``, 39,213 markers, fewer than the log's count, every one read) was binned into 10 um squares in a session of its own. Where they lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the die
+     - markers
+   * - south region (y below 254 um)
+     - 29,775
+   * - spine channel beside the tiles and SRAMs
+     - 9,361
+   * - elsewhere (gaps beside the tile stack)
+     - 77
+
+In the south region they are spread over every square, 30 to 260 in most, where cells take 40 to 65% of the area: no hot spot, but the whole region. The densest square of the die lies in the channel beside the junction of the two lowest SRAM pairs (738 at x 70 to 80 um, y 290 to 300 um); the north end of the channel, the subject of the changes, holds at most 372 a square. 3,395 markers name a supply net, most of them M3 spacing at the via stacks from the M2 rails to the M5 straps, which the tile has as well.
+
+The cause read from this is the global router's margins. The route of the first pass, which ended clean, and the tile's, which does too, were guided with 25% of every layer's tracks held back. Since then the top held back 15% on M3 and 5% on M4 to M7, to hide an overflow at the north end of the channel (``runs/top_clock.rst``), so the guides pack the south region beyond what the detailed router can build there. A global route of the tree stage's database of this run with 25% on every layer (``global_route`` alone, congestion allowed, in a session of its own) ended without overflow::
+
+    M3             1963749        833468           42.44%             0 /  0 /  0
+    Total          9141535       2011259           22.00%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1318990 um
+
+So the deeper stage and the lower density removed the overflow that the smaller margins had hidden, and the top's margins are 25% on every layer again from commit 2e36f44. That global route, its repair and the detailed route have not been run yet.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session. With the write registers laid beside their SRAM pairs ahead of global placement (commit 036d416) the first pass took 88 minutes and left 46,569 violations (56,170 before), and the second pass cleared them too slowly to end within the session (35,846 after 36 minutes), so it was stopped (`runs/top_route.rst`). The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session. With the input stage's region deepened and the placement density lowered (commit 54f13e5) the first pass took 95 minutes and left 43,489 violations (46,569 at 036d416), three quarters of them spread over the whole south region, so it was stopped (`runs/top_route.rst`). The cause read from the router's report is the global router's margins, lowered on M3 to M7 to hide an overflow at the north end that the changes have since removed; commit 2e36f44 holds back 25% of every layer again, which routes globally without overflow, and has not been routed in detail yet. The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -19,12 +19,12 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
 | sign-off, top | SIGNOFF PASS | not run on the current design; SIGNOFF FAIL on the first pass | top sign-off, 5215ba3 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
-| compute clock, top | 943 ps at SS | setup -54.1 ps (TNS -0.40 ns) at SS and hold -2.2 ps on global-route estimates after repair, with 69 pins over the slew limit, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, 036d416 |
-| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 468.7 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics (463.5 ps at 391b3e7) | placed top, 036d416 |
-| skew, both levels | at most 60 ps at placement | 59.0 ps at SS, 47.0 ps at FF, same measure (52.3 and 43.5 ps at 391b3e7) | placed top, 036d416 |
-| gated groups' means | within 30 ps | 46.0 ps at SS, 33.5 ps at FF, open (39.8 and 29.0 ps at 391b3e7) | placed top, 036d416 |
-| hold at FF before repair | about -20 ps | -94.6 ps worst on 2,278 endpoints (two corners loaded), open; the input port gates stand short of their lead (counting the lead from the mean made it worse, `runs/top_clock.rst`) | placed top, 036d416 |
-| hold cells after the tree | fewer than about 2,000 | 1,836 (1,692 at 391b3e7, with 331 more at global route at f170bfb) | placed top, 036d416 |
+| compute clock, top | 943 ps at SS | setup -46.5 ps on functional paths (the exact unit's carry chain) and -148.0 ps on the flow's 5 ns bound on `scan_en` (TNS -0.63 ns), hold -2.9 ps, on global-route estimates after repair, with 38 pins over the slew limit, open; routed figures of the first pass in `runs/top_signoff.rst` | global route, 54f13e5 |
+| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 459.2 ps at SS after the tree, flat with each tile's flops at its view's insertion, placement parasitics (468.7 ps at 036d416) | placed top, 54f13e5 |
+| skew, both levels | at most 60 ps at placement | 48.0 ps at SS, 43.3 ps at FF, same measure (59.0 and 47.0 ps at 036d416) | placed top, 54f13e5 |
+| gated groups' means | within 30 ps | 36.6 ps at SS, open, and 29.0 ps at FF (46.0 and 33.5 ps at 036d416) | placed top, 54f13e5 |
+| hold at FF before repair | about -20 ps | -104.7 ps worst on 2,047 endpoints (two corners loaded), open; the input port gates stand short of their lead (counting the lead from the mean made it worse, `runs/top_clock.rst`) | placed top, 54f13e5 |
+| hold cells after the tree | fewer than about 2,000 | 1,618, with 151 more at global route (1,836 and 172 at 036d416) | placed top, 54f13e5 |
 | latency, read address to queue | fixed, at most 13 cycles | 10 cycles on every verdict (`make latency`) | 9628f3f |
 | leaf overhead (`bench_leaf_overhead_cycles`) | at most 13 cycles | 0 | tile sign-off, 37fac3e |
 | leaf gap, leaves of 8 to 12 triangles | no gap | 22 of 38 late, up to 12 cycles (`make leaf-gap`), open | 9628f3f |
@@ -44,8 +44,9 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top's detailed route does not end within a session. On the global route of commit 036d416 (write registers laid beside their SRAM pairs and gain buffering ahead of global placement, no overflow, setup -54.1 ps with TNS -0.40 ns and hold -2.2 ps after repair, 69 pins over the slew limit) the first pass took 88 minutes and left 46,569 violations, mostly on M2 and M3 (56,170 on the placement before), and the second pass stood at 35,846 after 36 minutes. Where the violations lie was not read, since the router wrote no report before it was stopped. The densest regions of that database are the north end of the spine channel under the fill pins (76 to 81% of cell area and about 2,400 pins in 10 um squares) and the channel beside the lowest SRAM pairs (55 to 71%). A deeper region for the fill input stage failed in detailed placement, because the port buffers at its pins are not members of the region (`runs/top_route.rst`). Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route.
-- The input port gates, meant to clock 25 ps ahead of the mean arrival, stand 4.4 ps (SS) and 13.9 ps (FF) short of that lead (commit 036d416), because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. The gated groups' means stand 46.0 ps apart at SS against 30 ps, and hold at FF before repair is -94.6 ps on 2,278 endpoints against about -20 ps (commit 036d416).
+- The top's detailed route does not end within a session. On the global route of commit 54f13e5 (input stage region 26.5 um deep with its port, hold and clock cells as members, placement density 0.50, no overflow) the first pass took 95 minutes and left 43,489 violations, mostly on M2 and M3 (46,569 at 036d416). Its report puts 29,775 of 39,213 markers in the south region, spread over every 10 um square, and 9,361 in the spine channel; the north end holds at most 372 a square. The guides came from a global route that held back 15% of M3 and 5% of M4 to M7 (25% on every layer in the first pass's route, which ended clean, and in the tile's). Commit 2e36f44 holds back 25% on every layer again, which routes the same database globally without overflow; its repair and detailed route have not been run (`runs/top_route.rst`). Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route.
+- The flow's 5 ns bound on `scan_en` misses by 148 ps at global route: its net is a chain of about 30 large buffers in series. Sign-off holds `scan_en` by case analysis, so the miss is the flow's own; the chain's cause was not read.
+- The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
