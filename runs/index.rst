@@ -316,3 +316,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - -
      - -
+   * - `top_route <top_route.rst>`_ (global-route stage at 25% on every layer)
+     - 2e36f44
+     - top
+     - global route
+     - -47.3 functional, -208.2 on the flow's scan_en bound (global-route estimate)
+     - -0.59
+     - -92.2 ps on a few queue registers after 1,618 + 108 cells
+     - 0
+     - -
+     - 47,535 (55%)

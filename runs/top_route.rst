@@ -144,4 +144,12 @@ The cause read from this is the global router's margins. The route of the first 
     Total          9141535       2011259           22.00%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1318990 um
 
-So the deeper stage and the lower density removed the overflow that the smaller margins had hidden, and the top's margins are 25% on every layer again from commit 2e36f44. That global route, its repair and the detailed route have not been run yet.
+So the deeper stage and the lower density removed the overflow that the smaller margins had hidden, and the top's margins are 25% on every layer again from commit 2e36f44. Its global-route stage (``make top-grt``, 1,939 s, on the tree stage's database of 54f13e5) routed without overflow at first (1,319,614 um, 22.00% of the tracks, M3 43.71%), repaired setup and added 108 hold cells, and after its second route read::
+
+    worst slack max -208.2
+    worst slack min -92.2
+    tns max -585.1
+    u_broadcast/g_row[1].clone_triangle[178]_reg/SI  320.0  367.8  -47.8 (VIOLATED)
+    Design area 47535 um^2 55% utilization.
+
+The setup figure is the flow's bound on ``scan_en``; the worst functional path is again ``u_exact/first_value[32]_reg/D`` at -47.3 ps. The hold miss lies on a few candidate queue registers (``u_cand_queue/entry_word[4882]_reg/D`` at -92.2 ps, the next ones at -90.8 and -68.1 ps), which met hold after repair on the first route's estimates; their cause was not read. 77 pins stand over the slew limit, the worst 47.8 ps over on the broadcast's row clones. This database has not been routed in detail.

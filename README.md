@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session. With the input stage's region deepened and the placement density lowered (commit 54f13e5) the first pass took 95 minutes and left 43,489 violations (46,569 at 036d416), three quarters of them spread over the whole south region, so it was stopped (`runs/top_route.rst`). The cause read from the router's report is the global router's margins, lowered on M3 to M7 to hide an overflow at the north end that the changes have since removed; commit 2e36f44 holds back 25% of every layer again, which routes globally without overflow, and has not been routed in detail yet. The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top has been rebuilt with the fill input stage and the designed clock structure, with its scan chains stitched within clock groups after the tree and its groups balanced at SS and FF, and is measured at placement, after its tree and at global route, which is free of overflow (`runs/top_clock.rst`). Its detailed route has not ended within a session. With the input stage's region deepened and the placement density lowered (commit 54f13e5) the first pass took 95 minutes and left 43,489 violations (46,569 at 036d416), three quarters of them spread over the whole south region, so it was stopped (`runs/top_route.rst`). The cause read from the router's report is the global router's margins, lowered on M3 to M7 to hide an overflow at the north end that the changes have since removed; commit 2e36f44 holds back 25% of every layer again, which routes globally without overflow (`runs/top_route.rst`), and has not been routed in detail yet. The top therefore has no routed database and no sign-off run under the changes; the last full sign-off run of the top is that of the first pass (SIGNOFF FAIL, commit 5215ba3, `runs/top_signoff.rst`), whose slack, clocks and electrical misses at the fill port and in the gated branches are the causes that the changes address. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -44,7 +44,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- The top's detailed route does not end within a session. On the global route of commit 54f13e5 (input stage region 26.5 um deep with its port, hold and clock cells as members, placement density 0.50, no overflow) the first pass took 95 minutes and left 43,489 violations, mostly on M2 and M3 (46,569 at 036d416). Its report puts 29,775 of 39,213 markers in the south region, spread over every 10 um square, and 9,361 in the spine channel; the north end holds at most 372 a square. The guides came from a global route that held back 15% of M3 and 5% of M4 to M7 (25% on every layer in the first pass's route, which ended clean, and in the tile's). Commit 2e36f44 holds back 25% on every layer again, which routes the same database globally without overflow; its repair and detailed route have not been run (`runs/top_route.rst`). Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route.
+- The top's detailed route does not end within a session. On the global route of commit 54f13e5 (input stage region 26.5 um deep with its port, hold and clock cells as members, placement density 0.50, no overflow) the first pass took 95 minutes and left 43,489 violations, mostly on M2 and M3 (46,569 at 036d416). Its report puts 29,775 of 39,213 markers in the south region, spread over every 10 um square, and 9,361 in the spine channel; the north end holds at most 372 a square. The guides came from a global route that held back 15% of M3 and 5% of M4 to M7 (25% on every layer in the first pass's route, which ended clean, and in the tile's). Commit 2e36f44 holds back 25% on every layer again; its global-route stage routed without overflow and read -47.3 ps of setup on functional paths and -92.2 ps of hold on a few candidate queue registers after its second route, whose cause was not read, with 77 pins over the slew limit. It has not been routed in detail (`runs/top_route.rst`). Finish and sign-off under the changes are not done, so every top figure here is an estimate at placement or global route.
 - The flow's 5 ns bound on `scan_en` misses by 148 ps at global route: its net is a chain of about 30 large buffers in series. Sign-off holds `scan_en` by case analysis, so the miss is the flow's own; the chain's cause was not read.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
