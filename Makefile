@@ -187,6 +187,8 @@ $(TOP)/%: export CLOCK_BALANCE := 1
 $(TOP)/%: export CLOCK_STRUCTURE := 1
 $(TOP)/%: export INPUT_STAGE := u_tri_buffer/u_fill_stage
 $(TOP)/%: export SRAM_WRITE_PLACE := 1
+# scan_en rebuilt as a tree by position after global placement (flow/scan_enable.tcl)
+$(TOP)/%: export SCAN_ENABLE_TREE := 1
 # 25% of every layer's tracks are held back, as in the tile and in the first pass, whose detailed
 # route ended clean. With 15% on M3 and 5% above, the global route packed the south region beyond
 # what the detailed route could build (43,489 violations after its first pass, three quarters of
@@ -235,7 +237,7 @@ $(TOP)/7_global.odb: $(TOP)/6_scan.odb $(call stamp,flow/platform.tcl flow/input
 $(TOP)/8_stitch.odb: $(TOP)/7_global.odb $(call stamp,flow/platform.tcl flow/scan_stitch.tcl flow/scan_lib.tcl)
 	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
-$(TOP)/9_placed.odb: $(TOP)/8_stitch.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/detail_place.tcl)
+$(TOP)/9_placed.odb: $(TOP)/8_stitch.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/detail_place.tcl flow/scan_enable.tcl)
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 $(TOP)/reports/timing_placed.rpt: $(TOP)/9_placed.odb $(call stamp,flow/platform.tcl flow/timing_report.tcl)
@@ -252,18 +254,17 @@ $(TOP)/12_route.odb: private THREADS = 12
 $(TOP)/12_route.odb: $(TOP)/11_grt.odb $(call stamp,flow/platform.tcl flow/detail_route.tcl)
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# Timing ECO on the routed top: hold at FF with the delay cells, setup and slew at SS, then the
-# top routed again. Not yet part of the chain to the top's GDS: its route has not been run to the end
-# (runs/top_eco.rst), so final.odb still comes from the first route.
+# Timing ECO on the routed top: hold at FF and SS with the delay cells, setup and slew at SS, then
+# the top routed again in full (runs/top_eco.rst). The top's final database comes from it.
 $(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/eco_repair.tcl)
 	$(call run,eco_repair,$(OPENROAD) flow/eco_repair.tcl)
 
-$(TOP)/13_eco.odb: private THREADS = 8
+$(TOP)/13_eco.odb: private THREADS = 12
 $(TOP)/13_eco.odb: $(TOP)/13_eco_repair.odb $(call stamp,flow/platform.tcl flow/eco_route.tcl)
 	$(call run,eco_route,$(OPENROAD) flow/eco_route.tcl)
 
-$(TOP)/final.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/finish.tcl)
-	$(call run,finish,env ROUTED=12_route.odb $(OPENROAD) flow/finish.tcl)
+$(TOP)/final.odb: $(TOP)/13_eco.odb $(call stamp,flow/platform.tcl flow/finish.tcl)
+	$(call run,finish,env ROUTED=13_eco.odb $(OPENROAD) flow/finish.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds $(call stamp,flow/gds.py)
 	$(call run,gds,$(PYTHON_EXE) flow/gds.py rti_top $(TOP)/final.def $@)

@@ -21,6 +21,13 @@ estimate_parasitics -placement
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# scan enable as a tree by position (flow/scan_enable.tcl)
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE)} {
+  source flow/scan_enable.tcl
+  scan_enable_tree
+  estimate_parasitics -placement
+}
+
 set port_buffers [data_port_buffers]
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers

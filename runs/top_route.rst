@@ -243,3 +243,15 @@ against 22.00% and 1,319,614 um with the rule. 39 nets keep a rule, those of the
     Design area 47533 um^2 55% utilization.
 
 The setup figure is the flow's bound on ``scan_en`` (``u_tile4/scan_en``); the worst functional path is ``u_exact/first_value[32]_reg/D`` at -46.9 ps, the exact unit's carry chain as before. Hold is -3.8 ps (``u_broadcast/delay[3051]_reg/D``) against -92.2 ps with the rule. 56 pins stand over the slew limit, the worst 56.8 ps over on the scan enable pins of ``u_cand_queue/head_mask[*]_reg``, at the end of the ``scan_en`` chain. Three clock nets have guides more than 8 um beyond their pins, all three row tap nets of the trunk, which go round the tiles.
+
+Scan enable as a tree
+---------------------
+
+Read on the routed top of 368fdc2 with its extracted wires (``final.spef``, SS), ``scan_en`` reaches ``u_tile4/scan_en`` at 4,717.1 ps through the port buffer and 85 buffers in series, all BUFx24 and BUFx16f, each driving 8 to 38 sinks and the next buffer; the flow's bound of 5,000 ps on the port (``constraints/rti_top.sdc``, flow mode) is what kept this from showing as a setup miss, and the slew at the end of the chain is what broke the limit. The chain is already in the database after global placement: gain buffering ahead of placement (``repair_design -pre_placement``) split the net's 24,790 sinks, whose required times are all equal, into 774 buffers that each take a group of sinks and pass the rest on, and the placer then spread them over the die.
+
+From this commit the placement stage of the top (``flow/scan_enable.tcl``, called from ``flow/detail_place.tcl`` under ``SCAN_ENABLE_TREE``) removes those buffers after global placement and builds the tree by position: the sinks are halved twice on the longer side at each level, with a buffer at the centroid of each part moved off any block, down to leaves of at most 32 sinks within 40 um (BUFx6f; BUFx12f above them). A trial of the stage on the stitched database of 57e091d (four threads, placement parasitics, SS)::
+
+    scan enable: 774 buffers of the gain-buffered net removed, 24790 sinks
+    scan enable tree: 1369 buffers, 7 levels below the port buffer
+
+``u_tile4/scan_en`` is reached at 643.8 ps against 3,644.7 ps on the placed database without the tree (ideal clocks), and no pin stands over the slew limit; the stage's repair found 104 slew violations (103 before) and its setup repair started from -26.5 ps, as before.
