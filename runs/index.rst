@@ -356,3 +356,43 @@ Each run that decided something has a record beside this table. Figures are at S
      - -
      - -
      - -
+   * - `top_signoff <top_signoff.rst>`_ (layout of 368fdc2, timing checks)
+     - cd18170, layout of 368fdc2
+     - top
+     - sign-off's slack, clocks and electrical checks
+     - -13.1 (sign-off)
+     - -0.07
+     - -15.4 ps at SS, -9.6 ps at FF (sign-off)
+     - -
+     - -
+     - -
+   * - `top_route <top_route.rst>`_ (scan enable tree)
+     - cd18170
+     - top
+     - detailed route, clean
+     - -51.9 at global route
+     - -0.73
+     - -3.5 ps at global route
+     - 0
+     - 0 after five passes (47.5 min, peak 19.2 GB)
+     - 47,439 (55%)
+   * - `top_signoff <top_signoff.rst>`_ (route of cd18170 before the ECO)
+     - cd18170
+     - top
+     - full sign-off run, see record
+     - -21.8 (sign-off)
+     - -0.21
+     - -26.8 ps at FF, 386 endpoints (sign-off)
+     - 0
+     - drc: 2 markers of M6.W.3
+     - -
+   * - `top_eco <top_eco.rst>`_ (on the route of cd18170)
+     - cd18170
+     - top
+     - ECO repair and full reroute, clean; extracted
+     - -23.0 (extracted)
+     - -0.12
+     - -4.5 ps at SS, -2.6 ps at FF (extracted)
+     - 0
+     - 0 after seven passes (54.5 min, peak 21.1 GB)
+     - 47,587 (55%)

@@ -255,3 +255,31 @@ From this commit the placement stage of the top (``flow/scan_enable.tcl``, calle
     scan enable tree: 1369 buffers, 7 levels below the port buffer
 
 ``u_tile4/scan_en`` is reached at 643.8 ps against 3,644.7 ps on the placed database without the tree (ideal clocks), and no pin stands over the slew limit; the stage's repair found 104 slew violations (103 before) and its setup repair started from -26.5 ps, as before.
+
+Route with the scan enable tree
+-------------------------------
+
+``make top-route`` at commit cd18170 rebuilt the top from its placement stage (476 s), on the stitched database of the commits before, with ``scan_en`` as a tree. The tree stage (1,226 s) gives the same clock figures as before (insertion 459.2 ps at SS and 302.9 ps at FF, group means 416.2 to 452.6 ps at SS after balancing), hold before repair -104.7 ps and 1,582 hold cells, and then setup -43.9 ps and hold -1.3 ps on placement parasitics. The global route (1,309 s) has no overflow::
+
+    Total          9141535       1922023           21.03%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1287455 um
+
+and after repair (144 buffers for setup, 77 hold cells) its estimates read::
+
+    worst slack max -51.9
+    worst slack min -3.5
+    tns max -728.2
+    Design area 47439 um^2 55% utilization.
+
+The setup figure is now a functional path (the bound on ``scan_en`` no longer leads), and the pins over the slew limit are no longer those of ``scan_en``: the worst, 337.4 ps, is a scan link from a register's QN to the next register's SI. The detailed route (3,259 s for the stage, 47.5 minutes of routing at twelve threads, peak 19.2 GB) ended clean after five passes::
+
+    [INFO DRT-0199]   Number of violations = 31743.
+    [INFO DRT-0199]   Number of violations = 4426.
+    [INFO DRT-0199]   Number of violations = 2752.
+    [INFO DRT-0199]   Number of violations = 128.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1124435 um.
+    Total number of vias = 1021823.
+
+against 30,875 after the first pass and 4,427 after the second with the chain (368fdc2), which ended clean after seven passes in 58 minutes.

@@ -114,3 +114,80 @@ The structure miss was read in the database: the restitch of the top's ``clk`` c
     assign scan_out[32] = \scan_out[32]18215 ;
 
 On the workload the final netlist then misses the bench's checks (``STATUS.SETTINGS_BUSY`` never clears, and hits differ from the model from the first leaf), so power and ir had no activity to run on. That the doubly driven nets cause the failure is a reading, not a proof: the simulation was not run again on a mended netlist. Commit 57e091d keeps the port buffers: the chain drives the output buffer and starts behind the input buffer. The first stitch of both levels writes the same netlist as before, and the tree stage on the same placement leaves every ``scan_out`` port on its buffer with no net of the port's name beside it (scan ports with two drivers: 60 before, 0 after); the top has not been routed with it.
+
+Layout of commit 368fdc2, timing checks
+---------------------------------------
+
+The timing checks that the partial run above did not reach were run on the same layout from a checkout of commit cd18170, whose constraints and sign-off configuration are those of 57e091d (``signoff run signoff/rti_top.toml --only slack,clocks,electrical -j 4``, four threads beside the top's tree and route stages)::
+
+    FAIL  electrical   6 of 13 items passed, 2401 s
+        fail port_buffers: 13 ports meet logic with no buffer or pad between: scan_in[54], scan_in[67], scan_in[78], scan_out[40], scan_out[64] and 8 more
+        fail slew/func/SS: 64 pins over; worst u_broadcast/g_row[3].clone_triangle[20]_reg/SE 0.3886 ns (at most 0.32)
+    OPEN  slack        35 of 42 items passed, 2405 s
+        fail setup/func/SS: -0.013068 ns (at least 0), u_exact/sum_a[0]_reg/QN to u_exact/first_value[32]_reg/D; 9 of 53357 endpoints miss
+        fail hold/func/SS: -0.015392 ns (at least 0), scan_in[67] to u_cand_queue/entry_word[8746]_reg/SI; 32 of 53357 endpoints miss
+        fail hold/func/FF: -0.009583 ns (at least 0), u_broadcast/g_edge[2].moment[2]_reg/QN to u_broadcast/delay[282]_reg/D; 43 of 53357 endpoints miss
+    FAIL  clocks       16 of 18 items passed, 6793 s
+        fail pending/slew/*: nothing fails under the pending row rti_top:clocks:slew/*: remove the row
+        fail pending/port_skew/*: nothing fails under the pending row rti_top:clocks:port_skew/*: remove the row
+
+(slew items of the other corners and the shift mode, and the hold items at TT, left out here). With the fill input stage and the designed tree, the clock slew and port skew misses of the first pass are gone: every clock item passes. The port buffer miss is the restitch fault that 57e091d fixes (the chain ports met the flops directly), and the slew misses are the end of the ``scan_en`` chain, which cd18170 replaces by a tree.
+
+Route of commit cd18170, before the ECO
+---------------------------------------
+
+The clean route of commit cd18170 (``runs/top_route.rst``, section "Route with the scan enable tree") was finished and written to GDS in a folder of its own (``flow/finish.tcl`` with ``ROUTED=12_route.odb``, ``flow/gds.py``), and judged by a full ``signoff run signoff/rti_top.toml -j 6`` from a checkout of that commit outside the project's folder, so the lock check had no lock to compare with (N/A; CI compares it). It ran beside the ECO stage and CI.
+
+::
+
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  design       14 of 14 items passed, 81 s
+    FAIL  structure    7 of 8 items passed, 116 s
+        fail pending/drivers: nothing fails under the pending row rti_top:structure:drivers: remove the row
+    PASS  bench        16 of 16 items passed, 143 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  coverage     3 of 3 items passed, 241 s
+    PASS  placement    4 of 4 items passed, 648 s
+    PASS  gatesim      24 of 24 items passed, 773 s
+    PASS  grid         7 of 7 items passed, 978 s
+    PASS  crossings    8 of 8 items passed, 2024 s
+    PASS  mutants      2 of 2 items passed, 2129 s
+    PASS  rtl          7 of 7 items passed, 2508 s
+    PASS  lvs          7 of 7 items passed, 4005 s
+    PASS  parasitics   3 of 3 items passed, 4399 s
+    OPEN  electrical   7 of 13 items passed, 4399 s
+        fail slew/func/SS: 42 pins over; worst _2748_/A 0.3809 ns (at most 0.32), _2683_/A 0.3509 ns (at most 0.32)
+    OPEN  slack        35 of 42 items passed, 4404 s
+        fail setup/func/SS: -0.021839 ns (at least 0), u_exact/g_operand[0].lane_phase[1]_reg/QN to u_exact/sum_a[16]_reg/D; 25 of 53358 endpoints miss, by 0.208 ns in all
+        fail hold/func/SS: -0.012217 ns (at least 0), u_broadcast/g_edge[2].moment[2]_reg/QN to u_broadcast/delay[282]_reg/D; 3 of 53358 endpoints miss
+        fail hold/func/TT: -0.02036 ns (at least 0), ...; 6 of 53358 endpoints miss
+        fail hold/func/FF: -0.026802 ns (at least 0), ...; 386 of 53358 endpoints miss, by 0.6831 ns in all
+    PASS  corners      11 of 11 items passed, 4404 s
+    FAIL  power        4 of 5 items passed, 4664 s
+        fail pending/run: nothing fails under the pending row rti_top:power:run: remove the row
+    FAIL  drc          3 of 4 items passed, 5330 s
+        fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (39.87, 179.54) in rti_top, (39.98, 179.54) in rti_top; stock blocks have none
+
+(slew items of the other corners and the shift mode's items, which repeat the functional ones, left out). With the restitch fixed, the structure check finds no doubly driven net and the workload passes on the final netlist (gatesim 24 of 24), so power runs; the two pending rows that those faults had opened now fail as stale. ``scan_en`` no longer appears among the slew misses; the 42 pins at SS are the misses that the ECO stage repairs, and its result is judged below.
+
+The drc check ran its deck on 180 of the die's 896 windows. Its two markers lie 0.11 um apart at (39.87, 179.54) and (39.98, 179.54). By the flow's coordinates that is where the south branch's quarter tap ``clk_south_01`` stands (a quarter of the south region's width from the west edge, three quarters of its height up), and the only M6 wires of twice the minimum width in the top are those of the trunk's rule (``create_ndr -width {M6:M7 *2}``, ``flow/clock_top.tcl``). That the markers lie on a trunk wire is a reading of coordinates, not of the shapes, and whether they mark a north-to-south piece of it (M6 runs east to west) or the wire itself was not read; the windows that the deck did not draw were not checked. A width of three times the minimum, or a rule of spacing alone on M6, would avoid the even multiple; neither has been tried.
+
+Layout after the ECO of cd18170, partial run
+--------------------------------------------
+
+The final layout of ``make top-gds`` at commit cd18170 (the route above, repaired and routed again by the ECO stage, ``runs/top_eco.rst``) was judged by ``signoff run signoff/rti_top.toml --only structure,routing,parasitics,corners,slack,electrical,sdc,constrained,exceptions,placement -j 8``, beside the full run above::
+
+    FAIL  structure    7 of 8 items passed, 121 s
+        fail pending/drivers: nothing fails under the pending row rti_top:structure:drivers: remove the row
+    PASS  placement    4 of 4 items passed, 224 s
+    PASS  parasitics   3 of 3 items passed, 3220 s
+    OPEN  electrical   11 of 13 items passed, 3220 s
+        fail slew/func/SS: 2 pins over; worst u_broadcast/g_row[2].clone_triangle[146]_reg/SI 0.3211 ns (at most 0.32), u_broadcast/g_row[2].clone_triangle[147]_reg/QN 0.3211 ns (at most 0.32)
+    PASS  corners      11 of 11 items passed, 3224 s
+    OPEN  slack        37 of 42 items passed, 3225 s
+        fail setup/func/SS: -0.023008 ns (at least 0), u_exact/sum_a[0]_reg/QN to u_exact/first_value[32]_reg/D; 13 of 53358 endpoints miss, by 0.119 ns in all
+        fail hold/func/SS: -0.002373 ns (at least 0), u_tri_buffer/g_bank[0].g_part[2].u_sram.u_ram/rd_out[4] to u_broadcast/g_edge[2].direction[36]_reg/D; 4 of 53358 endpoints miss, by 0.004986 ns in all
+        fail hold/func/FF: -0.002604 ns (at least 0), u_exact/entry_word[296]_reg/QN to u_exact/g_unit[0].g_used.multiplier[16]_reg/D; 4 of 53358 endpoints miss, by 0.006999 ns in all
+
+(the shift mode's items, which repeat the functional ones, left out). Against the route before the ECO, hold at FF goes from 386 endpoints at -26.8 ps to 4 at -2.6 ps, and hold at TT passes; setup stays on the exact unit's carry chain, whose cause is in the clock (``runs/top_eco.rst``). The worst hold path at SS starts at an SRAM, so it rests on the SRAM's typical-only view and is an estimate.
