@@ -41,7 +41,7 @@ The worst remaining hold misses are at the fill port's skid registers (``u_tri_b
 Route
 -----
 
-Routing only the nets whose pins changed, around the wires that were kept, went wrong: the global router first stopped on congestion (GRT-0116, about a hundred gcells over by one to three tracks beside the fill port's input buffers), and with congestion allowed the detailed router reported 1,221,480 violations a fifth of the way through its first pass, at 44 GB, and was stopped. ``flow/eco_route.tcl`` therefore removes every signal wire and routes the top again in full; its global route had no overflow (1,265,590 um, against 1,181,292 um before the ECO). Its detailed route was killed twice by the kernel's out-of-memory killer, at 30% and at 60% of its first pass (31 and 36 GB at eight threads), while sign-off and CI ran beside it. The ECO is therefore not yet in the chain to ``final.odb``, and the top's sign-off run is of the first route. It needs the machine to itself: ``make top-eco`` alone, about 70 minutes.
+Routing only the nets whose pins changed, around the wires that were kept, went wrong: the global router first stopped on congestion (GRT-0116, about a hundred gcells over by one to three tracks beside the fill port's input buffers), and with congestion allowed the detailed router reported 1,221,480 violations a fifth of the way through its first pass, at 44 GB, and was stopped. ``flow/eco_route.tcl`` therefore removes every signal wire and routes the top again in full; its global route had no overflow (1,265,590 um, against 1,181,292 um before the ECO). Its detailed route was killed twice by the kernel's out-of-memory killer, at 30% and at 60% of its first pass (31 and 36 GB at eight threads), while sign-off and CI ran beside it. The ECO was therefore kept out of the chain to ``final.odb`` until commit cd18170 (below), and the top's sign-off run of that time is of the first route. It needs the machine to itself: ``make top-eco`` alone, about 70 minutes.
 
 ECO on the route of commit cd18170
 ----------------------------------

@@ -168,8 +168,36 @@ The clean route of commit cd18170 (``runs/top_route.rst``, section "Route with t
         fail pending/run: nothing fails under the pending row rti_top:power:run: remove the row
     FAIL  drc          3 of 4 items passed, 5330 s
         fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (39.87, 179.54) in rti_top, (39.98, 179.54) in rti_top; stock blocks have none
+    PASS  exceptions   3 of 3 items passed, 9508 s
+    FAIL  clocks       16 of 18 items passed, 9509 s
+        fail pending/slew/*: nothing fails under the pending row rti_top:clocks:slew/*: remove the row
+        fail pending/port_skew/*: nothing fails under the pending row rti_top:clocks:port_skew/*: remove the row
+    PASS  constrained  19 of 19 items passed, 9509 s
+    PASS  sdc          21 of 21 items passed, 9511 s
+    PASS  macros       11 of 11 items passed, 9512 s
+    FAIL  ir           2 of 3 items passed, 10099 s
+        fail pending/run: nothing fails under the pending row rti_top:ir:run: remove the row
+        note: static, with ideal supplies: VDD at the 220 points of power.sources; VSS at the 200 points of power.sources
+    PASS  routing      6 of 6 items passed, 11049 s
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail rti_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       10 of 16 items passed, 0 s
+        fail cell_area_um2: 15817, recorded as 17478 (within 350)
+        fail power_mw: 82.764, recorded as 120.45 (within 2.41)
+        fail setup_slack_ns: -0.021839, recorded as -0.076524 (within 0.0189)
+        fail timed_endpoints: 1.0712e+05, recorded as 1.0437e+05 (within 2.09e+03)
+        fail wire_length_um: 1.1244e+06, recorded as 1.0208e+06 (within 2.04e+04)
+    figures: ... die_area_um2=87617 cell_area_um2=15817 wire_length_um=1.1244e+06 power_mw=82.764 period_ns=0.943 setup_slack_ns=-0.021839 hold_slack_ns=-0.026802 ...
+    SIGNOFF FAIL rti_top (not signed off): 20 passed; failed: structure, power, ir, drc, clocks, levels, record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
-(slew items of the other corners and the shift mode's items, which repeat the functional ones, left out). With the restitch fixed, the structure check finds no doubly driven net and the workload passes on the final netlist (gatesim 24 of 24), so power runs; the two pending rows that those faults had opened now fail as stale. ``scan_en`` no longer appears among the slew misses; the 42 pins at SS are the misses that the ECO stage repairs, and its result is judged below.
+(slew items of the other corners and the shift mode's items, which repeat the functional ones, left out). With the restitch fixed, the structure check finds no doubly driven net and the workload passes on the final netlist (gatesim 24 of 24), so power runs; the two pending rows that those faults had opened now fail as stale, as do the rows of the first pass's clock slew and port skew misses (every clock item passes on this layout too) and the ir row: fed at the bumps, the worst static drop is 7.64 mV (1.09%) on VDD and 9.40 mV (1.34%) on VSS at 0.70 V (``ir/VDD.log`` and ``ir/VSS.log`` of the run), within the top's 2.0% share (design review C4). ``scan_en`` no longer appears among the slew misses; the 42 pins at SS are the misses that the ECO stage repairs, and its result is judged below.
+
+The levels check failed because the checkout outside the project's folder held no sign-off run of the tile of its own (the tile's GDS is the same file that the tile's run judged in the project's folder); that reading was not tested by running the tile's sign-off there. The record check compares with the figures recorded from the first pass (``--record`` was not given, since this layout is not the one to sign off): the power of the workload is now 82.8 mW against 120.5 mW, the wire 1,124,400 um against 1,020,800 um, and setup -21.8 ps against -76.5 ps.
+
+The mutants check caught 27 of 30 mutants of the whole design and 18 of 20 in the control logic (one more judged equivalent); the survivors are a carry term of the counters' adder stuck at 0, bit 14 of a counter's upper half inverted, an enable of the exact unit's correction gate stuck at 1, a tile's input valid held high under reset, and the exact unit's idle flag under the inverted reset.
 
 The drc check ran its deck on 180 of the die's 896 windows. Its two markers lie 0.11 um apart at (39.87, 179.54) and (39.98, 179.54). By the flow's coordinates that is where the south branch's quarter tap ``clk_south_01`` stands (a quarter of the south region's width from the west edge, three quarters of its height up), and the only M6 wires of twice the minimum width in the top are those of the trunk's rule (``create_ndr -width {M6:M7 *2}``, ``flow/clock_top.tcl``). That the markers lie on a trunk wire is a reading of coordinates, not of the shapes, and whether they mark a north-to-south piece of it (M6 runs east to west) or the wire itself was not read; the windows that the deck did not draw were not checked. A width of three times the minimum, or a rule of spacing alone on M6, would avoid the even multiple; neither has been tried.
 
@@ -190,4 +218,4 @@ The final layout of ``make top-gds`` at commit cd18170 (the route above, repaire
         fail hold/func/SS: -0.002373 ns (at least 0), u_tri_buffer/g_bank[0].g_part[2].u_sram.u_ram/rd_out[4] to u_broadcast/g_edge[2].direction[36]_reg/D; 4 of 53358 endpoints miss, by 0.004986 ns in all
         fail hold/func/FF: -0.002604 ns (at least 0), u_exact/entry_word[296]_reg/QN to u_exact/g_unit[0].g_used.multiplier[16]_reg/D; 4 of 53358 endpoints miss, by 0.006999 ns in all
 
-(the shift mode's items, which repeat the functional ones, left out). Against the route before the ECO, hold at FF goes from 386 endpoints at -26.8 ps to 4 at -2.6 ps, and hold at TT passes; setup stays on the exact unit's carry chain, whose cause is in the clock (``runs/top_eco.rst``). The worst hold path at SS starts at an SRAM, so it rests on the SRAM's typical-only view and is an estimate.
+(the shift mode's items, which repeat the functional ones, left out). Its sdc, constrained, exceptions and routing checks were still running after 95 minutes and the run was stopped, to land within the session; drc, lvs, clocks, power and ir were not run on this layout. Against the route before the ECO, hold at FF goes from 386 endpoints at -26.8 ps to 4 at -2.6 ps, and hold at TT passes; setup stays on the exact unit's carry chain, whose cause is in the clock (``runs/top_eco.rst``). The worst hold path at SS starts at an SRAM, so it rests on the SRAM's typical-only view and is an estimate.

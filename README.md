@@ -10,14 +10,14 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups with their port buffers kept (57e091d), and, from commit cd18170, `scan_en` as a tree by position instead of the chain of 85 large buffers that gain buffering had made (`flow/scan_enable.tcl`). At cd18170 its detailed route ends clean in 47.5 minutes at twelve threads (peak 19.2 GB, `runs/top_route.rst`), and the ECO stage, now in the chain to the final database, repairs hold, setup and slew on the extracted route and routes the top again in full, clean in 54.5 minutes (`runs/top_eco.rst`). Sign-off's timing checks of the final layout after the ECO read setup -23.0 ps at SS on 13 endpoints (the exact unit's carry chain, whose launch and capture clocks on two clones of one gate arrive 62.8 ps apart), hold -2.4 ps at SS and -2.6 ps at FF on four endpoints each, and two pins over the slew limit by 1.1 ps (`runs/top_signoff.rst`). A full sign-off run of the route before the ECO (`runs/top_signoff.rst`) passes function, equivalence, structure apart from a stale pending row, placement, grid, crossings, lvs, parasitics, corners and power (the workload now passes on the final netlist), and fails drc on two markers of an even-multiple width rule on M6 where the trunk's double-width rule runs; its slack and slew misses are those that the ECO then repairs. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, and again from an empty build folder at 6f3c6b3, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups with their port buffers kept (57e091d), and, from commit cd18170, `scan_en` as a tree by position instead of the chain of 85 large buffers that gain buffering had made (`flow/scan_enable.tcl`). At cd18170 its detailed route ends clean in 47.5 minutes at twelve threads (peak 19.2 GB, `runs/top_route.rst`), and the ECO stage, now in the chain to the final database, repairs hold, setup and slew on the extracted route and routes the top again in full, clean in 54.5 minutes (`runs/top_eco.rst`). Sign-off's timing checks of the final layout after the ECO read setup -23.0 ps at SS on 13 endpoints (the exact unit's carry chain, whose launch and capture clocks on two clones of one gate arrive 62.8 ps apart), hold -2.4 ps at SS and -2.6 ps at FF on four endpoints each, and two pins over the slew limit by 1.1 ps (`runs/top_signoff.rst`). A full sign-off run of the route before the ECO (`runs/top_signoff.rst`) passes function, equivalence, placement, grid, crossings, lvs, parasitics, corners, sdc, constrained, exceptions, macros, clocks and power (the workload now passes on the final netlist; structure, clocks and power failed only on pending rows that had gone stale, since removed), and fails drc on two markers of an even-multiple width rule on M6 where the trunk's double-width rule runs; its slack and slew misses are those that the ECO then repairs. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
-| sign-off, top | SIGNOFF PASS | not passed: a partial run of the routed top of 368fdc2 fails structure (60 doubly driven `scan_out` nets, fixed in 57e091d, not routed) and cannot run power and ir (the workload fails on that netlist); SIGNOFF FAIL on the first pass | top sign-off, 57e091d on the layout of 368fdc2; 5215ba3 |
+| sign-off, top | SIGNOFF PASS | not passed. Full run of the route before the ECO: drc fails on 2 markers of M6.W.3, slack and slew open, levels fails for want of a tile run in the outside checkout that it ran from, record fails on figures that moved from the first pass (power 82.8 mW), and every other check passes (apart from pending rows gone stale, since removed). Partial run of the layout after the ECO (structure, placement, parasitics, corners, slack, electrical): setup -23.0 ps on 13 endpoints, hold -2.6 ps on 4, 2 slew pins by 1.1 ps, open | top sign-off, cd18170 (`runs/top_signoff.rst`) |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
 | compute clock, top | 943 ps at SS | after the ECO stage, sign-off's slack check: setup -23.0 ps at SS on 13 endpoints (the exact unit's carry chain), hold -2.4 ps at SS and -2.6 ps at FF on 4 endpoints each, none at TT; 2 pins over the slew limit by 1.1 ps; open (`runs/top_eco.rst`, `runs/top_signoff.rst`) | partial sign-off of the routed top after the ECO, cd18170 |
 | insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 523.1 ps at SS flat over both levels on the routed top after the ECO (`make flat-timing`); 459.2 ps at SS after the tree with placement parasitics (placed top, 54f13e5) | routed top after the ECO, cd18170 |
@@ -35,23 +35,23 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | utilization, tile | 58% at the floorplan | 57.9% (routed 62.9%, reported only) | tile sign-off, 37fac3e |
 | utilization, top | 52% at the floorplan | 52.04% (`make top-check`) | top floorplan, 37fac3e |
 | static drop, tile | 1.0% | 0.16% | tile sign-off, 37fac3e |
-| static drop, top, fed at bumps on a 50 um grid | 2.0% | not yet run; 4.6% on the first pass's grid, before the M8 and M9 straps were doubled | - |
+| static drop, top, fed at bumps on a 50 um grid | 2.0% | 1.09% on VDD, 1.34% on VSS (9.40 mV at 0.70 V), sign-off's ir check, passed | full sign-off of the route before the ECO, cd18170 |
 | stage balance, tile | within 236 ps | 696.4, 710.7 and 840.6 ps, largest difference 144.3 ps (`make stage-balance`) | routed tile, build of 6f3c6b3 |
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
-| mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | top sign-off, 5215ba3 |
+| mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (one more drawn mutant judged equivalent) | full sign-off of the route before the ECO, cd18170 |
 | coverage, lines and branches | 90% each | 100% and 100% | tile sign-off, 37fac3e |
 | flat timing in shift mode | every register clocked | 31,756 of 31,756 registers of the top flat over both levels, 28,972 of them behind 503 clock gates; shift hold -3.0 ps at SS, +79.3 ps across the tile boundary (`make flat-timing`) | routed top after the ECO, cd18170 |
 
 ## Open
 
 - The exact unit's carry chain misses setup by 23.0 ps at SS after the ECO: its launch and capture registers hang on two clones of the exact unit's run gate (`u_run_gate.u_icg_clone4` and `_clone5`) on different area taps, and the balancing step put two delay buffers (47 ps) ahead of the launch clone only, so the two clocks arrive 62.8 ps apart. Balancing clones of one gate to one arrival is a change to the tree stage (`flow/clock_balance.tcl`) that has not been made.
-- Hold after the ECO reads -4.5 ps at SS and -2.6 ps at FF: the stage repairs on one route and then routes the top again in full, and the new wires move the figures it repaired to.
+- Hold after the ECO misses by 2.4 ps at SS and 2.6 ps at FF on four endpoints each in sign-off's slack check (-4.5 ps at SS in the flow's own extracted timing): the stage repairs on one route and then routes the top again in full, and the new wires move the figures that it repaired to.
+- The layout after the ECO has been judged by sign-off's structure, placement, parasitics, corners, slack and electrical checks only; its drc, lvs, clocks, power and ir checks were run on the route before the ECO, which differs from it by the ECO's 1,842 new or resized cells and a full reroute. The flat skew over both levels reads 99.9 ps at SS against the flat check's 100 ps.
 - Sign-off's drc check found two markers of the M6 even-multiple width rule (M6.W.3) in the route before the ECO, where by the flow's coordinates the south quarter tap `clk_south_01` stands; the trunk's rule gives M6 twice the minimum width. Read from coordinates only; the deck ran on 180 of 896 windows.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
-- The top's static drop at bumps has not been judged by sign-off on the strengthened grid (the first pass read about 4.6% for the top's grid alone).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
-- Mutants that survive: in the tile, its input, stage-one and stage-two valid bits stuck at 1; at the top (first pass), a counter carry term stuck at 0, an enable of the exact unit's correction gate stuck at 1, a tile's input valid held high under reset and the exact unit's idle flag under the inverted reset.
+- Mutants that survive: in the tile, its input, stage-one and stage-two valid bits stuck at 1; at the top (run of cd18170), a counter carry term stuck at 0, a counter bit inverted (`u_counters.counter[0].high_up[14]`), an enable of the exact unit's correction gate stuck at 1, a tile's input valid held high under reset and the exact unit's idle flag under the inverted reset.
 - The two reset synchronizer flops of the top (`u_reset_sync.stage1_reg`, `compute_rst_n_reg`) have an asynchronous reset and no scan twin, so they are on no chain.
 - Two `make` commands run at once race on the content stamps (`build/stamps`); run one at a time.
 
