@@ -210,7 +210,7 @@ $(TOP)/%: export GRT_HOLD_REPAIR := 1
 $(TOP)/%: export GRT_INCREMENTAL := 0
 $(TOP)/%: export EXTRA_GDS := $(TILE)/final.gds
 # The ECO on the routed top repairs hold with the delay cells up to this share of the cells.
-$(TOP)/%: export ECO_HOLD_MARGIN := 5
+$(TOP)/%: export ECO_HOLD_MARGIN := 10
 $(TOP)/%: export ECO_HOLD_BUFFER_PERCENT := 40
 
 $(TOP)/1_synth.v: $(TILE)/rti_tile_SS.lib $(call stamp,flow/synth.tcl flow/platform.tcl $(TOP_RTL))
@@ -256,7 +256,7 @@ $(TOP)/12_route.odb: $(TOP)/11_grt.odb $(call stamp,flow/platform.tcl flow/detai
 
 # Timing ECO on the routed top: hold at FF and SS with the delay cells, setup and slew at SS, then
 # the top routed again in full (runs/top_eco.rst). The top's final database comes from it.
-$(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/eco_repair.tcl)
+$(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/useful_skew.tcl flow/eco_repair.tcl)
 	$(call run,eco_repair,$(OPENROAD) flow/eco_repair.tcl)
 
 $(TOP)/13_eco.odb: private THREADS = 12

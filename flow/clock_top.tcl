@@ -312,8 +312,11 @@ foreach tap $area_taps {
   lappend local_nets [lindex $tap 0]
 }
 
-# double width and spacing for the trunk and branches
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# double spacing for the trunk and branches, at the minimum width
+# The kit's width table on M6 and M7 allows 32 nm and then 160 nm, and its rule deck forbids every
+# even multiple of 32 nm (M6.W.3, M7.W.3): twice the width left a marker at each free end of an M6
+# piece of the trunk (runs/top_signoff.rst).
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net [concat $trunk_nets $row_tap_nets $channel_tap_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -48,6 +48,23 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# useful skew where sizing cannot mend setup
+# The exact unit's carry chains end the repairs before the route up to about 23 ps short at SS: their
+# launch and capture registers hang on clones of one gate under different area taps, and the 5%
+# derates on the two clock paths below the common branch cost about 30 ps that reconvergence does not
+# give back (runs/top_eco.rst). Such registers are clocked later where the paths that they launch
+# have room (flow/useful_skew.tcl); hold repair below covers the paths into them.
+source flow/useful_skew.tcl
+for {set round 0} {$round < 3} {incr round} {
+  if {[skew_round 25.0 5.0] == 0} break
+  estimate_parasitics -placement
+  read_corner_parasitics $corners $out_dir/eco_routed.spef
+}
+puts "after useful skew:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
 # The delay cells HB1xp67 to HB4xp67, barred elsewhere with the other weak cells, are freed here.
 set_dont_use $repair_dont_use_cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
