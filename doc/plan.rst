@@ -222,7 +222,7 @@ Clock, power and test
 - north, a two-level split up the spine channel to one row tap and one channel tap beside each tile row; the row tap drives its two tiles' clock pins and its SRAM pair directly, and the channel tap the top's own registers in the spine channel of that row;
 - south, an H-tree of three levels over the south region to 16 area taps;
 - every top clock gate at the centroid of its registers, cloned where they spread over more than 50 um (378 clones at commit 54f13e5), each gate, clone and gate-depth buffer of the ungated registers hung on the channel tap of its row where it lies in the spine channel or level with the tile stack, else on the nearest area tap;
-- the tree builder below the taps and gates only, with no delay chain at any root, its wires estimated on M5, where they run, and without its obstruction handling, which merges each column of macros into one blockage reaching into the south region. The trunk, the branches and the taps' nets are routed on M6 and M7 at double width and spacing.
+- the tree builder below the taps and gates only, with no delay chain at any root, its wires estimated on M5, where they run, and without its obstruction handling, which merges each column of macros into one blockage reaching into the south region. The trunk, the branches and the taps' nets are routed on M6 and M7 at double spacing and the minimum width of 32 nm: the kit's width table on those layers allows 32 nm and then 160 nm, and its rule deck forbids every even multiple of the minimum (M6.W.3, M7.W.3), so the plan's double width is not drawable there.
 
 After the tree each gate group (a gate or clone and its registers, or an ungated leaf) is measured at SS and at FF and brought up to the latest group by buffers ahead of its clock pins (a BUFx2 before a gate, a BUFx4 before a leaf's own registers). A group gets the smallest count that either corner asks for, since a branch of buffers and a branch of wire scale differently between the corners. The gates whose registers mostly take input ports are held 25 ps (at SS) ahead of the others, because an input's hold is timed from the mean arrival with no minimum delay. A tile counts with the insertion delay of its timing view. The tile's own tree, from its pin through its clock gates to any flop, is about 180 ps at SS. Over both levels, measured flat, insertion is at most 595 ps (540 ps at placement), skew at most 60 ps, and the gate groups' means lie within 30 ps. Registers on port paths lie within 30 ps of the mean arrival, which the input port gates' lead of 25 ps nearly fills; sign-off's port skew check bounds them at 47 ps (5% of the period).
 

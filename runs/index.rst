@@ -396,3 +396,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 after seven passes (54.5 min, peak 21.1 GB)
      - 47,587 (55%)
+   * - `top_route <top_route.rst>`_ (trunk at the minimum width)
+     - b768dc3
+     - top
+     - detailed route, clean
+     - -51.9 at global route
+     - -0.73
+     - -3.5 ps at global route
+     - 0
+     - 0 after seven passes (48.6 min, peak 19.4 GB)
+     - 47,439 (55%)
+   * - `top_eco <top_eco.rst>`_ (useful skew, on the route of b768dc3)
+     - b768dc3
+     - top
+     - ECO repair and full reroute, clean; extracted
+     - -10.6 (extracted)
+     - -0.03
+     - -3.8 ps at SS, -8.9 ps at FF (extracted)
+     - 0
+     - 0 after seven passes (49.4 min, peak 21.3 GB)
+     - 47,704 (55%)

@@ -91,3 +91,12 @@ Rebuilt from an empty build folder
 ----------------------------------
 
 On a new machine the tile was built again from an empty build folder at commit 6f3c6b3, whose tile sources and flow scripts give the same tile as 37fac3e (``make top-grt``, which builds the tile to its views, six threads), and a full ``signoff run signoff/rti_tile.toml -j 4`` passed again: SIGNOFF PASS, 28 checks (``goals`` now among them), with ``record`` passing 15 of 15 against the figures above (setup +34.0 ps, hold +3.0 ps, 44,635 um of wire, 4.37 mW). Its detailed route took 907 s. ``make stage-balance`` on that database reads 696.4, 710.7 and 840.6 ps for the three stages, largest difference 144.3 ps against 235.8 ps; the scan shift (four chains, longest 221 flops) and four-state reset checks passed, and the views were read back (``make build/views/rti_tile/read_back.txt``).
+
+Again on the kept build
+-----------------------
+
+``signoff run signoff/rti_tile.toml -j 4`` at commit 2e6d2c5, on the tile build kept from 6f3c6b3 (its sources and flow scripts unchanged since), as the tile run that the top's levels check reads::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_leaf_overhead_cycles=0 synth_cells=9537 die_area_um2=2519.3 core_area_um2=2405.5 cell_area_um2=1494.1 wire_length_um=44635 power_mw=4.3666 period_ns=0.943 setup_slack_ns=0.034021 hold_slack_ns=0.002962 timed_endpoints=3528 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -283,3 +283,25 @@ The setup figure is now a functional path (the bound on ``scan_en`` no longer le
     Total number of vias = 1021823.
 
 against 30,875 after the first pass and 4,427 after the second with the chain (368fdc2), which ended clean after seven passes in 58 minutes.
+
+Route with the trunk at the minimum width
+-----------------------------------------
+
+The kit's width table on M6 and M7 allows 32 nm and then 160 nm, and its rule deck forbids every even multiple of the minimum width (M6.W.3, M7.W.3), which the trunk's rule of twice the width broke where sign-off's drc check drew it (``runs/top_signoff.rst``). From commit b768dc3 the rule keeps double spacing on M6 and M7 at the minimum width (``flow/clock_top.tcl``). ``make build/rti_top/12_route.odb`` rebuilt the top from the tree stage on the placed database of cd18170, with CI's run beside the tree stage and the first routing pass. The tree stage (1,110 s) and the global route (1,567 s) gave the figures of cd18170, since placement parasitics do not see a wire's rule: hold before repair -104.7 ps, 1,582 hold cells, then setup -43.9 ps and hold -1.3 ps; no overflow at global route (21.03%, 1,287,455 um), and after its repair (78 hold cells)::
+
+    worst slack max -51.9
+    worst slack min -3.5
+    tns max -725.9
+    Design area 47439 um^2 55% utilization.
+
+The detailed route (3,468 s for the stage, 48.6 minutes of routing at twelve threads, peak 19.4 GB) ended clean after seven passes::
+
+    [INFO DRT-0199]   Number of violations = 31976.
+    [INFO DRT-0199]   Number of violations = 4412.
+    [INFO DRT-0199]   Number of violations = 2787.
+    [INFO DRT-0199]   Number of violations = 79.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1124415 um.
+    Total number of vias = 1022409.

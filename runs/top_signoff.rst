@@ -219,3 +219,24 @@ The final layout of ``make top-gds`` at commit cd18170 (the route above, repaire
         fail hold/func/FF: -0.002604 ns (at least 0), u_exact/entry_word[296]_reg/QN to u_exact/g_unit[0].g_used.multiplier[16]_reg/D; 4 of 53358 endpoints miss, by 0.006999 ns in all
 
 (the shift mode's items, which repeat the functional ones, left out). Its sdc, constrained, exceptions and routing checks were still running after 95 minutes and the run was stopped, to land within the session; drc, lvs, clocks, power and ir were not run on this layout. Against the route before the ECO, hold at FF goes from 386 endpoints at -26.8 ps to 4 at -2.6 ps, and hold at TT passes; setup stays on the exact unit's carry chain, whose cause is in the clock (``runs/top_eco.rst``). The worst hold path at SS starts at an SRAM, so it rests on the SRAM's typical-only view and is an estimate.
+
+Layout after the ECO of b768dc3, partial run
+--------------------------------------------
+
+The final layout of ``make top-gds`` at commit b768dc3 (the trunk at the minimum width, the ECO stage with useful skew, ``runs/top_eco.rst``) was judged by ``signoff run signoff/rti_top.toml -j 14 --only structure,placement,parasitics,corners,slack,electrical,clocks,drc,levels`` from the project's checkout, with nothing else beside it but ``make flat-timing``. Its lines so far (shift mode's items, which repeat the functional ones, left out)::
+
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  placement    4 of 4 items passed, 285 s
+    PASS  drc          3 of 3 items passed, 2358 s
+            note: the deck ran on 180 of the die's 896 windows; --seed draws others
+    OPEN  electrical   7 of 13 items passed, 2821 s
+            fail slew/func/SS: 4 pins over; worst wire17137/A 0.3818 ns (at most 0.32), u_broadcast/g_row[2].clone_triangle[163]_reg/SI 0.3493 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst wire17137/A 0.3726 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst wire17137/A 0.3695 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2825 s
+    PASS  corners      11 of 11 items passed, 2828 s
+    OPEN  slack        39 of 42 items passed, 2830 s
+            fail setup/func/SS: -0.010623 ns (at least 0), u_exact/g_unit[1].g_used.multiplier[37]_reg/QN to u_exact/sum_b[15]_reg/D; 8 of 53358 endpoints miss, by 0.0302 ns in all
+            fail hold/func/FF: -0.0089 ns (at least 0), u_broadcast/g_edge[2].moment[8]_reg/QN to u_broadcast/g_row[3].clone_triangle[184]_reg/D; 10 of 53358 endpoints miss, by 0.04884 ns in all
+
+The drc check passes on its 180 drawn windows, where the route of cd18170 had two markers of M6.W.3; the other 716 windows were not drawn. Setup and hold equal the flow's extracted figures and ``make flat-timing`` to 0.1 ps; hold at SS and TT passes. ``wire17137`` is a BUFx16f of the slew repair at (122.4, 251.9) um whose input net comes from another such buffer, ``wire22474`` (BUFx8), at (124.8, 403.7) um, 152 um to the north in the spine: one segment longer than a BUFx8 drives within the limit on the extracted wires. Whether the segment was made by the ECO stage's slew repair or before it was not read.
