@@ -223,7 +223,7 @@ The final layout of ``make top-gds`` at commit cd18170 (the route above, repaire
 Layout after the ECO of b768dc3, partial run
 --------------------------------------------
 
-The final layout of ``make top-gds`` at commit b768dc3 (the trunk at the minimum width, the ECO stage with useful skew, ``runs/top_eco.rst``) was judged by ``signoff run signoff/rti_top.toml -j 14 --only structure,placement,parasitics,corners,slack,electrical,clocks,drc,levels`` from the project's checkout, with nothing else beside it but ``make flat-timing``. Its lines so far (shift mode's items, which repeat the functional ones, left out)::
+The final layout of ``make top-gds`` at commit b768dc3 (the trunk at the minimum width, the ECO stage with useful skew, ``runs/top_eco.rst``) was judged by ``signoff run signoff/rti_top.toml -j 14 --only structure,placement,parasitics,corners,slack,electrical,clocks,drc,levels`` from the project's checkout, with nothing else beside it but ``make flat-timing``. Its lines (shift mode's items, which repeat the functional ones, left out)::
 
     PASS  structure    7 of 7 items passed, 102 s
     PASS  placement    4 of 4 items passed, 285 s
@@ -240,3 +240,5 @@ The final layout of ``make top-gds`` at commit b768dc3 (the trunk at the minimum
             fail hold/func/FF: -0.0089 ns (at least 0), u_broadcast/g_edge[2].moment[8]_reg/QN to u_broadcast/g_row[3].clone_triangle[184]_reg/D; 10 of 53358 endpoints miss, by 0.04884 ns in all
 
 The drc check passes on its 180 drawn windows, where the route of cd18170 had two markers of M6.W.3; the other 716 windows were not drawn. Setup and hold equal the flow's extracted figures and ``make flat-timing`` to 0.1 ps; hold at SS and TT passes. ``wire17137`` is a BUFx16f of the slew repair at (122.4, 251.9) um whose input net comes from another such buffer, ``wire22474`` (BUFx8), at (124.8, 403.7) um, 152 um to the north in the spine: one segment longer than a BUFx8 drives within the limit on the extracted wires. Whether the segment was made by the ECO stage's slew repair or before it was not read.
+
+Its clocks and levels checks had printed nothing after 80 minutes, with one single-threaded timing audit running (``timing/shift/SS/audit.tcl``), and the run was stopped to land within the session; they were not judged on this layout.

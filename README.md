@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d) and `scan_en` as a tree by position (cd18170). From commit b768dc3 the clock trunk is routed at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7, and the ECO stage clocks later the registers that miss setup where the paths they launch have room (useful skew, `flow/useful_skew.tcl`) and repairs hold to a 10 ps margin. At b768dc3 the top's detailed route ends clean in 48.6 minutes at twelve threads (`runs/top_route.rst`) and the ECO stage's full reroute in 49.4 minutes (`runs/top_eco.rst`). On that final layout the flow's extracted timing and `make flat-timing` read setup -10.6 ps at SS on 8 endpoints of the exact unit (against -23.0 ps at cd18170) and hold -8.9 ps at FF on 10 direct register links in the broadcast unit (against -2.6 ps), and sign-off's drc check passes on its 180 drawn windows (the M6 width markers of cd18170 are gone). A sign-off run of that layout limited to its layout and timing checks was started from this checkout; its results so far are in `runs/top_signoff.rst`, and no full sign-off run of it has been made. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d) and `scan_en` as a tree by position (cd18170). From commit b768dc3 the clock trunk is routed at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7, and the ECO stage clocks later the registers that miss setup where the paths they launch have room (useful skew, `flow/useful_skew.tcl`) and repairs hold to a 10 ps margin. At b768dc3 the top's detailed route ends clean in 48.6 minutes at twelve threads (`runs/top_route.rst`) and the ECO stage's full reroute in 49.4 minutes (`runs/top_eco.rst`). On that final layout the flow's extracted timing and `make flat-timing` read setup -10.6 ps at SS on 8 endpoints of the exact unit (against -23.0 ps at cd18170) and hold -8.9 ps at FF on 10 direct register links in the broadcast unit (against -2.6 ps), and sign-off's drc check passes on its 180 drawn windows (the M6 width markers of cd18170 are gone). A sign-off run of that layout limited to its layout and timing checks was started from this checkout; its clocks and levels checks were stopped unfinished to land (`runs/top_signoff.rst`), and no full sign-off run of it has been made. The top's hand-off views fail their own read-back on the flow's SPEF (below). Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -46,7 +46,8 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 - Setup at SS misses by 10.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_a`, `carry_b` and `sum_a`) on the final layout of b768dc3. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew had brought them to +0.3 ps before its reroute (`runs/top_eco.rst`).
 - Hold at FF misses by 8.9 ps on 10 direct register links in the broadcast unit (`g_edge[2].moment[*]` to `g_row[3].clone_triangle[*]`), which the ECO stage had repaired to +10.0 ps before its reroute. The reroute removes every wire but the supplies, so the clock nets are routed again too; keeping their wires has not been tried, and whether their new wires are what moved these endpoints has not been measured.
-- The final layout of b768dc3 has had no full sign-off run: a run limited to its layout and timing checks passes structure, placement and drc (180 of 896 windows drawn), and the rest of that run is in `runs/top_signoff.rst`; lvs, power, ir, sdc, constrained, exceptions and routing were last run on the route of cd18170 before its ECO.
+- `make views` on the final layout of b768dc3 writes the top's LEF, Liberty at SS, TT and FF, netlist and mode SDCs, and then fails its own read-back: the flow's SPEF (`final.spef`) leaves 462 drivers without parasitics, the unused `fill_data[480]` to `[511]` and `ahb_htrans[0]` ports, the unused `rd_out` pins of the two last SRAMs, and about 365 buffer outputs (repeaters `wire*` and `load_slew*`, and the area tap `clk_area_tap_30`) whose nets stand in the SPEF's name map with no parasitic entry. Sign-off's own extraction annotates every loaded net (parasitics passes). The cause in the flow's extraction has not been read.
+- The final layout of b768dc3 has had no full sign-off run: a run limited to its layout and timing checks passes structure, placement and drc (180 of 896 windows drawn), slack and electrical are open, parasitics and corners pass, and its clocks and levels checks were stopped unfinished in their single-threaded audit to land within the session (`runs/top_signoff.rst`); lvs, power, ir, sdc, constrained, exceptions and routing were last run on the route of cd18170 before its ECO.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
