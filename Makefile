@@ -304,7 +304,8 @@ ci-top-early: ci-tile-flow
 
 # own checks of the routed tile, and each check seen to fail on a bad input
 ci-own-checks: ci-top-early
-	$(MAKE) stage-balance tile-scan-shift tile-reset-xcheck vt-mix-bad stage-balance-bad scan-shift-bad reset-xcheck-bad
+	$(MAKE) stage-balance tile-scan-shift tile-reset-xcheck vt-mix-bad stage-balance-bad scan-shift-bad reset-xcheck-bad \
+	  views-bad
 
 # unit benches
 UNIT_DIR := build/unit
@@ -396,7 +397,7 @@ VIEWS := build/views
 views: $(VIEWS)/rti_tile/read_back.txt $(VIEWS)/rti_top/read_back.txt
 
 own-checks: tile-check top-check vt-mix clone-report stage-balance scan-shift reset-xcheck flat-timing latency leaf-gap \
-	vt-mix-bad clone-report-bad stage-balance-bad scan-shift-bad reset-xcheck-bad flat-timing-bad
+	vt-mix-bad clone-report-bad stage-balance-bad scan-shift-bad reset-xcheck-bad flat-timing-bad views-bad
 
 # every check runs, and the target fails at the end if any failed
 signoff: views
@@ -539,7 +540,8 @@ $(VIEWS)/%/read_back.txt: build/%/final.odb build/%/final.gds \
 	mv $@.new $@
 	@cat $@
 
-# every reader must fail on a scratch copy of the tile's views with one view cut to half its length
+# every reader must fail on a scratch copy of the tile's views with one view cut to half its length,
+# and the parasitics' reader on a SPEF without the first net's parasitics
 .PHONY: views-bad
 VIEWS_BAD := build/views_bad
 
@@ -560,3 +562,9 @@ views-bad: $(VIEWS)/rti_tile/read_back.txt
 	$(call view_bad,rti_tile_shift.sdc,env LEVEL=rti_tile VIEWS_DIR=$(VIEWS_BAD)/rti_tile CORNER=SS MODE=shift BLOCK_LIBS= $(STA) scripts/views/read_timing.tcl)
 	$(call view_bad,rti_tile_scan_chains.txt,env LEVEL=rti_tile VIEWS_DIR=$(VIEWS_BAD)/rti_tile CORNER=SS MODE=func BLOCK_LIBS= $(STA) scripts/views/read_timing.tcl)
 	$(call view_bad,rti_tile.gds,$(PYTHON_EXE) scripts/views/read_gds.py rti_tile $(VIEWS_BAD)/rti_tile/rti_tile.gds)
+	rm -rf $(VIEWS_BAD)/rti_tile && cp -r $(VIEWS)/rti_tile $(VIEWS_BAD)/rti_tile
+	awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	  $(VIEWS)/rti_tile/rti_tile_TT.spef > $(VIEWS_BAD)/rti_tile/rti_tile_TT.spef
+	if env LEVEL=rti_tile VIEWS_DIR=$(VIEWS_BAD)/rti_tile CORNER=TT BLOCK_LIBS= $(STA) scripts/views/read_timing.tcl \
+	  > $(VIEWS_BAD)/spef_net.log 2>&1; then echo "the read-back passed a SPEF without the first net's parasitics"; exit 1; fi
+	@echo "rti_tile_TT.spef without the first net's parasitics: $$(tail -1 $(VIEWS_BAD)/spef_net.log)"

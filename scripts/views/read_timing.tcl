@@ -90,17 +90,47 @@ close $file
 puts "VIEW liberty $corner: cell $level with $model_pins pins and buses, $note"
 
 # the corner's parasitics
+# A driver whose net has no load has no wire and so no parasitics: the unused input ports, the
+# unused SRAM outputs and cells left without loads. Every driver with a load must be annotated.
 set spef $views/${level}_$corner.spef
 read_view read_spef $spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   error "no annotation report for $spef"
 }
-if {$unannotated > 0 || $partial > 0} {
-  puts $text
-  error "$spef leaves $unannotated drivers unannotated and $partial in part"
+set listed 0
+set loaded {}
+set unloaded 0
+foreach line [split $text "\n"] {
+  if {![regexp {^ +(\S+)$} $line -> name]} continue
+  incr listed
+  # an input port's net carries the port's name
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "$spef: the annotation report names $name, which the netlist does not have"
+  }
+  set loads {}
+  if {$net ne ""} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads]} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
 }
-puts "VIEW spef $corner: every driver of $instances instances annotated"
+if {$listed != $unannotated + $partial} {
+  error "$spef: the annotation report counts [expr {$unannotated + $partial}] drivers and lists $listed"
+}
+if {[llength $loaded]} {
+  puts [join [lrange $loaded 0 19] "\n"]
+  error "$spef leaves [llength $loaded] drivers with loads unannotated in whole or in part"
+}
+puts "VIEW spef $corner: every driver with a load of $instances instances annotated, $unloaded drivers without a load"
