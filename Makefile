@@ -209,8 +209,11 @@ $(TOP)/%: export CTS_SETUP_REPAIR := 0
 $(TOP)/%: export GRT_HOLD_REPAIR := 1
 $(TOP)/%: export GRT_INCREMENTAL := 0
 $(TOP)/%: export EXTRA_GDS := $(TILE)/final.gds
-# The ECO on the routed top repairs hold with the delay cells up to this share of the cells.
-$(TOP)/%: export ECO_HOLD_MARGIN := 10
+# The ECO on the routed top repairs hold with the delay cells up to this share of the cells, to
+# margins that cover the ECO's full reroute: at b768dc3 it moved the clock wires and took hold on
+# unrepaired links from +11.4 to -8.9 ps at FF (runs/top_eco.rst). The pass to 10 ps repairs what
+# the pass to 20 ps leaves.
+$(TOP)/%: export ECO_HOLD_MARGINS := 20 10
 $(TOP)/%: export ECO_HOLD_BUFFER_PERCENT := 40
 
 $(TOP)/1_synth.v: $(TILE)/rti_tile_SS.lib $(call stamp,flow/synth.tcl flow/platform.tcl $(TOP_RTL))

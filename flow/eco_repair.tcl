@@ -56,7 +56,7 @@ foreach net [$block getNets] {
 # have room (flow/useful_skew.tcl); hold repair below covers the paths into them.
 source flow/useful_skew.tcl
 for {set round 0} {$round < 3} {incr round} {
-  if {[skew_round 25.0 5.0] == 0} break
+  if {[skew_round 25.0 5.0 5.0] == 0} break
   estimate_parasitics -placement
   read_corner_parasitics $corners $out_dir/eco_routed.spef
 }
@@ -68,8 +68,13 @@ report_tns -digits 1
 # The delay cells HB1xp67 to HB4xp67, barred elsewhere with the other weak cells, are freed here.
 set_dont_use $repair_dont_use_cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+# Buffers on long nets come first, so that none is added after hold repair: at b768dc3 this repair
+# ran after hold and took hold from +10.0 to +4.4 ps. It keeps a margin on slew and capacitance,
+# since placement estimates read long nets short, and repeaters at most 120 um apart: a BUFx8 that
+# it placed 152 um from its load read 381.8 ps of slew at SS on the rerouted wire against 320 ps
+# (runs/top_eco.rst).
 set_dont_touch [data_port_buffers]
-repair_design
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 120
 repair_timing -setup -setup_margin 5 -max_passes 100 -repair_tns 100
 unset_dont_touch [data_port_buffers]
 
@@ -87,16 +92,21 @@ foreach bterm [$block getBTerms] {
   }
   lappend fill_nets [get_nets [[$bterm getNet] getName]]
 }
+# Hold is repaired to each margin of ECO_HOLD_MARGINS in turn. A single pass to 20 ps left
+# u_broadcast/delay[282]_reg/D at -20.7 ps, where a pass to 10 ps repaired every endpoint to +10.0 ps
+# (runs/top_eco.rst), so a pass to the smaller margin follows.
 set_dont_touch $fill_nets
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
-  puts "hold repair stopped: $message"
+foreach margin $::env(ECO_HOLD_MARGINS) {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+    puts "hold repair stopped: $message"
+  }
+  puts "after hold repair to $margin ps:"
+  report_worst_slack -min -digits 1
 }
 unset_dont_touch $fill_nets
 
-# Delay cells on long nets: a margin on slew and capacitance, since placement estimates read them
-# short. Then setup once more, keeping the hold buffers.
+# setup once more, keeping the hold buffers
 set_dont_touch [data_port_buffers]
-repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 5 -max_passes 100 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch [data_port_buffers]
 puts "after repair, placement estimates on the changed nets:"
@@ -104,6 +114,44 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# cells whose outputs drive nothing: tie cells that synthesis left and buffers whose loads moved
+set dead 0
+while {1} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst findITerm CLK] ne "NULL"} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        incr loaded
+      }
+    }
+    if {$outputs > 0 && $loaded == 0} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} break
+  foreach inst $found {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    incr dead
+  }
+}
+puts "cells without a load removed: $dead"
 
 # only new and resized cells move
 set changed {}

@@ -4,6 +4,10 @@ set out_dir $::env(OUT_DIR)
 # Timing ECO on the routed database, second half: the top is routed again in full.
 # Routing only the changed nets around the kept wires left 1.2 million violations a fifth of the way
 # through the router's first pass, at 44 GB, so every signal wire is removed and the guides are new.
+# Keeping only the clock nets' wires went wrong too: the global router left those nets alone, and the
+# detailed router took them up with the first route's guides, failed to reach their pins ("pin not
+# visited") and ended its first pass with 483,982 violations, against 30,867 with every wire removed
+# (runs/top_eco.rst). The clock nets are therefore routed again with the rest.
 read_db $out_dir/13_eco_repair.odb
 set removed 0
 foreach net [[ord::get_db_block] getNets] {

@@ -1,11 +1,11 @@
 # useful skew where sizing cannot mend setup
-# A register that misses setup while every path that it launches has room is clocked later: its
-# clock pin moves to a BUFx2 of its own on its leaf net, one a round, as long as the paths that it
-# launches keep MARGIN ps after STEP ps, the most that the buffer is taken to add. Returns the number
-# of registers moved.
-proc skew_round {step margin} {
+# A register whose setup slack is below BELOW ps while every path that it launches has room is
+# clocked later: its clock pin moves to a BUFx2 of its own on its leaf net, one a round, as long as
+# the paths that it launches keep MARGIN ps after STEP ps, the most that the buffer is taken to add.
+# Returns the number of registers moved.
+proc skew_round {step margin below} {
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $below] {
     lappend ends [list [get_property $path endpoint] [get_property $path slack]]
   }
   set by_net [dict create]

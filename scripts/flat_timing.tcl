@@ -333,18 +333,39 @@ if {$clock_mode ne "propagated"} {
   result skew 0 "clocks are ideal, so there is no tree to measure"
   exit 1
 }
-set clock [sta::find_clock clk]
-set arrivals {}
-foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-  set cell [get_cells -of_objects $pin]
-  if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} continue
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL" || ![regexp {clk ([v^]) \(clock prop\)} [$path tag] -> edge]} continue
-  set edge_time [$clock time [expr {$edge eq "^" ? "rise" : "fall"}]]
-  lappend arrivals [list [picoseconds [expr {[$path arrival] - $edge_time}]] [get_full_name $pin]]
+# clock_arrivals NAME: {arrival pin} of every cell flop that the clock NAME reaches, in ps
+proc clock_arrivals {name} {
+  set clock [sta::find_clock $name]
+  set arrivals {}
+  foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![regexp "$name (\[v^\]) \\(clock prop\\)" [$path tag] -> edge]} continue
+    set edge_time [$clock time [expr {$edge eq "^" ? "rise" : "fall"}]]
+    lappend arrivals [list [picoseconds [expr {[$path arrival] - $edge_time}]] [get_full_name $pin]]
+  }
+  return $arrivals
 }
+proc mean_arrival {arrivals} {
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + [lindex $arrival 0]}]
+  }
+  return [expr {$sum / [llength $arrivals]}]
+}
+set arrivals [clock_arrivals clk]
 if {![llength $arrivals]} {
   stop insertion "no flop has a clk arrival"
+}
+puts [format "NOTE mean insertion %s clk: %.1f ps over %d flops" $view [mean_arrival $arrivals] [llength $arrivals]]
+if {$level eq "rti_top"} {
+  set hclk_arrivals [clock_arrivals hclk]
+  if {![llength $hclk_arrivals]} {
+    stop insertion "no flop has an hclk arrival"
+  }
+  puts [format "NOTE mean insertion %s hclk: %.1f ps over %d flops" $view [mean_arrival $hclk_arrivals] \
+    [llength $hclk_arrivals]]
 }
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
