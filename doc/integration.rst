@@ -3,12 +3,12 @@ Limpopo-RTI integration
 
 Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 and closed at 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold met at FF. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
 
-Figures marked ``TBD(run)`` come from the signed-off run of both levels and are filled in from it. No figure here comes from an earlier run.
+The top has not passed sign-off. Its figures here come from the runs named beside them on its final layout at commit f00ba1e (the ECO stage of that commit on the route of commit b768dc3), and they change with the layout. The tile's come from its sign-off run at commit 2e6d2c5.
 
 Outline and pins
 ----------------
 
-The outline is a 2:7 rectangle, laid with its long side north to south, and its size is ``TBD(run)`` um by ``TBD(run)`` um. Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
+The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 158.22 um by 553.77 um (the top's LEF, ``SIZE``). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
 
 ============== ====== ==================================================================
 interface      edge   ports
@@ -37,19 +37,19 @@ In the ``shift`` mode both clocks run at 10 ns. Uncertainty is 28 ps for setup a
 
 The neighbours of the block on the shader core's clock spine run at matched latency with it. The budgets of the ray, result and fill ports therefore count from the mean arrival of ``clk`` at the block's registers, not from the pin. The spine must deliver the edge to the neighbours' registers at the time that it reaches the block's pin plus the mean insertion below, and any difference comes out of the port budgets. The specification limits the insertion from the pin to any flop, tiles included, to 595 ps, and the skew over both levels to 100 ps.
 
-The insertion of ``clk`` is measured flat over both levels, from the pin to every register clock pin, on the routed layout with extracted parasitics.
+The insertion of ``clk`` is measured flat over both levels, from the pin to every register clock pin, on the routed layout with extracted parasitics (``make flat-timing``, the late arrival at each of the 31,578 cell flops on ``clk``).
 
 ====== =============== =============== =============== ===============
 corner minimum (ps)    mean (ps)       maximum (ps)    skew (ps)
 ====== =============== =============== =============== ===============
-SS     ``TBD(run)``    ``TBD(run)``    ``TBD(run)``    ``TBD(run)``
-TT     ``TBD(run)``    ``TBD(run)``    ``TBD(run)``    ``TBD(run)``
-FF     ``TBD(run)``    ``TBD(run)``    ``TBD(run)``    ``TBD(run)``
+SS     420.5           468.9           513.9           93.4
+TT     322.9           360.5           398.6           75.7
+FF     267.8           299.0           333.8           66.0
 ====== =============== =============== =============== ===============
 
-The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is ``TBD(run)`` ps.
+The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is 137.5 ps over its 178 flops (same run).
 
-The pin of ``clk`` lies on the west edge in the gap between the tile stack and the south region (y = ``TBD(run)`` um), near the centroid of the registers that it clocks. The pin of ``hclk`` lies on the south edge (x = ``TBD(run)`` um).
+The pin of ``clk`` lies on the west edge in the gap between the tile stack and the south region (y = 252.73 um, the pin's centre), near the centroid of the registers that it clocks. The pin of ``hclk`` lies on the south edge (x = 56.70 um).
 
 Port budgets
 ------------
@@ -105,7 +105,7 @@ The specification allows a static drop of 3% on each rail. It is shared between 
 ================================ =========== =============== ===============
 static drop, workload power      limit       VDD             VSS
 ================================ =========== =============== ===============
-tile, from its M5 pins           1.0%        ``TBD(run)``    ``TBD(run)``
+tile, from its M5 pins           1.0%        0.16%           0.16%
 top, from the bumps              2.0%        ``TBD(run)``    ``TBD(run)``
 ================================ =========== =============== ===============
 
@@ -119,9 +119,9 @@ Every flop of both levels is a scan flop, except the two of the reset synchroniz
 ========== ========== ======== ================================================== =================
 chains     clock      count    flops                                              longest chain
 ========== ========== ======== ================================================== =================
-0 to 31    clk        32       tile *i* holds chains 4 *i* to 4 *i* + 3           ``TBD(run)``
-32 to 91   clk        60       the top's own ``clk`` registers                    ``TBD(run)``
-92 to 95   hclk       4        the AHB-Lite slave and the ``hclk`` half of each   ``TBD(run)``
+0 to 31    clk        32       tile *i* holds chains 4 *i* to 4 *i* + 3           221 flops
+32 to 91   clk        60       the top's own ``clk`` registers                    409 flops
+92 to 95   hclk       4        the AHB-Lite slave and the ``hclk`` half of each   45 flops
                                crossing
 ========== ========== ======== ================================================== =================
 
@@ -171,14 +171,14 @@ view                                written by and from
 
 The SDC of each mode is written with all three corners loaded. Its port delays refer to the one register whose clock arrival lies nearest the mean at every corner (``-reference_pin``), so the file serves every corner alike. It carries the drivers, loads, derates and exceptions of the block's own constraints, whose written reasons stay in the project's constraint files. Times are in ps and capacitances in fF, the units of the kit's Liberty.
 
-The readers are OpenROAD for the LEF (with the kit's technology LEF), OpenSTA for the Liberty, netlist, SPEF and SDC, and KLayout's Python module for the GDS. For each corner OpenSTA reads the kit's Liberty and the view, links the netlist and reads the SPEF, which must annotate every driver. For each mode it reads the SDC on the linked netlist with every warning fatal, and in the ``func`` session it finds every flop of the chain list in the netlist. The top is read with the tile's views of the same corner. ``make views-bad`` shows that each reader fails on a scratch copy of the tile's views in which one view is cut to half its length.
+The readers are OpenROAD for the LEF (with the kit's technology LEF), OpenSTA for the Liberty, netlist, SPEF and SDC, and KLayout's Python module for the GDS. For each corner OpenSTA reads the kit's Liberty and the view, links the netlist and reads the SPEF, which must annotate every driver that has a load. A driver without a load, such as an unused input port or SRAM output, has no wire and so nothing to annotate. For each mode it reads the SDC on the linked netlist with every warning fatal, and in the ``func`` session it finds every flop of the chain list in the netlist. The top is read with the tile's views of the same corner. ``make views-bad`` shows that each reader fails on a scratch copy of the tile's views in which one view is cut to half its length, and that the SPEF's reader fails when the parasitics of one net are left out.
 
 For timing across both levels flat, read ``rti_top.v`` and ``rti_tile.v``, link the top, and read each level's SPEF, the tile's once for each of ``u_tile0`` to ``u_tile7`` with its instance as the path.
 
 Open items
 ----------
 
-* The top has not passed sign-off. Every figure of the top in this document is ``TBD(run)`` until it does.
+* The top has not passed sign-off. On its final layout at f00ba1e, setup misses by 12.6 ps at SS on 8 endpoints of the exact unit, and 4 scan links in the broadcast unit exceed the 320 ps slew limit at SS by up to 19.4 ps (the flow's extracted timing). Every figure of the top in this document comes from that layout.
 * The SRAM has no layout in the kit. The chip must place the SRAM's own layout in the empty ``fakeram_256x128`` cell of the top's GDS, and its timing rests on the typical view derated by 10%.
 * The three SPEF files of a level are the same extraction, so the block's parasitics do not change with the corner.
 * In the ``shift`` mode the test enable of every clock gate is held at 1, and OpenSTA then passes only the falling edge through the gate, so an OpenSTA run of the chip in that mode leaves the gated registers untimed unless the constant is set on the loads of the ``scan_en`` tree and the gates' test enables are left free, as ``make flat-timing`` does.

@@ -115,7 +115,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
-# cells whose outputs drive nothing: tie cells that synthesis left and buffers whose loads moved
+# cells of class CORE whose outputs drive nothing, such as buffers whose loads moved; tie cells are
+# of classes CORE_TIEHIGH and CORE_TIELOW and stay (264 without a load in the exact unit at f00ba1e)
 set dead 0
 while {1} {
   set found {}

@@ -416,3 +416,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 after seven passes (49.4 min, peak 21.3 GB)
      - 47,704 (55%)
+   * - `top_eco <top_eco.rst>`_ (clock wires kept, a trial, on the route of b768dc3)
+     - trial before f00ba1e, not committed
+     - top
+     - detailed route stopped after its first pass
+     - -
+     - -
+     - -
+     - 0
+     - 483,982 after the first pass (24.2 min), stopped
+     - -
+   * - `top_eco <top_eco.rst>`_ (slew before hold, hold to 20 and 10 ps, on the route of b768dc3)
+     - f00ba1e
+     - top
+     - ECO repair and full reroute, clean; extracted
+     - -12.6 (extracted)
+     - -0.04
+     - +12.7 ps at SS, +5.7 ps at FF (extracted)
+     - 0
+     - 0 after eight passes (50.3 min, peak 21.6 GB)
+     - 48,990 (56%)

@@ -148,3 +148,94 @@ Extracted (``flow/finish.tcl``, 453 s):
      - -8.9 ps, 10 endpoints
 
 The hold figure at SS is that of the flow's final report, which loads the three corners in one session; ``make flat-timing`` reads +1.2 ps at SS on the same SPEF, and sign-off's slack check passes hold at SS (``runs/top_signoff.rst``). The cause of the difference was not read. The setup misses left are the exact unit's paths from the multipliers' registers into ``sum_b``, ``carry_a``, ``carry_b`` and ``sum_a`` (worst ``u_exact/sum_b[15]_reg/D``), which read +0.3 ps or better on the repair's figures before the reroute. The hold misses at FF are direct links from ``u_broadcast/g_edge[2].moment[*]_reg/QN`` to ``u_broadcast/g_row[3].clone_triangle[*]_reg/D``, 0.4 ps of wire, where the capture's leaf buffer (``clkbuf_4_0_0_u_broadcast/clone_clk_clone1``) takes 49.3 ps at FF. The worst slacks moved by 11.8 ps (setup, +1.2 to -10.6 ps) and 13.3 ps (hold, +4.4 to -8.9 ps) from the repair's figures to the extracted ones. ``flow/eco_route.tcl`` removes every wire but the supplies, so the clock nets, whose parasitics the repair had read as extracted, are routed again as well; that the new clock wires are what moved these endpoints is a reading of the stage, not a measurement of the two routes of those nets, and keeping the clock nets' wires in the reroute has not been tried.
+
+Where the reroute moved hold and slew
+-------------------------------------
+
+The two routed databases of b768dc3, the route before the ECO (``12_route.odb``) and the final layout, were each extracted with the flow's rules in a session of their own and timed with SS and FF loaded (a probe outside the flow, nothing written to the build). On the worst hold link at FF, ``u_broadcast/g_edge[2].moment[8]_reg/QN`` to ``u_broadcast/g_row[3].clone_triangle[184]_reg/D``, no data cell or net changed in the ECO, and the clock alone moved::
+
+    hold, FF                                        route       final
+    launch clock at moment[8]_reg/CLK               273.5 ps    264.5 ps
+    capture clock at clone_triangle[184]_reg/CLK    308.2 ps    316.7 ps
+    stage through clkbuf_4_0_0_u_broadcast/clone_clk_clone1   28.8 ps     49.4 ps
+    slack                                           +11.4 ps    -8.9 ps
+
+The repair saw +11.4 ps, over its 10 ps margin, and left the link alone; the reroute of the clock nets then cost it 20.3 ps, 20.6 ps of it on the wire into one leaf buffer below the clone gate. The worst setup endpoint, ``u_exact/sum_b[15]_reg/D``, read -11.6 ps on the route and -10.6 ps on the final layout, where the repair's figures after the useful skew had read +0.3 ps for the worst endpoint. The slew miss at ``wire17137/A`` (a BUFx16f) is fed by ``wire22474``, a BUFx8 that the ECO's slew repair placed 152 um away.
+
+Clock wires kept in the reroute, a trial
+----------------------------------------
+
+``flow/eco_route.tcl`` was changed to keep the wires of the clock nets (signal type CLOCK) and remove every other signal wire. On the tile's route (``12_route.odb``, a session outside the flow at eight threads) it kept 130 clock nets and removed 10,856 wires; the global router routed only the 10,856 nets, and the detailed route ended clean, its first pass at 1,437 violations against 1,369 in the tile's own route.
+
+On the top, after the ECO repair of this section's run, it kept 5,010 clock nets and removed 73,049 wires; the global route had no overflow (19.57%, 1,165,593 um, 79,728 nets). The detailed router took up the kept clock nets with the guides of the first route, printed ``pin not visited`` for many of them (``clk_south_net``, ``clknet_0_hclk_regs`` and leaf nets of the candidate queue's and broadcast unit's gates among them), and ended its first pass after 24.2 minutes with 483,982 violations, against 30,867 with every wire removed. It was stopped, and the stage routes the clock nets again with the rest.
+
+One hold margin of 20 ps, a trial
+---------------------------------
+
+With the slew repair moved ahead of hold repair and a hold margin of 20 ps, the stage found 17,381 endpoints under the margin at SS and FF, inserted 773 delay cells, and left ``u_broadcast/delay[282]_reg/D`` at -20.7 ps (``RSZ-0064``: unable to repair all hold checks within margin), where the pass to 10 ps at b768dc3 had repaired every endpoint to +10.0 ps. Why the repair left that endpoint was not read. The stage was stopped before its route, and hold is now repaired to 20 ps and then to 10 ps (``ECO_HOLD_MARGINS``).
+
+ECO of commit f00ba1e on the route of commit b768dc3
+----------------------------------------------------
+
+The stage of f00ba1e ran in ``make top-gds`` on the kept clean route of b768dc3 (``runs/top_route.rst``, section "Route with the trunk at the minimum width"): useful skew for endpoints under 5 ps, repeaters at most 120 um apart with the 30% slew and capacitance margins ahead of setup repair, hold repaired last to 20 ps and then to 10 ps, setup once more, and cells without a load removed. CI (``.ci/run``) ran beside the route, at a lower priority. Repair (1,379 s), both corners loaded, on the routed top's extracted wires::
+
+    routed, before repair:
+    worst slack max -22.1
+    worst slack min -24.5
+    tns max -189.3
+    ...
+    after useful skew:
+    worst slack max 3.1
+    worst slack min -24.5
+    tns max 0.0
+    [INFO RSZ-0034] Found 663 slew violations.
+    [INFO RSZ-0037] Found 404 long wires.
+    [INFO RSZ-0039] Resized 423 instances.
+    [INFO RSZ-0038] Inserted 810 buffers in 598 nets.
+    ...
+    [INFO RSZ-0046] Found 17381 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 773 hold buffers.
+    after hold repair to 20 ps:
+    worst slack min -20.7
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    after hold repair to 10 ps:
+    worst slack min 12.5
+    ...
+    after repair, placement estimates on the changed nets:
+    worst slack max 2.0
+    worst slack min 12.9
+    tns max 0.0
+    cells without a load removed: 232
+    ECO: 15995 new or resized cells, 31861 nets changed, 16310 wires removed
+
+The design area is 48,990 um2 (56%, against 47,704 um2 at b768dc3). The removal of cells without a load takes cells of class CORE only; the 264 tie cells without a load in the exact unit are of classes CORE_TIEHIGH and CORE_TIELOW and stay. The log's count of hold buffers does not match the databases: compared by instance name, ``13_eco_repair.odb`` has 15,566 cells that ``12_route.odb`` lacks, 14,733 of them HB4xp67 delay cells, 429 resized cells (398 of them scan flops from SDFHx1 to SDFHx2) and 189 fewer cells. Why the log reports 773 was not read.
+
+Route (3,696 s at twelve threads, peak 21.6 GB). Wires are removed from 65,513 nets, the clock nets among them, and the top is routed again: the global route has no overflow (21.25%, 1,316,038 um, 97,389 nets), and the detailed route, 50.3 minutes, ends clean after eight passes (31,463, 4,713, 3,205, 197, 39, 13, 3 and 0 violations; 1,125,041 um, 1,127,318 vias).
+
+Extracted (``flow/finish.tcl``, 495 s, the three corners loaded in one session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the ECO of b768dc3
+     - after the ECO of f00ba1e
+   * - setup, SS
+     - -10.6 ps (TNS -30.2 ps)
+     - -12.6 ps (TNS -36.8 ps), all in the exact unit (8 endpoints in sign-off's slack check)
+   * - hold, SS
+     - -3.8 ps
+     - +12.7 ps
+   * - hold, TT
+     - +0.3 ps
+     - +13.4 ps
+   * - hold, FF
+     - -8.9 ps
+     - +5.7 ps
+   * - slew over 320 ps
+     - 4 pins at SS (worst 381.8 ps)
+     - 4 scan links, 8 pins (worst 339.4 ps)
+
+Hold passes at every corner with 5.7 ps to spare after the reroute, which moved it by 7.2 ps from the repair's figures. Setup is left on the same exact unit's paths into ``sum_b``, ``carry_b``, ``carry_a`` and ``sum_a`` (worst ``u_exact/sum_b[15]_reg/D``), which read +2.0 ps or better before the reroute and moved by 14.6 ps. The slew miss at ``wire17137/A`` is gone; the misses left are scan links from a clone register's ``QN`` to the next flop's ``SI`` in the broadcast unit (worst ``u_broadcast/g_row[0].clone_triangle[97]_reg/QN`` to ``clone_triangle[42]_reg/SI``), nets that the ECO did not change; their slew on the route before the ECO was not read.

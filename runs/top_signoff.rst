@@ -242,3 +242,37 @@ The final layout of ``make top-gds`` at commit b768dc3 (the trunk at the minimum
 The drc check passes on its 180 drawn windows, where the route of cd18170 had two markers of M6.W.3; the other 716 windows were not drawn. Setup and hold equal the flow's extracted figures and ``make flat-timing`` to 0.1 ps; hold at SS and TT passes. ``wire17137`` is a BUFx16f of the slew repair at (122.4, 251.9) um whose input net comes from another such buffer, ``wire22474`` (BUFx8), at (124.8, 403.7) um, 152 um to the north in the spine: one segment longer than a BUFx8 drives within the limit on the extracted wires. Whether the segment was made by the ECO stage's slew repair or before it was not read.
 
 Its clocks and levels checks had printed nothing after 80 minutes, with one single-threaded timing audit running (``timing/shift/SS/audit.tcl``), and the run was stopped to land within the session; they were not judged on this layout.
+
+Layout after the ECO of f00ba1e, full run
+-----------------------------------------
+
+The final layout of ``make top-gds`` at commit f00ba1e (the ECO stage of that commit on the route of b768dc3, ``runs/top_eco.rst``) was judged by a full ``signoff run signoff/rti_top.toml -j 12 --record`` from the project's checkout, with ``make flat-timing`` and ``make views`` beside it. Its lines (the shift mode's fail lines, which repeat the functional ones, and the notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 83 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  structure    7 of 7 items passed, 160 s
+    PASS  bench        16 of 16 items passed, 181 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 272 s
+    PASS  coverage     3 of 3 items passed, 274 s
+    PASS  placement    4 of 4 items passed, 337 s
+    PASS  gatesim      24 of 24 items passed, 550 s
+    PASS  mutants      2 of 2 items passed, 760 s
+    PASS  rtl          7 of 7 items passed, 1016 s
+    PASS  crossings    8 of 8 items passed, 1161 s
+    PASS  lvs          7 of 7 items passed, 2814 s
+    PASS  power        4 of 4 items passed, 3021 s
+    PASS  drc          3 of 3 items passed, 3640 s
+            note: the deck ran on 180 of the die's 896 windows; --seed draws others
+    OPEN  electrical   11 of 13 items passed, 3770 s
+            fail slew/func/SS: 8 pins over; worst u_broadcast/g_row[0].clone_triangle[42]_reg/SI 0.3394 ns (at most 0.32), u_broadcast/g_row[0].clone_triangle[97]_reg/QN 0.3394 ns (at most 0.32) [open: pending row]
+    PASS  parasitics   3 of 3 items passed, 3770 s
+    OPEN  slack        41 of 42 items passed, 3775 s
+            fail setup/func/SS: -0.012622 ns (at least 0), u_exact/g_unit[1].g_used.multiplier[37]_reg/QN to u_exact/sum_b[15]_reg/D; 8 of 53358 endpoints miss, by 0.03684 ns in all [open: pending row]
+    PASS  corners      11 of 11 items passed, 3775 s
+    PASS  grid         7 of 7 items passed, 3901 s
+
+The run was still in its exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record checks when this was written.

@@ -38,7 +38,11 @@ set ports [llength [get_ports *]]
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   read_view read_sdc $views/${level}_$mode.sdc
-  puts "VIEW sdc $mode: clocks [lsort [get_full_name [all_clocks]]], read on the netlist of $instances instances and $ports ports"
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_full_name $clock]
+  }
+  puts "VIEW sdc $mode: clocks [lsort $clocks], read on the netlist of $instances instances and $ports ports"
   if {$mode ne "func"} {
     exit
   }

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d) and `scan_en` as a tree by position (cd18170). From commit b768dc3 the clock trunk is routed at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7, and the ECO stage clocks later the registers that miss setup where the paths they launch have room (useful skew, `flow/useful_skew.tcl`) and repairs hold to a 10 ps margin. At b768dc3 the top's detailed route ends clean in 48.6 minutes at twelve threads (`runs/top_route.rst`) and the ECO stage's full reroute in 49.4 minutes (`runs/top_eco.rst`). On that final layout the flow's extracted timing and `make flat-timing` read setup -10.6 ps at SS on 8 endpoints of the exact unit (against -23.0 ps at cd18170) and hold -8.9 ps at FF on 10 direct register links in the broadcast unit (against -2.6 ps), and sign-off's drc check passes on its 180 drawn windows (the M6 width markers of cd18170 are gone). A sign-off run of that layout limited to its layout and timing checks was started from this checkout; its clocks and levels checks were stopped unfinished to land (`runs/top_signoff.rst`), and no full sign-off run of it has been made. The top's hand-off views fail their own read-back on the flow's SPEF (below). Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF, flat over both levels in both modes) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks (exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record) were still running when this was written. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -19,9 +19,9 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
 | sign-off, top | SIGNOFF PASS | not passed. Layout of b768dc3, sign-off limited to structure, placement, drc, parasitics, corners, slack, electrical, clocks and levels: structure, placement and drc pass (180 of 896 windows drawn), the rest in `runs/top_signoff.rst`. Last full run (route of cd18170 before the ECO): drc failed on 2 markers of M6.W.3, since gone, and every check but slack, electrical, levels and record passed | top sign-off, b768dc3 (`runs/top_signoff.rst`) |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
-| compute clock, top | 943 ps at SS | after the ECO stage with useful skew, extracted in the flow and flat over both levels: setup -10.6 ps at SS on 8 endpoints of the exact unit (TNS -30.2 ps), hold +1.2 ps at SS, +0.3 ps at TT and -8.9 ps at FF on 10 endpoints, the same in sign-off's slack check; 4 pins over the slew limit at SS (worst 381.8 ps); open (`runs/top_eco.rst`) | routed top after the ECO, b768dc3 |
-| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 510.6 ps at SS flat over both levels on the routed top after the ECO (`make flat-timing`); 459.2 ps at SS after the tree with placement parasitics (placed top, 54f13e5, and the same at b768dc3) | routed top after the ECO, b768dc3 |
-| skew, both levels | at most 60 ps at placement | 48.0 ps at SS, 43.3 ps at FF, same measure (59.0 and 47.0 ps at 036d416), placed top, 54f13e5; routed after the ECO, flat over both levels: 89.5 ps at SS, 72.1 ps at TT, 62.8 ps at FF against the flat check's 100 ps (`make flat-timing`, b768dc3) | placed top, 54f13e5; routed top, b768dc3 |
+| compute clock, top | 943 ps at SS | after the ECO stage of f00ba1e, extracted in the flow and flat over both levels: setup -12.6 ps at SS on 8 endpoints of the exact unit (TNS -36.8 ps), open; hold +11.5 ps at SS, +11.7 ps at TT and +2.9 ps at FF; 4 scan links over the slew limit at SS (worst 339.4 ps), open (`runs/top_eco.rst`) | routed top after the ECO, f00ba1e |
+| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 513.9 ps at SS flat over both levels on the routed top after the ECO, mean 468.9 ps (`make flat-timing`); 459.2 ps at SS after the tree with placement parasitics (placed top, 54f13e5, and the same at b768dc3) | routed top after the ECO, f00ba1e |
+| skew, both levels | at most 60 ps at placement | 48.0 ps at SS, 43.3 ps at FF, same measure (59.0 and 47.0 ps at 036d416), placed top, 54f13e5; routed after the ECO, flat over both levels: 93.4 ps at SS, 75.7 ps at TT, 66.0 ps at FF against the flat check's 100 ps (`make flat-timing`, f00ba1e) | placed top, 54f13e5; routed top, f00ba1e |
 | gated groups' means | within 30 ps | 36.6 ps at SS, open, and 29.0 ps at FF (46.0 and 33.5 ps at 036d416) | placed top, 54f13e5 |
 | hold at FF before repair | about -20 ps | -104.7 ps worst on 2,047 endpoints (two corners loaded), open; the input port gates stand short of their lead (counting the lead from the mean made it worse, `runs/top_clock.rst`) | placed top, 54f13e5 |
 | hold cells after the tree | fewer than about 2,000 | 1,618, with 151 more at global route (1,836 and 172 at 036d416) | placed top, 54f13e5 |
@@ -40,14 +40,14 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
 | mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (one more drawn mutant judged equivalent) | full sign-off of the route before the ECO, cd18170 |
 | coverage, lines and branches | 90% each | 100% and 100% | tile sign-off, 37fac3e |
-| flat timing in shift mode | every register clocked | 31,756 of 31,756 registers of the top flat over both levels, 28,972 of them behind 503 clock gates; shift hold +1.2 ps at SS and -8.9 ps at FF, +26.2 ps across the tile boundary at FF (`make flat-timing`) | routed top after the ECO, b768dc3 |
+| flat timing in shift mode | every register clocked | 31,756 of 31,756 registers of the top flat over both levels, 28,972 of them behind 503 clock gates; shift hold +13.8 ps at SS and +2.9 ps at FF, +25.5 ps across the tile boundary at FF (`make flat-timing`) | routed top after the ECO, f00ba1e |
 
 ## Open
 
-- Setup at SS misses by 10.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_a`, `carry_b` and `sum_a`) on the final layout of b768dc3. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew had brought them to +0.3 ps before its reroute (`runs/top_eco.rst`).
-- Hold at FF misses by 8.9 ps on 10 direct register links in the broadcast unit (`g_edge[2].moment[*]` to `g_row[3].clone_triangle[*]`), which the ECO stage had repaired to +10.0 ps before its reroute. The reroute removes every wire but the supplies, so the clock nets are routed again too; keeping their wires has not been tried, and whether their new wires are what moved these endpoints has not been measured.
-- `make views` on the final layout of b768dc3 writes the top's LEF, Liberty at SS, TT and FF, netlist and mode SDCs, and then fails its own read-back: the flow's SPEF (`final.spef`) leaves 462 drivers without parasitics, the unused `fill_data[480]` to `[511]` and `ahb_htrans[0]` ports, the unused `rd_out` pins of the two last SRAMs, and about 365 buffer outputs (repeaters `wire*` and `load_slew*`, and the area tap `clk_area_tap_30`) whose nets stand in the SPEF's name map with no parasitic entry. Sign-off's own extraction annotates every loaded net (parasitics passes). The cause in the flow's extraction has not been read.
-- The final layout of b768dc3 has had no full sign-off run: a run limited to its layout and timing checks passes structure, placement and drc (180 of 896 windows drawn), slack and electrical are open, parasitics and corners pass, and its clocks and levels checks were stopped unfinished in their single-threaded audit to land within the session (`runs/top_signoff.rst`); lvs, power, ir, sdc, constrained, exceptions and routing were last run on the route of cd18170 before its ECO.
+- Setup at SS misses by 12.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_b`, `carry_a` and `sum_a`) on the final layout of f00ba1e. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew and setup repair had them at +2.0 ps on placement estimates, and its full reroute moved them by 14.6 ps (`runs/top_eco.rst`). The same paths moved by 11.8 ps in the reroute of b768dc3, so a setup margin of about 15 ps in the stage would cover the reroute; it has not been tried.
+- The scan links from `u_broadcast/g_row[0].clone_triangle[97]_reg/QN`, `g_row[2].clone_triangle[172]_reg/QN`, `g_row[1].clone_triangle[136]_reg/QN` and `g_row[2].row_ray_in_q[17]_reg/QN` exceed the 320 ps slew limit at SS by up to 19.4 ps on the final layout of f00ba1e. The ECO did not change these nets, and their slew on the route before the ECO was not read.
+- The ECO stage routes the top again in full, the clock nets included, and that moved hold on unrepaired links by up to 20.3 ps at b768dc3 (one leaf stage grew from 28.8 to 49.4 ps). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), so the stage covers the move with its hold margins of 20 and 10 ps, at the cost of 14,733 delay cells.
+- No full sign-off run of the top has ended in SIGNOFF PASS. The full run of the final layout of f00ba1e holds setup and slew open, and its remaining checks are in `runs/top_signoff.rst`.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
@@ -63,6 +63,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,943 s on a clean clone of commit cd18170, beside the top's ECO stage and a sign-off run): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input.
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 3,153 s on a clean clone of commit f00ba1e, at a lower priority beside the top's ECO route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
-`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. The top's detailed route takes about 49 minutes of routing at twelve threads on this machine, and its ECO stage (repair, then the top routed again in full) about 71 minutes more (commit b768dc3). `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
+`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. The top's detailed route takes about 49 minutes of routing at twelve threads on this machine, and its ECO stage (repair, then the top routed again in full) about 85 minutes more (commit f00ba1e). `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
