@@ -238,4 +238,4 @@ Extracted (``flow/finish.tcl``, 495 s, the three corners loaded in one session):
      - 4 pins at SS (worst 381.8 ps)
      - 4 scan links, 8 pins (worst 339.4 ps)
 
-Hold passes at every corner with 5.7 ps to spare after the reroute, which moved it by 7.2 ps from the repair's figures. Setup is left on the same exact unit's paths into ``sum_b``, ``carry_b``, ``carry_a`` and ``sum_a`` (worst ``u_exact/sum_b[15]_reg/D``), which read +2.0 ps or better before the reroute and moved by 14.6 ps. The slew miss at ``wire17137/A`` is gone; the misses left are scan links from a clone register's ``QN`` to the next flop's ``SI`` in the broadcast unit (worst ``u_broadcast/g_row[0].clone_triangle[97]_reg/QN`` to ``clone_triangle[42]_reg/SI``), nets that the ECO did not change; their slew on the route before the ECO was not read.
+Hold passes at every corner with 5.7 ps to spare after the reroute, which moved it by 7.2 ps from the repair's figures. Setup is left on the same exact unit's paths into ``sum_b``, ``carry_b``, ``carry_a`` and ``sum_a`` (worst ``u_exact/sum_b[15]_reg/D``), which read +2.0 ps or better before the reroute and moved by 14.6 ps. The slew miss at ``wire17137/A`` is gone; the misses left are scan links from a clone register's ``QN`` to the next flop's ``SI`` in the broadcast unit (worst ``u_broadcast/g_row[0].clone_triangle[97]_reg/QN`` to ``clone_triangle[42]_reg/SI``), nets that the ECO did not change. Each is a clone register's output with three loads, the next flop's ``SI`` among them, on the nets ``tri_in[97]``, ``tri_in[628]``, ``tri_in[364]`` and ``row_ray_in[169]``. On the route before the ECO (the probe's extraction above, SS) they read 203.8 to 214.0 ps, under the repair's target of 224 ps (70% of the limit), so the repair left them; rerouted, they read 322.8 to 339.4 ps. Each rose by 115 to 136 ps in the reroute. The route before the ECO had 38 pins over the limit at SS, mostly on such links, and none of them is over on the final layout.

@@ -40,12 +40,14 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
 | mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (one more drawn mutant judged equivalent) | full sign-off of the route before the ECO, cd18170 |
 | coverage, lines and branches | 90% each | 100% and 100% | tile sign-off, 37fac3e |
+| row clones of the broadcast | each reaches at most 2 tiles | 916 clones in 4 rows, each reaching the 2 tiles of its row, fanout up to 3, farthest tile pin 132.0 um (row 0); all 1,832 tile `tri_in` and `tri_valid` pins reached (`scripts/clone_report.tcl`, the script of `make clone-report`, run directly on the final database) | routed top after the ECO, f00ba1e |
+| scan shift and reset, top | every chain shifts; outputs known after reset | 96 chains shift through both levels, longest 409 flops, in 665 cycles; `ray_ready`, `fill_ready`, `res_valid`, `ahb_hreadyout` and `ahb_hresp` known after reset (`scripts/scan_shift.py` and `scripts/reset_xcheck.py`, the scripts of `make scan-shift` and `make reset-xcheck`, run directly on the final database) | routed top after the ECO, f00ba1e |
 | flat timing in shift mode | every register clocked | 31,756 of 31,756 registers of the top flat over both levels, 28,972 of them behind 503 clock gates; shift hold +13.8 ps at SS and +2.9 ps at FF, +25.5 ps across the tile boundary at FF (`make flat-timing`) | routed top after the ECO, f00ba1e |
 
 ## Open
 
 - Setup at SS misses by 12.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_b`, `carry_a` and `sum_a`) on the final layout of f00ba1e. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew and setup repair had them at +2.0 ps on placement estimates, and its full reroute moved them by 14.6 ps (`runs/top_eco.rst`). The same paths moved by 11.8 ps in the reroute of b768dc3, so a setup margin of about 15 ps in the stage would cover the reroute; it has not been tried.
-- The scan links from `u_broadcast/g_row[0].clone_triangle[97]_reg/QN`, `g_row[2].clone_triangle[172]_reg/QN`, `g_row[1].clone_triangle[136]_reg/QN` and `g_row[2].row_ray_in_q[17]_reg/QN` exceed the 320 ps slew limit at SS by up to 19.4 ps on the final layout of f00ba1e. The ECO did not change these nets, and their slew on the route before the ECO was not read.
+- The scan links from `u_broadcast/g_row[0].clone_triangle[97]_reg/QN`, `g_row[2].clone_triangle[172]_reg/QN`, `g_row[1].clone_triangle[136]_reg/QN` and `g_row[2].row_ray_in_q[17]_reg/QN` exceed the 320 ps slew limit at SS by up to 19.4 ps on the final layout of f00ba1e. The ECO did not change these nets: on the route before it they read 203.8 to 214.0 ps, under its repair's 224 ps target, and its full reroute added 115 to 136 ps (`runs/top_eco.rst`).
 - The ECO stage routes the top again in full, the clock nets included, and that moved hold on unrepaired links by up to 20.3 ps at b768dc3 (one leaf stage grew from 28.8 to 49.4 ps). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), so the stage covers the move with its hold margins of 20 and 10 ps, at the cost of 14,733 delay cells.
 - No full sign-off run of the top has ended in SIGNOFF PASS. The full run of the final layout of f00ba1e holds setup and slew open, and its remaining checks are in `runs/top_signoff.rst`.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
