@@ -1,7 +1,7 @@
 Limpopo-RTI integration
 =======================
 
-Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 and closed at 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold met at FF. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
+Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 for 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold checked at FF as well. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
 
 The top has not passed sign-off. Its figures here come from the runs named beside them on its final layout at commit f00ba1e (the ECO stage of that commit on the route of commit b768dc3), and they change with the layout. The tile's come from its sign-off run at commit 2e6d2c5.
 
@@ -106,10 +106,10 @@ The specification allows a static drop of 3% on each rail. It is shared between 
 static drop, workload power      limit       VDD             VSS
 ================================ =========== =============== ===============
 tile, from its M5 pins           1.0%        0.16%           0.16%
-top, from the bumps              2.0%        ``TBD(run)``    ``TBD(run)``
+top, from the bumps              2.0%        1.09%           1.34%
 ================================ =========== =============== ===============
 
-Power on the workload run is ``TBD(run)`` mW at TT. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the route of commit cd18170 before its ECO stage, the last layout of the top on which that check ended; it has not ended on the final layout of f00ba1e. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----

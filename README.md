@@ -17,7 +17,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
-| sign-off, top | SIGNOFF PASS | not passed. Layout of b768dc3, sign-off limited to structure, placement, drc, parasitics, corners, slack, electrical, clocks and levels: structure, placement and drc pass (180 of 896 windows drawn), the rest in `runs/top_signoff.rst`. Last full run (route of cd18170 before the ECO): drc failed on 2 markers of M6.W.3, since gone, and every check but slack, electrical, levels and record passed | top sign-off, b768dc3 (`runs/top_signoff.rst`) |
+| sign-off, top | SIGNOFF PASS | not passed. Full run of the final layout of f00ba1e: 18 checks pass (lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc on 180 of 896 windows, parasitics, corners and grid), slack open on setup -12.6 ps at SS (8 endpoints; every hold item passes) and electrical open on 8 slew pins at SS; exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record had not ended when the run was stopped to land (`runs/top_signoff.rst`) | top sign-off, f00ba1e |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
 | compute clock, top | 943 ps at SS | after the ECO stage of f00ba1e, extracted in the flow and flat over both levels: setup -12.6 ps at SS on 8 endpoints of the exact unit (TNS -36.8 ps), open; hold +11.5 ps at SS, +11.7 ps at TT and +2.9 ps at FF; 4 scan links over the slew limit at SS (worst 339.4 ps), open (`runs/top_eco.rst`) | routed top after the ECO, f00ba1e |
 | insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 513.9 ps at SS flat over both levels on the routed top after the ECO, mean 468.9 ps (`make flat-timing`); 459.2 ps at SS after the tree with placement parasitics (placed top, 54f13e5, and the same at b768dc3) | routed top after the ECO, f00ba1e |
