@@ -436,3 +436,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 after eight passes (50.3 min, peak 21.6 GB)
      - 48,990 (56%)
+   * - `top_signoff <top_signoff.rst>`_ (layout after the ECO of f00ba1e, full run stopped)
+     - f00ba1e
+     - top
+     - full sign-off run, stopped before its clocks, ir, routing and other checks ended
+     - -12.6 (sign-off)
+     - -0.04
+     - every hold item passes (sign-off)
+     - 0
+     - drc passes on 180 of 896 windows
+     - -

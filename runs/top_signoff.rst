@@ -275,4 +275,4 @@ The final layout of ``make top-gds`` at commit f00ba1e (the ECO stage of that co
     PASS  corners      11 of 11 items passed, 3775 s
     PASS  grid         7 of 7 items passed, 3901 s
 
-The run was still in its exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record checks when this was written.
+Its exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record checks had not ended when the run was stopped after 7,565 s to land within the session: for at least its last 20 minutes one single-threaded timing audit (``timing/shift/SS/audit.tcl``) ran alone, as in the partial run of b768dc3, so they were not judged on this layout and the run wrote no figures. Hold passes every item at every corner and in both modes, where the layout of b768dc3 missed by 8.9 ps at FF; setup equals the flow's extracted figure and ``make flat-timing`` (-12.6 ps on ``u_exact/sum_b[15]_reg/D``, 8 endpoints, 36.8 ps in all); the slew misses are the four scan links of ``runs/top_eco.rst`` (section "ECO of commit f00ba1e on the route of commit b768dc3"). lvs passes on the final layout (traced to the cells' pins, as the kit has no LVS deck), and power passes on the workload of the final netlist.

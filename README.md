@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF, flat over both levels in both modes) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks (exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record) were still running when this was written. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF, flat over both levels in both modes) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks (exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record) had not ended when the run was stopped after 7,565 s to land within the session, with one single-threaded timing audit of the shift mode running. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -49,7 +49,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 - Setup at SS misses by 12.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_b`, `carry_a` and `sum_a`) on the final layout of f00ba1e. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew and setup repair had them at +2.0 ps on placement estimates, and its full reroute moved them by 14.6 ps (`runs/top_eco.rst`). The same paths moved by 11.8 ps in the reroute of b768dc3, so a setup margin of about 15 ps in the stage would cover the reroute; it has not been tried.
 - The scan links from `u_broadcast/g_row[0].clone_triangle[97]_reg/QN`, `g_row[2].clone_triangle[172]_reg/QN`, `g_row[1].clone_triangle[136]_reg/QN` and `g_row[2].row_ray_in_q[17]_reg/QN` exceed the 320 ps slew limit at SS by up to 19.4 ps on the final layout of f00ba1e. The ECO did not change these nets: on the route before it they read 203.8 to 214.0 ps, under its repair's 224 ps target, and its full reroute added 115 to 136 ps (`runs/top_eco.rst`).
 - The ECO stage routes the top again in full, the clock nets included, and that moved hold on unrepaired links by up to 20.3 ps at b768dc3 (one leaf stage grew from 28.8 to 49.4 ps). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), so the stage covers the move with its hold margins of 20 and 10 ps, at the cost of 14,733 delay cells.
-- No full sign-off run of the top has ended in SIGNOFF PASS. The full run of the final layout of f00ba1e holds setup and slew open, and its remaining checks are in `runs/top_signoff.rst`.
+- No full sign-off run of the top has ended in SIGNOFF PASS. The full run of the final layout of f00ba1e holds setup and slew open, and was stopped before its exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record checks ended; they were last judged on the route of cd18170 before its ECO (clocks, ir and routing passed there), and the layout of b768dc3 had no full run either (`runs/top_signoff.rst`).
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
