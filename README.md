@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF, flat over both levels in both modes) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks (exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record) had not ended when the run was stopped after 7,565 s to land within the session, with one single-threaded timing audit of the shift mode running. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF flat over both levels in the functional mode, and as much or more in the shift mode) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks (exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record) had not ended when the run was stopped after 7,565 s to land within the session, with one single-threaded timing audit of the shift mode running. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
