@@ -65,6 +65,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 3,153 s on a clean clone of commit f00ba1e, at a lower priority beside the top's ECO route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 2,011 s on a clean clone of commit 2326ae9 with nothing beside it): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
 `make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. The top's detailed route takes about 49 minutes of routing at twelve threads on this machine, and its ECO stage (repair, then the top routed again in full) about 85 minutes more (commit f00ba1e). `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
