@@ -46,7 +46,7 @@ PYTHON_EXE ?= python3
 .PHONY: tile-check-bad tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-stitch tile-place tile-timing \
 	tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-check ci-flow \
 	top-synth top-floorplan top-pins top-macros top-pdn top-scan top-global top-stitch top-place top-timing \
-	top-cts top-grt top-route top-eco top-final top-gds top-abstract top-check flow-clean
+	top-cts top-grt top-route top-eco top-eco-fix top-final top-gds top-abstract top-check flow-clean
 
 # tile
 tile-synth: $(TILE)/1_synth.v
@@ -167,6 +167,7 @@ top-cts: $(TOP)/10_cts.odb
 top-grt: $(TOP)/11_grt.odb
 top-route: $(TOP)/12_route.odb
 top-eco: $(TOP)/13_eco.odb
+top-eco-fix: $(TOP)/14_eco_fix.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-abstract: $(TOP)/rti_top.lef $(TOP)/rti_top_SS.lib $(TOP)/rti_top_TT.lib $(TOP)/rti_top_FF.lib
@@ -259,12 +260,25 @@ $(TOP)/12_route.odb: $(TOP)/11_grt.odb $(call stamp,flow/platform.tcl flow/detai
 
 # Timing ECO on the routed top: hold at FF and SS with the delay cells, setup and slew at SS, then
 # the top routed again in full (runs/top_eco.rst). The top's final database comes from it.
-$(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/useful_skew.tcl flow/eco_repair.tcl)
+$(TOP)/13_eco_repair.odb: $(TOP)/12_route.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/useful_skew.tcl flow/eco_lib.tcl flow/eco_repair.tcl)
 	$(call run,eco_repair,$(OPENROAD) flow/eco_repair.tcl)
 
 $(TOP)/13_eco.odb: private THREADS = 12
 $(TOP)/13_eco.odb: $(TOP)/13_eco_repair.odb $(call stamp,flow/platform.tcl flow/eco_route.tcl)
 	$(call run,eco_route,$(OPENROAD) flow/eco_route.tcl)
+
+# Second timing ECO, not yet in the chain of the final database: what the full reroute moved,
+# repaired on its extracted wires, with only the changed nets routed again around the others' wires,
+# fixed. Its route has not ended yet (runs/top_eco.rst), so the final database still comes from
+# 13_eco.odb. Eight threads, as in the runs that it was tried with.
+$(TOP)/14_eco_fix_repair.odb: private THREADS = 8
+$(TOP)/14_eco_fix_repair.odb: $(TOP)/13_eco.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/useful_skew.tcl flow/eco_lib.tcl flow/eco_fix_extract.tcl flow/eco_fix.tcl)
+	$(call run,eco_fix_extract,env ROUTED=13_eco.odb $(OPENROAD) flow/eco_fix_extract.tcl)
+	$(call run,eco_fix,env ROUTED=13_eco.odb $(OPENROAD) flow/eco_fix.tcl)
+
+$(TOP)/14_eco_fix.odb: private THREADS = 8
+$(TOP)/14_eco_fix.odb: $(TOP)/14_eco_fix_repair.odb $(call stamp,flow/platform.tcl flow/eco_fix_def.tcl flow/eco_fix_route.tcl flow/eco_fix_route.sh)
+	$(call run,eco_fix_route,env THREADS=$(THREADS) sh flow/eco_fix_route.sh)
 
 $(TOP)/final.odb: $(TOP)/13_eco.odb $(call stamp,flow/platform.tcl flow/finish.tcl)
 	$(call run,finish,env ROUTED=13_eco.odb $(OPENROAD) flow/finish.tcl)

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/input_stage.tcl
+source flow/eco_lib.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 set sdc constraints/$design.sdc
@@ -27,26 +28,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# the netlist before repair: each instance's master and each net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+eco_snapshot $block
 
 # useful skew where sizing cannot mend setup
 # The exact unit's carry chains end the repairs before the route up to about 23 ps short at SS: their
@@ -154,55 +136,10 @@ while {1} {
 }
 puts "cells without a load removed: $dead"
 
-# only new and resized cells move
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "cells joining the input stage: [join_input_stage]"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+set changed [eco_place_changed $block]
 report_design_area
-
-# wires of nets whose pins changed, and of every net on a new or resized cell
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets changed, $destroyed wires removed"
+lassign [eco_remove_wires $block $changed] touched destroyed
+puts "ECO: [llength $changed] new or resized cells, $touched nets changed, $destroyed wires removed"
 file delete $out_dir/eco_routed.spef
 
 write_db $out_dir/13_eco_repair.odb
