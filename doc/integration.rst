@@ -106,10 +106,10 @@ The specification allows a static drop of 3% on each rail. It is shared between 
 static drop, workload power      limit       VDD             VSS
 ================================ =========== =============== ===============
 tile, from its M5 pins           1.0%        0.16%           0.16%
-top, from the bumps              2.0%        1.09%           1.34%
+top, from the bumps              2.0%        1.54%           2.30% (open)
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the route of commit cd18170 before its ECO stage, the last layout of the top on which that check ended; it has not ended on the final layout of f00ba1e. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the final layout of f00ba1e (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS misses the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump, and the sum of the two levels' worst figures on VSS is 2.46%, within the 3%. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----

@@ -446,3 +446,33 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - drc passes on 180 of 896 windows
      - -
+   * - `top_signoff <top_signoff.rst>`_ (checks left on the layout of f00ba1e)
+     - f00ba1e, judged from a checkout of 30a9903
+     - top
+     - exceptions, constrained, clocks, sdc, macros, ir, routing, levels
+     - -
+     - -
+     - -
+     - 0
+     - routing passes (0 router violations)
+     - ir fails on VSS, 2.30%
+   * - `top_eco <top_eco.rst>`_ (second ECO, tries 1 to 3, kept wires routed or fixed, extraction in the repair session)
+     - trials before 5aae383, not committed
+     - top
+     - repair ended; detailed route stopped in its first pass
+     - +5.4 (placement estimates of the changed nets)
+     - 0
+     - +5.7 ps (both corners, typical extraction)
+     - 0
+     - 2,626,677 / 4,337,206 (first pass) / 2,990 at 60%, stopped
+     - 77 cells changed
+   * - `top_eco <top_eco.rst>`_ (second ECO, tries 4 and 5, kept wires fixed through a DEF)
+     - 5aae383
+     - top
+     - repair and route around fixed wires; finished in a folder of its own
+     - not read (SPEF of the DEF-read database not fully annotated)
+     - -
+     - not read
+     - 0
+     - 1 short on M2 after 64 passes (43.7 min, peak 23.6 GB)
+     - 48,996 (56%)

@@ -239,3 +239,62 @@ Extracted (``flow/finish.tcl``, 495 s, the three corners loaded in one session):
      - 4 scan links, 8 pins (worst 339.4 ps)
 
 Hold passes at every corner with 5.7 ps to spare after the reroute, which moved it by 7.2 ps from the repair's figures. Setup is left on the same exact unit's paths into ``sum_b``, ``carry_b``, ``carry_a`` and ``sum_a`` (worst ``u_exact/sum_b[15]_reg/D``), which read +2.0 ps or better before the reroute and moved by 14.6 ps. The slew miss at ``wire17137/A`` is gone; the misses left are scan links from a clone register's ``QN`` to the next flop's ``SI`` in the broadcast unit (worst ``u_broadcast/g_row[0].clone_triangle[97]_reg/QN`` to ``clone_triangle[42]_reg/SI``), nets that the ECO did not change. Each is a clone register's output with three loads, the next flop's ``SI`` among them, on the nets ``tri_in[97]``, ``tri_in[628]``, ``tri_in[364]`` and ``row_ray_in[169]``. On the route before the ECO (the probe's extraction above, SS) they read 203.8 to 214.0 ps, under the repair's target of 224 ps (70% of the limit), so the repair left them; rerouted, they read 322.8 to 339.4 ps. Each rose by 115 to 136 ps in the reroute. The route before the ECO had 38 pins over the limit at SS, mostly on such links, and none of them is over on the final layout.
+
+Second ECO on the extracted route, routed around fixed wires
+------------------------------------------------------------
+
+The layout of f00ba1e misses setup by 12.6 ps and the slew limit on four scan links only because the ECO's full reroute moved them (section above). A second round repairs those on the extracted wires of that route and routes only the nets that it changes, so that no other wire moves: ``flow/eco_fix_extract.tcl`` extracts the route in a session of its own, ``flow/eco_fix.tcl`` repairs (both corners loaded, the SPEF read for each), ``flow/eco_fix_def.tcl`` writes every net that keeps its wires as FIXED wiring, and ``flow/eco_fix_route.tcl`` reads that DEF, routes the open nets globally and in detail, and writes ``14_eco_fix.odb``. The kept build's ``13_eco.odb`` of f00ba1e is its input, and the scripts were run by hand on it, since the stage stamp of ``flow/eco_repair.tcl`` changed with a comment after that run and ``make`` would redo the first ECO first.
+
+Repair, at eight threads (the same in each try below)::
+
+    routed, before the second repair:
+    worst slack max -12.6
+    worst slack min 5.7
+    tns max -36.8
+    max slew: 8 pins, worst u_broadcast/g_row[0].clone_triangle[42]_reg/SI 339.4 ps (limit 320)
+    [INFO RSZ-0034] Found 34 slew violations.
+    [INFO RSZ-0037] Found 13 long wires.
+    [INFO RSZ-0039] Resized 19 instances.
+    [INFO RSZ-0038] Inserted 43 buffers in 32 nets.
+    useful skew: 22 registers in 15 moves (leaf nets of u_exact/run_clk clones, of clk_ungated and of the first ECO's clkskew buffers)
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    after the second repair, placement estimates on the changed nets:
+    worst slack max 5.4
+    worst slack min 5.7
+    tns max 0.0
+    second ECO: 77 new or resized cells, 143 nets changed, 100 wires removed
+
+Repair with a 20% slew margin on the extracted wires puts repeaters on the four scan links, and useful skew on the extracted clock arrivals takes the exact unit's endpoints to +5.4 ps; the session's hold reading is the two corners' minimum with the typical extraction at both.
+
+How the detailed router takes wires that are kept, read in five tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - kept nets' wires
+     - detailed route
+   * - 1: ``global_route -start_incremental`` and ``-end_incremental`` around the repair
+     - routed wiring, the route's guides
+     - 2,626,677 violations half-way through the first pass; stopped
+   * - 2: full ``global_route`` after the repair (it routed 158 nets and left every kept net's guides as they were: compared, 0 changed)
+     - routed wiring, the route's guides
+     - 4,337,206 violations after the first pass (15.7 minutes), 15,106 nets with ``pin not visited``
+   * - the route's database through ``detailed_route`` with no change
+     - routed wiring, the route's guides
+     - no violation in the first 30% of the first pass; stopped
+   * - 3: kept nets written as FIXED wiring through a DEF
+     - fixed
+     - 1,608 violations at 20% of the first pass, 2,990 at 60%; stopped
+   * - 4: as 3, the route extracted in a session of its own
+     - fixed, with the router's patches
+     - 509 violations at 20%, 527 at 40%; then stopped with DRT-1231 (no access point) on ``u_exact/divide_divisor[66]_reg/SE`` and ``u_tri_buffer/g_bank[0].g_part[0].u_sram.write_data[55]_reg/SI``, pins of kept nets on unchanged cells
+   * - 5: ``flow/eco_fix_route.sh`` (commit 5aae383), the two nets of try 4 routed again
+     - fixed, with the router's patches
+     - first try stopped with DRT-1231 on ``u_cand_queue/entry_word[7199]_reg/D`` after 90% of the first pass (1,466 violations); second try, three nets routed again: 1,900 violations after the first pass, then 53, 36, 7, and 1 from the 19th pass on; ended after 64 passes (43.7 minutes, peak 23.6 GB) with one short on M2 at (67.71, 83.47) um between ``clkskew_net35909``, a net of the round's useful skew, and the kept net ``u_exact/_02147_``
+
+Tries 1 to 3 extracted the route in the repair's own session, and extraction takes the router's patches off the wires in memory (the reason why ``flow/finish.tcl`` writes its database ahead of extraction): the DEF of try 3 has no patch (``RECT``) in its nets, against 178,039 in the final layout's DEF and 177,684 in try 4's. Which part of the violations of tries 1 and 2 the missing patches caused was not read; the router also takes up kept routed wiring as its own (a trial on the tile with 20 resized cells and their nets' wires removed ended clean, but changed the wire of every kept net). The stage therefore extracts in a session of its own and fixes the kept wires. ``flow/eco_fix_route.sh`` runs the DEF and the route up to four times, each time removing the wires of the nets at pins that DRT-1231 names, so that they are routed with the changed nets.
+
+In the second try of try 5 the global route took 161 nets (9,252 um), and the detailed route kept the wires of 97,286 nets. The short is between a new net and a fixed one, which the router cannot move; the next step is to route again, in the same way, the kept nets that the router's report names beside a new net, as the script already does for DRT-1231. The database of try 5 was finished and extracted (``flow/finish.tcl``) in a folder of its own, so that the kept build's final layout stays that of f00ba1e. Its timing is not this layout's: reading back the SPEF that the session wrote, OpenSTA found over a thousand of its pins and nets not in the design (STA-1648, STA-1650, for example ``u_exact/line_mark[0]_reg:SI`` and ``u_track/net13227``), where the same script on the ECO of f00ba1e reads every one. The instance names of the database read from the DEF equal those of ``13_eco.odb`` (``u_track/g_slot\[3\].u_slot_gate.u_icg_clone1`` in both); what else the round through the DEF changed for the timer was not read. The report, with those nets unannotated, reads setup +13.2 ps at SS and hold -22.8 ps at SS, -21.7 ps at TT and -23.5 ps at FF, and it is not taken as a result. A way to fix the kept wires without a DEF (setting the wiring type inside the database) has not been tried.
+

@@ -276,3 +276,28 @@ The final layout of ``make top-gds`` at commit f00ba1e (the ECO stage of that co
     PASS  grid         7 of 7 items passed, 3901 s
 
 Its exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record checks had not ended when the run was stopped after 7,565 s to land within the session: for at least its last 20 minutes one single-threaded timing audit (``timing/shift/SS/audit.tcl``) ran alone, as in the partial run of b768dc3, so they were not judged on this layout and the run wrote no figures. Hold passes every item at every corner and in both modes, where the layout of b768dc3 missed by 8.9 ps at FF; setup equals the flow's extracted figure and ``make flat-timing`` (-12.6 ps on ``u_exact/sum_b[15]_reg/D``, 8 endpoints, 36.8 ps in all); the slew misses are the four scan links of ``runs/top_eco.rst`` (section "ECO of commit f00ba1e on the route of commit b768dc3"). lvs passes on the final layout (traced to the cells' pins, as the kit has no LVS deck), and power passes on the workload of the final netlist.
+
+Checks left over on the layout of f00ba1e
+-----------------------------------------
+
+The checks that the full run above did not end were run on the same final layout from a separate checkout of commit 30a9903, whose build folder held copies of the top's final databases and of the tile's views and sign-off run (``signoff run signoff/rti_top.toml -j 8 --only exceptions,clocks,constrained,sdc,macros,ir,routing,levels,goals``, 9,359 s, beside the second ECO's trials of ``runs/top_eco.rst``)::
+
+    PASS  macros       11 of 11 items passed, 1129 s
+    PASS  exceptions   3 of 3 items passed, 8452 s
+    PASS  constrained  19 of 19 items passed, 8453 s
+            note: timed by set_max_delay alone, with no port budget: rst_n
+    PASS  clocks       16 of 16 items passed, 8453 s
+    PASS  sdc          21 of 21 items passed, 8455 s
+    FAIL  ir           1 of 2 items passed, 8822 s
+            fail drop/VSS: 2.3021 % (at most 2), 16.1 mV at u_tile0 (18.48, 517.178)
+            note: static, with ideal supplies: VDD at the 220 points of power.sources; VSS at the 200 points of power.sources
+    PASS  routing      6 of 6 items passed, 9359 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        0 of 2 items passed, 0 s
+            error bench_leaf_overhead_cycles: this run measured no figure bench_leaf_overhead_cycles; ...
+            error die_area_um2: this run measured no figure die_area_um2; ...
+
+The goals check reads figures of the bench and size checks, which this run left out, so its error says nothing of the layout. The two single-threaded timing audits (``timing/shift/SS/audit.tcl``, then the functional mode's) took about 32 minutes each.
+
+With the checks of the full run, every check has now been judged on this layout: all pass but slack (setup at SS), electrical (the four scan links' slew) and ir. The ir check fails on VSS: 16.1 mV (2.30%) at the north-west corner of ``u_tile0``, against the top's share of 2.0% (design review C4); VDD reads 10.8 mV (1.54%), as the stopped full run had read too. On the route of cd18170 the same check read 1.09% on VDD and 1.34% on VSS. The VSS bumps of the configuration lie on a lattice offset by 25 um from VDD's (x of 48.5, 91.7 to 102.5 and 145.7 to 156.5 um; y of 44 to 506 um), so the die's north-west corner, where ``u_tile0`` sits, is about 30 um in x and 11 um in y from the nearest VSS bump, where VDD has bumps at x of 18.1 and 28.9 um up to y = 531 um. The analysis reports 0.119 W of total power in both runs of this layout; the power of the cd18170 run's ir analysis was not kept, so whether the drop rose with the ECO's 16,000 added cells or with the workload's activity has not been read.

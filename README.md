@@ -10,14 +10,14 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF flat over both levels in the functional mode, and as much or more in the shift mode) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks (exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record) had not ended when the run was stopped after 7,565 s to land within the session, with one single-threaded timing audit of the shift mode running. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF flat over both levels in the functional mode, and as much or more in the shift mode) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks had not ended when the run was stopped after 7,565 s to land within the session; they were run on the same layout afterwards (`--only`, 9,359 s): exceptions, constrained, clocks (16 of 16), sdc, macros, routing and levels pass, and ir fails on VSS, 2.30% (16.1 mV) at the north-west corner of `u_tile0` against the top's share of 2.0%, with VDD at 1.54%. A second ECO stage (`make top-eco-fix`, `runs/top_eco.rst`) repairs setup and the four links on the extracted wires of that route (setup +5.4 ps on placement estimates of the 143 changed nets) and routes only the changed nets around the others' wires, fixed through a DEF; its route ended with one short between a new net and a fixed one, and the database read from the DEF was not fully annotated by its own SPEF, so the final layout is still the ECO of f00ba1e. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3 |
-| sign-off, top | SIGNOFF PASS | not passed. Full run of the final layout of f00ba1e: 18 checks pass (lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc on 180 of 896 windows, parasitics, corners and grid), slack open on setup -12.6 ps at SS (8 endpoints; every hold item passes) and electrical open on 8 slew pins at SS; exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record had not ended when the run was stopped to land (`runs/top_signoff.rst`) | top sign-off, f00ba1e |
+| sign-off, top | SIGNOFF PASS | not passed. Final layout of f00ba1e, a full run stopped to land and a run of the checks that it left: 25 checks pass (lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc on 180 of 896 windows, parasitics, corners, grid, exceptions, constrained, clocks, sdc, macros, routing, levels); slack open on setup -12.6 ps at SS (8 endpoints; every hold item passes), electrical open on 8 slew pins at SS, ir fails on VSS (2.30%); goals and record not judged in one run (`runs/top_signoff.rst`) | top sign-off, f00ba1e; left checks from a checkout of 30a9903 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
 | compute clock, top | 943 ps at SS | after the ECO stage of f00ba1e, extracted in the flow and flat over both levels: setup -12.6 ps at SS on 8 endpoints of the exact unit (TNS -36.8 ps), open; hold +11.5 ps at SS, +11.7 ps at TT and +2.9 ps at FF; 4 scan links over the slew limit at SS (worst 339.4 ps), open (`runs/top_eco.rst`) | routed top after the ECO, f00ba1e |
 | insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 513.9 ps at SS flat over both levels on the routed top after the ECO, mean 468.9 ps (`make flat-timing`); 459.2 ps at SS after the tree with placement parasitics (placed top, 54f13e5, and the same at b768dc3) | routed top after the ECO, f00ba1e |
@@ -35,7 +35,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | utilization, tile | 58% at the floorplan | 57.9% (routed 62.9%, reported only) | tile sign-off, 37fac3e |
 | utilization, top | 52% at the floorplan | 52.04% (`make top-check`) | top floorplan, 37fac3e |
 | static drop, tile | 1.0% | 0.16% | tile sign-off, 37fac3e |
-| static drop, top, fed at bumps on a 50 um grid | 2.0% | 1.09% on VDD, 1.34% on VSS (9.40 mV at 0.70 V), sign-off's ir check, passed | full sign-off of the route before the ECO, cd18170 |
+| static drop, top, fed at bumps on a 50 um grid | 2.0% | 1.54% on VDD, 2.30% on VSS (16.1 mV at 0.70 V), open; 1.09% and 1.34% on the route before the ECO (cd18170) | sign-off's ir check on the final layout of f00ba1e, from a checkout of 30a9903 |
 | stage balance, tile | within 236 ps | 696.4, 710.7 and 840.6 ps, largest difference 144.3 ps (`make stage-balance`) | routed tile, build of 6f3c6b3 |
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
 | mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (one more drawn mutant judged equivalent) | full sign-off of the route before the ECO, cd18170 |
@@ -46,10 +46,12 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- Setup at SS misses by 12.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_b`, `carry_a` and `sum_a`) on the final layout of f00ba1e. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew and setup repair had them at +2.0 ps on placement estimates, and its full reroute moved them by 14.6 ps (`runs/top_eco.rst`). The same paths moved by 11.8 ps in the reroute of b768dc3, so a setup margin of about 15 ps in the stage would cover the reroute; it has not been tried.
-- The scan links from `u_broadcast/g_row[0].clone_triangle[97]_reg/QN`, `g_row[2].clone_triangle[172]_reg/QN`, `g_row[1].clone_triangle[136]_reg/QN` and `g_row[2].row_ray_in_q[17]_reg/QN` exceed the 320 ps slew limit at SS by up to 19.4 ps on the final layout of f00ba1e. The ECO did not change these nets: on the route before it they read 203.8 to 214.0 ps, under its repair's 224 ps target, and its full reroute added 115 to 136 ps (`runs/top_eco.rst`).
+- Setup at SS misses by 12.6 ps on 8 endpoints of the exact unit (paths from the multipliers' registers into `sum_b`, `carry_b`, `carry_a` and `sum_a`) on the final layout of f00ba1e. Their launch and capture clocks part at the south H-tree's first branch, and the 5% derates on the two paths below it cost about 30 ps; the ECO stage's useful skew and setup repair had them at +2.0 ps on placement estimates, and its full reroute moved them by 14.6 ps (`runs/top_eco.rst`). The same paths moved by 11.8 ps in the reroute of b768dc3. The second ECO stage repairs them on the extracted route with useful skew (+5.4 ps on placement estimates of the changed nets) and keeps every other wire; its route has not ended (see below).
+- The scan links from `u_broadcast/g_row[0].clone_triangle[97]_reg/QN`, `g_row[2].clone_triangle[172]_reg/QN`, `g_row[1].clone_triangle[136]_reg/QN` and `g_row[2].row_ray_in_q[17]_reg/QN` exceed the 320 ps slew limit at SS by up to 19.4 ps on the final layout of f00ba1e. The ECO did not change these nets: on the route before it they read 203.8 to 214.0 ps, under its repair's 224 ps target, and its full reroute added 115 to 136 ps (`runs/top_eco.rst`). The second ECO stage puts repeaters on them (43 buffers in 32 nets with a 20% margin on the extracted wires).
 - The ECO stage routes the top again in full, the clock nets included, and that moved hold on unrepaired links by up to 20.3 ps at b768dc3 (one leaf stage grew from 28.8 to 49.4 ps). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), so the stage covers the move with its hold margins of 20 and 10 ps, at the cost of 14,733 delay cells.
-- No full sign-off run of the top has ended in SIGNOFF PASS. The full run of the final layout of f00ba1e holds setup and slew open, and was stopped before its exceptions, clocks, constrained, sdc, macros, ir, routing, levels, goals and record checks ended; they were last judged on the route of cd18170 before its ECO (clocks, ir and routing passed there), and the layout of b768dc3 had no full run either (`runs/top_signoff.rst`).
+- The second ECO stage (`flow/eco_fix*.tcl`, `make top-eco-fix`) is not yet in the chain of the final database. Its repair ends as intended (77 new or resized cells, 143 nets); its route around the fixed wires stopped twice with DRT-1231 on pins of kept nets (`u_exact/divide_divisor[66]_reg/SE`, `u_tri_buffer/g_bank[0].g_part[0].u_sram.write_data[55]_reg/SI`, then `u_cand_queue/entry_word[7199]_reg/D`), whose nets it now routes again in up to four tries. With those three nets routed again it ended after 64 passes with one short on M2 between a net of its useful skew and a kept net, and OpenSTA did not find over a thousand pins and nets of the SPEF that the DEF-read database gave, so its timing was not read (`runs/top_eco.rst`). Next: route again the kept nets that the router's report names, and set the kept nets' wiring type inside the database rather than through a DEF.
+- The top's static drop on VSS is 2.30% at the north-west corner of `u_tile0` on the final layout of f00ba1e, against the top's share of 2.0% (design review C4); the same check read 1.34% on the route of cd18170. The VSS bumps leave that corner about 30 um from the nearest one; why the drop rose (the ECO's added cells or the workload's activity) has not been read (`runs/top_signoff.rst`).
+- No single sign-off run of the top has ended: the full run of the final layout of f00ba1e was stopped to land, and the checks that it left were run on their own, so goals and record have not been judged on this layout (`runs/top_signoff.rst`).
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
@@ -65,6 +67,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 2,011 s on a clean clone of commit 2326ae9 with nothing beside it): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 2,010 s on a clean clone of commit 5aae383, beside the second ECO's route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
 `make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. The top's detailed route takes about 49 minutes of routing at twelve threads on this machine, and its ECO stage (repair, then the top routed again in full) about 85 minutes more (commit f00ba1e). `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
