@@ -495,6 +495,21 @@ leaf-gap:
 	$(UNIT_DIR)/bench/Vrti_tb +test=leaf_gap +period_ns=0.943 > $(UNIT_DIR)-leaf-gap.run.log 2>&1; \
 	  tail -3 $(UNIT_DIR)-leaf-gap.run.log; grep -q "^BENCH PASS" $(UNIT_DIR)-leaf-gap.run.log
 
+# the top-level bench's burst test at three exact-unit multipliers (8 cycles a candidate), outside the sign-off list
+# Verilator takes no defparam below the bench's own instances, so the top is compiled from a copy with that default.
+BENCH_EXACT3 := $(UNIT_DIR)/bench_exact3
+
+.PHONY: bench-exact3
+bench-exact3:
+	@mkdir -p $(BENCH_EXACT3)/rtl
+	sed 's/parameter int EXACT_MULTIPLIERS = 6/parameter int EXACT_MULTIPLIERS = 3/' rtl/rti_top.sv > $(BENCH_EXACT3)/rtl/rti_top.sv
+	grep -q "EXACT_MULTIPLIERS = 3" $(BENCH_EXACT3)/rtl/rti_top.sv
+	$(VERILATOR_UNIT) --top-module rti_bench_exact3_tb --Mdir $(BENCH_EXACT3)/obj \
+		tb/rti_model_pkg.sv tb/rti_tb.sv tests/unit/rti_bench_exact3_tb.sv $(BENCH_EXACT3)/rtl/rti_top.sv \
+		$(filter-out rtl/rti_top.sv,$(TOP_RTL)) $(TILE_RTL) $(UNIT_MODELS) > $(UNIT_DIR)-bench-exact3.log 2>&1
+	$(BENCH_EXACT3)/obj/Vrti_bench_exact3_tb +test=leaf_ends_after_burst +period_ns=0.943 > $(UNIT_DIR)-bench-exact3.run.log 2>&1; \
+	  grep "^exact unit\|^leaf_ends_after_burst\|^BENCH" $(UNIT_DIR)-bench-exact3.run.log; grep -q "^BENCH PASS" $(UNIT_DIR)-bench-exact3.run.log
+
 # flat timing of both levels
 .PHONY: flat-timing flat-timing-bad
 flat-timing: $(TOP)/final.odb $(TILE)/final.odb

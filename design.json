@@ -49,12 +49,12 @@
       "+test=settings",
       "+test=short_leaves",
       "+test=reset_clk,reset_fill",
-      "+test=reset_hclk",
+      "+test=reset_hclk,fabric_reset_short",
       "+test=backpressure,fill_stall,fill_stage_last",
-      "+test=ray_order",
-      "+test=long_leaves",
+      "+test=ray_order,ray_after_begun_leaves",
+      "+test=long_leaves,leaf_ends_after_burst",
       "+test=random,fill_gaps",
-      "+test=ties"
+      "+test=ties,zero_numerator"
     ]
   },
   "spec": "doc/interface.rst",

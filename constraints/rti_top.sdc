@@ -78,12 +78,10 @@ set_input_delay {*}$ahb_reference -min 0 $ahb_inputs
 set_output_delay {*}$ahb_reference -max $ahb_budget $ahb_outputs
 set_output_delay {*}$ahb_reference -min 0 $ahb_outputs
 
-# hresetn is released on an hclk edge and resets the slave synchronously, so it is timed into
-# every slave register with the AHB budget. Having no budget of its own in the specification, it
-# counts from the mean hclk arrival.
-set reset_budget [expr {$mode eq "shift" ? 5000 : 1250}]
-set_input_delay {*}[at_mean_arrival hclk] -max $reset_budget [get_ports hresetn]
-set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+# hresetn resets the slave synchronously, so it takes the AHB budget against the hclk pin
+set reset_budget $ahb_budget
+set_input_delay {*}$ahb_reference -max $reset_budget [get_ports hresetn]
+set_input_delay {*}$ahb_reference -min 0 [get_ports hresetn]
 
 # scan ports
 # Chains 0 to 91 run on clk and 92 to 95 on hclk. In shift the tester side keeps half a cycle each

@@ -91,7 +91,7 @@ Second review
    * - S2
      - One copy of tracking: leaf B's first hit finishes while leaf A's results are still being sent, so A reports B's triangle and the clear removes the hit from B.
      - high
-     - At the leaf end the eight results are copied into an output buffer and tracking is cleared in the same cycle. The exact unit waits only when a leaf end finds the buffer full.
+     - At the leaf end the eight results leave tracking, which is cleared in the same cycle, for the output buffer or the output queue behind it (D3). The exact unit waits only when a leaf end finds no room.
      - ``backpressure``
    * - S3
      - A ray accepted while leaf A streams and leaf B waits filled was loaded before B, so B was tested with a ray meant for the leaf after it, depending on timing that the ports do not show.
@@ -114,9 +114,9 @@ Second review
      - The tie signs come from separate logic that overlaps the multiplier work, so every candidate takes exactly c cycles.
      - ``ties``
    * - S7
-     - Back-to-back leaves of 8 to 12 triangles (22 of 38 leaves late by up to 12 cycles, 68 cycles in all, with the fill input stage). Two causes add up. With two single-port banks a leaf shorter than the one before it by *d* triangles leaves its bank idle for *d* cycles while the older leaf still holds the other bank's port, so only leaves of equal size can follow each other without a gap. A write to address *a* also waits until the old leaf's read of *a* has been accepted at the queue, about 10 cycles after the read.
+     - Back-to-back leaves of 8 to 12 triangles (22 of 38 leaves late by up to 12 cycles, 68 cycles in all, with the fill input stage). Two causes add up. With two single-port banks a short leaf waits while the older leaf still holds the other bank's port. A write to address *a* also waits until the old leaf's read of *a* has been accepted at the queue, about 10 cycles after the read.
      - medium
-     - Not fixed. A third bank, or a release of each address at issue where no replay can reach it, changes the architecture. The interface's statement that leaves of at least 8 triangles follow each other without a gap holds for leaves of equal size from about 12 triangles.
+     - Not fixed. A third bank, or a release of each address at issue where no replay can reach it, changes the architecture. The interface (section "Throughput") promises no gap only for leaves of at least 13 triangles, none longer than the one before it.
      - ``leaf_gap`` in ``make leaf-gap``, which fails and is listed as open
 
 Review of the changes after the first full pass
@@ -153,3 +153,43 @@ The plan was read again after the first routed top, against its figures, for the
      - high
      - The top's ir check is fed at bumps on a 50 um grid on each rail, each a 16 um pad over the M9 straps (``[power]`` sources in the top's configuration, written by ``scripts/bump_sources.tcl``), and the M8 and M9 straps stand 10.8 um apart instead of 21.6 um. On the route of commit cd18170 the check passes: worst static drop 7.64 mV (1.09%) on VDD and 9.40 mV (1.34%) on VSS at 0.70 V. On the final layout of f00ba1e it fails on VSS, 16.1 mV (2.30%) at the north-west corner of ``u_tile0``, with VDD at 1.54%: still open and listed (``runs/top_signoff.rst``).
      - the top's sign-off ``ir`` check
+
+Review of the corrections after the first layout
+------------------------------------------------
+
+Five faults were shown at the ports of the laid-out RTL (or in its constraints), each with a case that the bench now runs. The third changes the output side of tracking, so its sizing is derived in the plan (section "Throttle and replay").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Two rays wait behind leaf B while the results of leaf A cannot leave, and three one-triangle leaves are sent. The third starts through the write-register bypass without being foreseen by the sequencer, so the next leaf D starts ahead of a ray accepted after the first two rays load; that ray is never applied and the ray port locks.
+     - high
+     - The read issue counts its own starts and stops at the mark of the oldest waiting ray, which the sequencer holds in a register, so no start has to be foreseen. The sequencer applies a ray or a setting only in a cycle in which ``start_allow`` is low, when its count of started leaves is complete.
+     - ``ray_after_begun_leaves``
+   * - D2
+     - A ray and a plane whose numerator is exactly zero, with terms of 2^100 or 0: the quotient keeps the exponent of its terms, is judged an overflow, and the hit with t = +0 is dropped.
+     - medium
+     - A zero quotient is never judged against the exponent limits.
+     - ``zero_numerator``
+   * - D3
+     - Leaves of 16 triangles with 15 candidates and 4 leaf ends in every 64 cycles at c = 4 (64 of 64): the leaf ends bunch behind the burst, each waits up to eight cycles for the output buffer, and 640 fill transfers take 818 cycles.
+     - high
+     - An output queue of eight leaves behind the output buffer, with two waiting buffers for leaves with a hit.
+     - ``leaf_ends_after_burst``
+   * - D4
+     - ``hclk`` at 6 ns and ``hresetn`` low at one edge while TILE_ENABLE is 0x0F: the reset drops the copy request on that edge, but the source of the copy took the reset values only at the next edge, so a later leaf used 0x0F again after leaves had used the reset values.
+     - medium
+     - The source of the copy is clocked at every edge in reset, so it holds the reset values from the edge at which the request is dropped.
+     - ``fabric_reset_short``
+   * - D5
+     - ``hresetn`` was timed from the mean ``hclk`` arrival, so its hold check left out about 137 ps of the ``hclk`` insertion (+50.9 ps into a settings register, about -87 ps from the pin).
+     - medium
+     - ``hresetn`` takes the AHB-Lite budget against the ``hclk`` pin in the functional mode, and its hold is repaired at SS and FF.
+     - sign-off's timing checks of the top

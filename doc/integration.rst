@@ -8,7 +8,7 @@ The top has not passed sign-off. Its figures here come from the runs named besid
 Outline and pins
 ----------------
 
-The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 158.22 um by 553.77 um (the top's LEF, ``SIZE``). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
+The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 159.192 um by 557.010 um (the top's LEF, ``SIZE``). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
 
 ============== ====== ==================================================================
 interface      edge   ports
@@ -26,12 +26,12 @@ The block uses every routing layer from M1 to M9. Signals are routed on M2 to M7
 Clocks
 ------
 
-======== ======== ============================================================================
-port     period   registers
-======== ======== ============================================================================
-clk      943 ps   every register of both levels but the AHB-Lite slave, the tiles included
-hclk     2.5 ns   the AHB-Lite slave and its half of each crossing, asynchronous to ``clk``
-======== ======== ============================================================================
+======== ================ ======================================================================================
+port     period           registers
+======== ================ ======================================================================================
+clk      943 ps or longer every register of both levels but the AHB-Lite slave, the tiles included
+hclk     2.5 ns or longer the AHB-Lite slave and its half of each crossing, asynchronous to ``clk`` in any ratio
+======== ================ ======================================================================================
 
 In the ``shift`` mode both clocks run at 10 ns. Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in both modes.
 
@@ -63,7 +63,7 @@ ray input         ``ray_*``                   377           377            mean 
 results           ``res_*``                   424           424            mean ``clk`` arrival
 leaf fill         ``fill_*``                  519           519            mean ``clk`` arrival
 AHB-Lite          ``ahb_*``                   1250          1250           ``hclk`` pin
-fabric reset      ``hresetn``                 1250                         mean ``hclk`` arrival
+fabric reset      ``hresetn``                 1250                         ``hclk`` pin
 scan at speed     ``scan_in``, ``scan_out``   100           100            mean arrival of the chain's clock
 ================= =========================== ============= ============== ================================
 

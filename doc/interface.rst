@@ -9,15 +9,16 @@ Clocks and resets
 ======== ========= =====================================================================
 port     dir       function
 ======== ========= =====================================================================
-clk      in        compute clock, 943 ps; every port but ``ahb_*`` is timed on it
+clk      in        compute clock, 943 ps or longer; every port but ``ahb_*`` is timed
+                   on it
 rst_n    in        compute reset, active low, asserted asynchronously, released through a
                    synchronizer on ``clk``
-hclk     in        fabric clock, 2.5 ns, asynchronous to ``clk``
+hclk     in        fabric clock, 2.5 ns or longer, asynchronous to ``clk`` in any ratio
 hresetn  in        fabric reset, active low, released synchronously to ``hclk`` as AHB-Lite
                    requires; the slave uses it directly
 ======== ========= =====================================================================
 
-The reset of the ``clk`` domain takes effect within two ``clk`` cycles of ``rst_n`` falling. From the first ``clk`` edge at which the domain is in reset until the third ``clk`` edge after ``rst_n`` rises, ``ray_ready`` and ``fill_ready`` are low and ``res_valid`` is low. Leaves, rays and results in flight are lost.
+The reset of the ``clk`` domain takes effect within two ``clk`` cycles of ``rst_n`` falling. ``ray_ready``, ``fill_ready`` and ``res_valid`` are low at every ``clk`` edge from the first at which the domain is in reset up to and including the third after ``rst_n`` rises. Leaves, rays and results in flight are lost.
 
 Ray port
 --------
@@ -42,7 +43,7 @@ A ray stays in its slot until a later ray names the same slot. After a reset of 
 Fill port
 ---------
 
-A fill transfer writes one triangle word. The transfers of one leaf are consecutive transfers up to the one with ``fill_last`` high.
+A fill transfer writes one triangle word. It takes place on a rising edge of ``clk`` at which ``fill_valid`` and ``fill_ready`` are both high. Before the transfer ``fill_valid`` may fall, and ``fill_data`` and ``fill_last`` may change. The transfers of one leaf are consecutive transfers up to the one with ``fill_last`` high.
 
 ============== ===== ==========================================================
 port           dir   function
@@ -99,7 +100,7 @@ res_id         out   [31:0], ID of the closest hit, zero without a hit
 res_t          out   [31:0], FP32 t of the closest hit, zero without a hit
 ============== ===== ==========================================================
 
-Every leaf gives exactly eight results, slots 0 to 7 in that order, whether the slot has a ray, its tile is enabled or not. Results of one leaf come before those of the next. While ``res_ready`` is low the block goes on testing until one leaf's results wait in the output buffer and the next leaf has reached its end. The candidate queue then fills and the stream waits.
+Every leaf gives exactly eight results, slots 0 to 7 in that order, whether the slot has a ray, its tile is enabled or not. Results of one leaf come before those of the next. While ``res_ready`` is low the block goes on testing until the output queue is full: the leaf being sent and eight more leaves, of which at most two beyond the one being sent may have a hit. The next leaf end then waits, the candidate queue fills and the stream waits.
 
 AHB-Lite port
 -------------
@@ -130,7 +131,8 @@ Registers
 offset  name         access reset       function
 ======= ============ ====== =========== ==========================================================
 0x00    CONTROL      RW     0x00000001  bit 0 ENABLE: leaves start only while set; other bits read zero
-0x04    TILE_ENABLE  RW     0x000000FF  bits 7:0, one per tile; a cleared tile reads as a miss
+0x04    TILE_ENABLE  RW     0x000000FF  bits 7:0, one per tile (a cleared tile reads as a miss); other
+                                        bits read zero
 0x08    TMIN         RW     0x00000000  FP32 lower bound of t for every slot
 0x0C    STATUS       RO     see below   bit 0 SETTINGS_BUSY: a settings copy to ``clk`` is in flight or
                                         not yet applied; bit 1 COMPUTE_RESET: the ``clk`` domain is in
@@ -140,6 +142,8 @@ offset  name         access reset       function
 0x14    AMBIG_COUNT  RO     0           ambiguous verdicts among those tests
 ======= ============ ====== =========== ==========================================================
 
+After ``hresetn``, STATUS bit 0 is 1 until the copy of the reset values has been applied, bit 1 follows the ``clk`` reset through its synchronizer, and bit 2 is 0.
+
 Other offsets read zero and ignore writes. Writing a read-only register changes nothing. The settings are CONTROL, TILE_ENABLE and TMIN. A write to one of them is copied to the ``clk`` domain together with the other two and applied there between leaves (see "Order of requests"). Reads return the value last written.
 
 Counters
@@ -147,7 +151,9 @@ Counters
 
 TEST_COUNT grows by the number of enabled tiles holding a ray that is not void for each triangle whose verdicts are accepted at the candidate queue, and AMBIG_COUNT by the number of ambiguous verdicts among them. A triangle that is dropped and read again is counted once. Both wrap at 2^32 and return to zero on a ``clk`` reset only.
 
-A read of either counter takes a snapshot of both in the ``clk`` domain: the slave holds ``ahb_hreadyout`` low while a request crosses to ``clk`` and the snapshot crosses back, typically 5 to 7 ``hclk`` cycles. A read of TEST_COUNT followed by AMBIG_COUNT returns one snapshot taken for the first read when no other access comes between them. A counter that is incremented in the cycle of the snapshot is read with the increment. While the ``clk`` domain is in reset a counter read completes at once with zero, and STATUS bit 2 is set until the next counter read that completes normally.
+A read of either counter takes a snapshot of both in the ``clk`` domain: the slave holds ``ahb_hreadyout`` low while a request crosses to ``clk`` and the snapshot crosses back. With Tclk and Thclk the periods of ``clk`` and ``hclk``, a counter read takes at most 6 + floor(4 Tclk / Thclk) wait states in steady operation (7 at the rated periods, 10 with both clocks at 2.5 ns). A read of TEST_COUNT followed by AMBIG_COUNT returns one snapshot taken for the first read when no other transfer to this slave comes between them. IDLE and BUSY transfers and transfers to other slaves do not end the pair. A counter that is incremented in the cycle of the snapshot is read with the increment.
+
+While the ``clk`` domain is in reset a counter read completes at once with zero, and STATUS bit 2 is set until the next counter read that completes normally. A TEST_COUNT read that completes during a ``clk`` reset also opens a pair, so an AMBIG_COUNT read after it with no other transfer to this slave between them returns zero at once and leaves STATUS bit 2 set. After a counter read that a ``clk`` reset cut short, the next read that takes a snapshot may first wait for the ``clk`` domain to leave reset and for the handshake that the reset cut to finish. It takes at most 4 + floor(4 Tclk / Thclk) + max(2, ceil(6 Tclk / Thclk)) wait states (8 at the rated periods, 14 with both clocks at 2.5 ns). Both bounds count each synchronizer as two edges of its clock.
 
 Scan
 ----
@@ -171,13 +177,13 @@ The block has one sequencer on ``clk`` that orders ray loads, setting changes an
 * A setting change is applied when it has reached ``clk`` and no leaf is in flight. A leaf that has not started when the change reaches ``clk`` waits for it. Which leaf first uses a change is not fixed by the ports, since the two clocks are unrelated. The settings in force when a leaf starts hold for the whole leaf, replays included.
 * After a reset of ``clk`` alone the settings are copied again from the AHB registers, and no leaf starts until the copy has been applied. If ``hresetn`` is low at that time, the reset values apply.
 * After a reset of ``hclk`` alone the reset values are copied to ``clk`` and applied between leaves as a change.
-* The first transfer after either reset ends is taken: on the ray and fill ports once ``ray_ready`` or ``fill_ready`` is high, which is on the second ``clk`` edge after ``rst_n`` rises; on AHB-Lite in the first ``hclk`` cycle after ``hresetn`` rises.
+* The first transfer after either reset ends is taken: on the ray and fill ports once ``ray_ready`` or ``fill_ready`` is high, which is on the fourth ``clk`` edge after ``rst_n`` rises; on AHB-Lite in the first ``hclk`` cycle after ``hresetn`` rises.
 * A counter read and an increment on the same ``clk`` edge: the read returns the incremented value.
 * A fill write and a read on the same bank in the same cycle, replays included: the read takes the bank, and the write waits for the first cycle without a read of that bank.
 * A fill transfer and a replay of the leaf that used the same bank: a bank is written only after the last read of its old leaf has been issued, and the write to address *a* then waits until every read of the old leaf at or below *a* has been accepted at the candidate queue, because a replay reads again from the dropped address upward. A replay therefore never reads new data.
-* A leaf whose results cannot leave (``res_ready`` low) keeps its results in the output buffer. The exact unit goes on with the next leaf, and waits only when a leaf ends while the buffer still holds an earlier leaf's results.
+* A leaf whose results cannot leave (``res_ready`` low) waits in the output queue. The exact unit goes on with the next leaf, and waits only when a leaf ends while eight leaves wait behind the one being sent, or while two leaves with a hit wait and the ending leaf has one.
 
 Throughput
 ----------
 
-With ``fill_valid`` and ``res_ready`` held high, a leaf of N triangles, N of at least 8, streams in N cycles, and leaves follow each other without a gap, as long as the exact unit keeps up. It keeps up when, in every window of 64 cycles, c times the number of candidates (one for each ray that a triangle hits or may hit) plus the number of leaf ends is at most 64. Here c is the exact unit's cycles per candidate, 4 at six multipliers. Above that rate the candidate queue may fill; a triangle that meets a full queue is dropped and read again, which costs time and never a result.
+With ``fill_valid`` and ``res_ready`` held high, a leaf of N triangles streams in N cycles, as long as the exact unit keeps up. Leaves then follow each other without a gap when each has at least 13 triangles and none is longer than the one before it. Of two such leaves, one that is longer than the one before it by d triangles starts d cycles late, because a leaf is written in full before it streams. Leaves of fewer than 13 triangles can start later than that. The exact unit keeps up when, in every window of 64 cycles, c times the number of candidates (one for each ray that a triangle hits or may hit) plus the number of leaf ends is at most 64. Here c is the exact unit's cycles per candidate, 4 at six multipliers. Above that rate the candidate queue may fill; a triangle that meets a full queue is dropped and read again, which costs time and never a result.

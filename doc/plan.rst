@@ -57,9 +57,9 @@ Exact test
 
 The exact unit repeats each edge with full mantissas: P1 = sum of M(d_k) M(f_k) and P2 = sum of M(e_k) M(m_k), both 34-bit, and the sign of V = P1 x 2^s1 + P2 x 2^s2 is found exactly. Where V is zero the edge takes the sign of (d x e)_i formed from the mantissas of d and e, or of (d x e)_j where that is zero. This is the sign that V takes when the origin is moved by a small step along axis i and then a smaller one along j. Where both are zero the ray is parallel to the edge and misses the triangle. The rule depends on the ray alone, so an edge shared by two triangles (stored with opposite directions, so with exactly negated lines) belongs to exactly one of them. A vertex shared by several triangles belongs to exactly one of them only where their edge lines are exact in block format, as for vertices on a small integer grid. Otherwise the rounded edge moments no longer meet in one point, and a ray that passes within about 2^-15 of the vertex's size from it can hit none or two of the triangles.
 
-A ray hits the triangle when the three signs are equal. The distance is t = (offset - n · o) / (n · d), with n · o and n · d formed exactly from the mantissas and the numerator aligned exactly. t is the quotient rounded to FP32, nearest even. A zero denominator, a quotient that rounds to 2^128 or above in magnitude, and a NaN t-min give no hit. A rounded quotient below 2^-126 in magnitude becomes zero of its sign.
+A ray hits the triangle when the three signs are equal. The distance is t = (offset - n · o) / (n · d), with n · o and n · d formed exactly from the mantissas and the numerator aligned exactly. t is the quotient rounded to 24 significant bits, nearest even, as if the exponent range were unbounded. An exactly zero numerator gives t = +0. A zero denominator, a quotient that rounds to 2^128 or above in magnitude, and a NaN t-min give no hit. A rounded quotient below 2^-126 in magnitude becomes zero of its sign.
 
-The hit is accepted when t-min <= t <= t-max, compared as FP32 values with -0 equal to +0. Per slot the closest accepted hit is kept: a hit replaces the kept one when its t is smaller, or equal with a lower ID (unsigned).
+The hit is accepted when t-min <= t <= t-max, compared as FP32 values with -0 equal to +0. Per slot the closest accepted hit is kept: a hit replaces the kept one when its t is smaller, or equal with a lower ID (unsigned), with t compared as in the acceptance test. The result carries the kept hit's own t.
 
 Pipeline and latency
 --------------------
@@ -95,9 +95,11 @@ A triangle that needs an entry and meets a full queue is dropped. Every later ve
 
 A bank may be refilled once its leaf's last read is issued. A fill write to address a waits while a read of the old leaf at an address at or below a is in flight, since a replay starts at the dropped address and reads upward.
 
-A sequencer serializes ray loads, setting changes and leaves. A ray or a setting change is applied only when no read is in flight, the queue is empty and the exact unit is idle, and a pending one holds back the next leaf start. A ray accepted after a leaf's first fill transfer is applied after that leaf ends. After a ``clk`` reset the first leaf waits for the settings copy. The tile's ray register has a clock gate of its own, opened by a ray load whatever the tile enable.
+A sequencer serializes ray loads, setting changes and leaves. A ray or a setting change is applied only when no read is in flight, the queue is empty and the exact unit is idle, and a pending one holds back the next leaf start. A ray accepted after a leaf's first fill transfer is applied after that leaf ends. The read issue counts its starts and, while a ray waits, stops at the ray's mark (the count of leaves begun before it) by itself, since the sequencer sees a start only an edge later; the sequencer then applies a ray or a setting only in a cycle in which it does not allow a start. After a ``clk`` reset the first leaf waits for the settings copy. The tile's ray register has a clock gate of its own, opened by a ray load whatever the tile enable.
 
-When the exact unit finishes the entry with the leaf-end mark, the eight results of its slots are copied into the output buffer and the tracking state is cleared in the same cycle. The buffer sends them one per cycle in slot order. The exact unit waits only when a leaf-end entry finds the buffer still full.
+When the exact unit finishes the entry with the leaf-end mark, the eight results of its slots leave the tracking state, which is cleared in the same cycle. The output buffer sends a leaf's results one per cycle in slot order. A leaf that ends while the buffer still sends an earlier one waits in the output queue, which holds up to eight leaves in order. A waiting leaf with a hit also takes one of two waiting buffers of eight results, and a leaf without a hit is sent as eight empty results from its entry alone. The exact unit waits only when a leaf-end entry finds no room.
+
+The depths follow from the leaf ends that bunch behind a burst of candidates. Under the keep-up rule of the interface (section "Throughput"), with leaves of at least 13 triangles, the exact unit can fall up to 64 cycles behind the stream and then pass several leaf ends in consecutive cycles, while the result port needs eight cycles a leaf. Leaves without a hit cost only their entry, and two leaves with a hit are at least c cycles apart in the exact unit. A search over patterns that the rule allows, at c = 4 and 8 with leaves of 13 to 16 triangles, found at most five leaves in the output at once, three of them with a hit (the one being sent and two waiting).
 
 Units
 -----
@@ -117,7 +119,7 @@ rti_broadcast             read word register, row clones, word delay line
 rti_verdict               verdict capture, merge with the read tag, drop decision, counter increments
 rti_cand_queue            candidate queue of 20 triangles
 rti_exact                 exact unit with EXACT_MULTIPLIERS multipliers and the t divider
-rti_track                 closest-hit tracking, output buffer and result port
+rti_track                 closest-hit tracking, output queue and result port
 rti_sequencer             leaf starts, ray and setting application
 rti_ahb                   AHB-Lite slave, settings, status, counter read
 rti_settings_cdc          settings copy and counter snapshot handshakes
@@ -178,10 +180,10 @@ item                 corrected plan
 ==================== ==========================================================================
 tile                 about 9,500 cells, outline 35.5 um by 71 um (1:2) at 58%, about 2,520 um2,
                      pins on the spine edge, M1 to M5
-top's own logic      about 65,000 cells, 24,200 of them flops
+top's own logic      about 68,700 cells, 25,800 of them flops
 SRAM                 fakeram_256x128, 16.72 um by 84 um, pins on one long edge on M4
-top outline          about 158 um by 552 um (2:7 as laid, long side north to south) at 52%,
-                     about 87,200 um2 before the fill input stage
+top outline          159.19 um by 557.01 um (2:7 as laid, long side north to south) at 52%,
+                     88,671 um2
 spine                about 87 um wide between the tile columns, 45 um between the SRAM columns
 outline limits       tile die at most 2,560 um2, top die at most 89,000 um2
 cell limits          tile 20,000 and top 130,000, twice the corrected sizes
@@ -190,24 +192,24 @@ cell limits          tile 20,000 and top 130,000, twice the corrected sizes
 Sizes from synthesis
 ~~~~~~~~~~~~~~~~~~~~
 
-The counts below come from ``make top-synth`` (Yosys, ABC at 943 ps, flops mapped to DFFHQN before the scan swap, no buffers). The first column is the full RTL as first synthesized with this script (commit 00ea857), the second the RTL after the area work on the delay line, the queue, the ray table and the exact unit.
+The counts below come from ``make top-synth`` (Yosys, ABC at 943 ps, flops mapped to DFFHQN before the scan swap, no buffers). The first column is the full RTL as first synthesized with this script (commit 00ea857), the second the current RTL, after the area work on the delay line, the queue, the ray table and the exact unit and with the output queue of tracking.
 
 ========================================= ============ ============
 unit                                      first        current
 ========================================= ============ ============
 tile (each of eight)                      9,643        9,537
-exact unit, M = 6                         34,747       23,822
+exact unit, M = 6                         34,747       23,868
 candidate queue (20 x 489 bits)           18,021       15,156
 word delay line, row clones, read word    10,508       5,279
 ray setup                                 7,759        7,797
 ray table                                 5,462        2,798
-closest-hit tracking and output buffer    4,722        3,753
+closest-hit tracking and output queue     4,722        6,519
 buffer, read issue, verdict, control      5,946        6,271
-top's own logic                           87,165       64,876
-whole design (eight tiles and the top)    164,309      141,172
+top's own logic                           87,165       68,697
+whole design (eight tiles and the top)    164,309      144,993
 ========================================= ============ ============
 
-Flops are 24,181 of the top's current cells. The plan's estimate of 25,000 cells for the tile was high by a factor of 2.6, and the top's 35,000 low by a factor of 1.9, mainly because every flop of the queue and the delay line is a scan flop of its own and the exact unit needs ten 16 x 16 multipliers, not six.
+Flops are 25,756 of the top's current cells. The plan's estimate of 25,000 cells for the tile was high by a factor of 2.6, and the top's 35,000 low by a factor of 1.9, mainly because every flop of the queue and the delay line is a scan flop of its own and the exact unit needs ten 16 x 16 multipliers, not six.
 
 ``EXACT_MULTIPLIERS`` is 6, the largest accepted value. At 3 the exact unit has 17,500 cells and the whole design about 134,800, so 6 brings the design nearest the specification's 220,000 cells. The specification's 20,000 cells for the top did not hold its storage (queue, delay line and ray table), and its estimate for the tile was high. The cell limits are therefore set at twice the corrected sizes, and the outlines at the areas that 58% and 52% give.
 

@@ -146,12 +146,13 @@ module rti_top #(
 
   // sequencer
   logic        fill_first;
-  logic        leaf_waiting;
   logic        leaf_start;
   logic        stream_idle;
   logic        exact_idle;
   logic        leaf_done;
   logic        start_allow;
+  logic        start_limited;
+  logic [5:0]  start_limit;
   logic [7:0]  slot_mask;
   logic [7:0]  tile_enable;
   logic [31:0] tmin;
@@ -164,7 +165,6 @@ module rti_top #(
     .rst_n(sequencer_rst_n),
     .scan_en(scan_en),
     .fill_first(fill_first),
-    .leaf_waiting(leaf_waiting),
     .leaf_start(leaf_start),
     .stream_idle(stream_idle),
     .exact_idle(exact_idle),
@@ -179,6 +179,8 @@ module rti_top #(
     .copy_tmin(copy[40:9]),
     .settings_apply(settings_apply),
     .start_allow(start_allow),
+    .start_limited(start_limited),
+    .start_limit(start_limit),
     .slot_mask(slot_mask),
     .tile_enable(tile_enable),
     .tmin(tmin)
@@ -307,7 +309,8 @@ module rti_top #(
     .clk(clk),
     .rst_n(issue_rst_n),
     .start_allow(start_allow),
-    .leaf_waiting(leaf_waiting),
+    .start_limited(start_limited),
+    .start_limit(start_limit),
     .leaf_start(leaf_start),
     .leaf_full(leaf_full),
     .leaf_length(leaf_length),

@@ -70,3 +70,11 @@ max = 13
 [[goal]]
 figure = "die_area_um2"
 max = 89000
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "pin"

@@ -54,13 +54,6 @@ reason = "synthesis flattens the two-word array ray_mark into one vector and ren
 
 # ports that the specification leaves to the project
 [[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.25]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]

@@ -5,7 +5,6 @@ module rti_tb;
 
   import rti_model_pkg::*;
 
-  localparam int CYCLES_PER_CANDIDATE = 4;
   localparam int FILL_BUFFER_WORDS = 1;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.7313;
@@ -18,6 +17,9 @@ module rti_tb;
   localparam logic [7:0] STATUS = 8'h0C;
   localparam logic [7:0] TEST_COUNT = 8'h10;
   localparam logic [7:0] AMBIG_COUNT = 8'h14;
+
+  // exact unit cycles per candidate, 4 at six multipliers; a harness built with fewer multipliers sets it again
+  int cycles_per_candidate = 4;
 
   // each model function is called from one wrapper, because Verilator inlines a function at every call site
   function automatic ray_t model_ray(logic [95:0] origin, logic [95:0] dir, logic [31:0] tmax);
@@ -138,6 +140,7 @@ module rti_tb;
 
   // clocks
   real clk_period = 0.0;
+  real hclk_period = HCLK_PERIOD;
   real clk_drive;
   int unsigned cycle = 0;
   int unsigned hcycle = 0;
@@ -162,8 +165,8 @@ module rti_tb;
       begin
         #(HCLK_PHASE);
         forever begin
-          #(HCLK_PERIOD / 2) hclk = 1;
-          #(HCLK_PERIOD / 2) hclk = 0;
+          #(hclk_period / 2) hclk = 1;
+          #(hclk_period / 2) hclk = 0;
         end
       end
     join_none
@@ -343,7 +346,7 @@ module rti_tb;
       for (int start = 0; start < stream_candidates.size(); start++) begin
         load = 0;
         for (int k = start; k < start + 64 && k < stream_candidates.size(); k++)
-          load += CYCLES_PER_CANDIDATE * stream_candidates[k] + stream_ends[k];
+          load += cycles_per_candidate * stream_candidates[k] + stream_ends[k];
         if (load > 64) begin
           fail($sformatf("test construction: the window from triangle %0d needs %0d cycles of exact work", start, load));
           return;
@@ -1196,7 +1199,11 @@ module rti_tb;
   int leaves_checked = 0;
   int result_transfers = 0;
   int fill_transfers = 0;
+  int last_fill_edge = -1;
   int last_ray_edge = -1;
+
+  // hit, ID and t of every result, at 8 x leaf + slot
+  logic [64:0] result_of [int];
 
   ray_t rays_now [8];
   bit loaded_now [8];
@@ -1332,6 +1339,7 @@ module rti_tb;
       // a ray on the same edge as a first fill transfer is the older
       if (fill_valid && fill_ready) begin
         fill_transfers++;
+        last_fill_edge = cycle + 1;
         if (cycle == reset_fall_cycle || cycle == reset_fall_cycle + 1) reset_edge_words++;
         if (first_fill_after_reset < 0 && cycle > reset_rise_cycle + 2) first_fill_after_reset = cycle + 1;
         if (building == null) open_leaf();
@@ -1362,6 +1370,7 @@ module rti_tb;
           got_hit[result_position] = res_hit;
           got_id[result_position] = res_id;
           got_t[result_position] = res_t;
+          result_of[8 * pending[0].index + result_position] = {res_hit, res_id, res_t};
           result_position++;
           if (result_position == 8) begin
             check_leaf(pending.pop_front());
@@ -2220,6 +2229,353 @@ module rti_tb;
     check_counters();
   endtask
 
+  task automatic wait_rays_within(int limit, string what);
+    int start;
+    start = cycle;
+    while (traffic.ray_queue.size() != 0 && cycle - start < limit) clk_step();
+    if (traffic.ray_queue.size() != 0)
+      fail($sformatf("%s not taken within %0d cycles, ray_ready %b with %0d leaves waiting for results", what, limit, ray_ready,
+                     pending.size()));
+  endtask
+
+  function automatic string result_text(int leaf, int slot);
+    logic [64:0] value;
+    if (!result_of.exists(8 * leaf + slot)) return "no result";
+    value = result_of[8 * leaf + slot];
+    return $sformatf("hit %0d id %08x t %08x", value[64], value[63:32], value[31:0]);
+  endfunction
+
+  // Rays Ra and Rb wait behind leaf B while res_ready is low, leaves C1 to C3 begin behind them, and ray Rc
+  // is taken as Ra and Rb are loaded. Rc must be loaded after C3 and before leaf D, which is sent delay
+  // cycles after Rc.
+  task automatic begun_leaves_round(int delay, int unsigned base);
+    int first;
+    int late_ray;
+    ray_t old_ray;
+    ray_t late;
+    logic [511:0] late_words [2];
+    traffic.load_scene();
+    wait_rays_within(200, "the scene's rays");
+    old_ray = traffic.scene[1];
+
+    // leaves A and B held behind their results
+    ready_mode = 3;
+    first = first_fill_edge.size();
+    for (int k = 0; k < 2; k++) begin
+      traffic.add(traffic.cover_triangle(4.0 + k, base + k), 8);
+      traffic.push_leaf();
+    end
+    wait_leaf_closed(first + 1);
+    clk_step(100);
+    if (res_valid !== 1'b1 || result_edge_of.exists(first))
+      fail("test construction: the results of leaf A are not held in the output buffer");
+
+    // Ra and Rb wait for B, then C1 to C3 begin
+    traffic.place_ray(2, point(1.0, -1.0, -6.0), point(0.01, -0.0075, 1.0), to_fp32(100.0));
+    traffic.place_ray(6, point(1.0, 1.0, -7.0), point(0.01, 0.0075, 1.0), to_fp32(100.0));
+    wait_rays_within(100, "rays Ra and Rb");
+    clk_step(11);
+    for (int k = 0; k < 3; k++) begin
+      traffic.add(traffic.cover_triangle(3.0 + 0.5 * k, base + 10 + k), 8);
+      traffic.push_leaf();
+    end
+    clk_step(60);
+    if (first_fill_edge.size() != first + 5)
+      fail($sformatf("test construction: %0d of leaves C1 to C3 begun while res_ready was low", first_fill_edge.size() - first - 2));
+
+    // Rc offered as res_ready rises
+    ready_mode = 0;
+    traffic.place_ray(1, point(-1.0, -1.0, -5.0), point(-0.01, -0.0075, 1.0), to_fp32(100.0));
+    late = traffic.scene[1];
+    wait_rays_within(200, "ray Rc");
+    late_ray = last_ray_edge;
+    if (result_edge_of.exists(first + 2)) fail("test construction: leaf C1 had its results before ray Rc was taken");
+
+    // D and E, each hit by Rc
+    clk_step(delay);
+    for (int k = 0; k < 2; k++) begin
+      late_words[k] = traffic.cover_triangle(6.0 + k, base + 20 + k);
+      traffic.add(late_words[k], 8);
+      traffic.push_leaf();
+    end
+    wait_done(3000);
+    if (first_fill_edge.size() < first + 7 || first_fill_edge[first + 5] <= late_ray)
+      fail("test construction: leaf D began before ray Rc was taken");
+    for (int k = 0; k < 2; k++) begin
+      exact_t due;
+      exact_t earlier;
+      due = model_exact(late, late_words[k][479:0]);
+      earlier = model_exact(old_ray, late_words[k][479:0]);
+      if (!due.hit || due.t == earlier.t) fail("test construction: Rc and the ray before it give one t");
+      if (!result_of.exists(8 * (first + 5 + k) + 1) || result_of[8 * (first + 5 + k) + 1] !== {1'b1, base + 20 + k, due.t})
+        fail($sformatf("leaf %s sent %0d cycles after Rc, slot 1: %s, where ray Rc gives t %08x and the ray before it t %08x",
+                       (k == 0) ? "D" : "E", delay, result_text(first + 5 + k, 1), due.t, earlier.t));
+    end
+
+    // the port goes on taking rays, and the leaves after them use them
+    for (int k = 0; k < 3; k++) begin
+      traffic.place_ray(3 + k, point(-2.0 + k, 0.5, -6.5), point(0.01 * k, 0.01, 1.0), to_fp32(100.0));
+      traffic.add(traffic.cover_triangle(2.0 + k, base + 30 + k), 8);
+      traffic.push_leaf();
+    end
+    wait_done(3000);
+    if (traffic.ray_queue.size() != 0) begin
+      fail($sformatf("ray port locked: ray_ready %b with %0d rays offered and the block idle", ray_ready, traffic.ray_queue.size()));
+      traffic.forget_rays();
+    end
+  endtask
+
+  // D's first transfer is swept across the starts of C1 to C3; the first failing round ends the test
+  task automatic test_ray_after_begun_leaves();
+    int failed;
+    for (int delay = 0; delay <= 32; delay++) begin
+      failed = fail_count;
+      begun_leaves_round(delay, 700000 + 100 * delay);
+      if (fail_count != failed) break;
+    end
+    if (fail_count == failed) check_counters();
+  endtask
+
+  // Planes through the origins of rays along +x, so that n.o equals the offset exactly and t is +0. Every
+  // edge has e = 0 and f along +x, so the rays pass all three on the positive side.
+  function automatic logic [511:0] origin_plane(block_t line, logic [7:0] offset_exponent, logic [47:0] offset, logic [31:0] id);
+    logic [511:0] word;
+    block_t normal;
+    word = '0;
+    normal = '{e: 8'd141, z: 16'd0, y: 16'd0, x: 16'd1};
+    for (int k = 0; k < 3; k++) word[112 * k + 56 +: 56] = line;
+    word[391:336] = normal;
+    word[447:440] = offset_exponent;
+    word[439:392] = offset;
+    word[479:448] = id;
+    return word;
+  endfunction
+
+  task automatic test_zero_numerator();
+    logic [511:0] planes [6];
+    real far;
+    int first;
+    int failed;
+    exact_t x;
+    failed = fail_count;
+    expect_register(TMIN, 32'h0);
+    expect_register(TILE_ENABLE, 32'hFF);
+
+    // slots 0 and 1 take the two cases, 2 and 3 origins one mantissa unit off the plane, 4 to 7 other directions
+    far = 2.0 ** 100;
+    traffic.queue_ray(0, fp_vector(point(far, 0.0, 0.0)), fp_vector(point(2.0 ** -100, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(1, fp_vector(point(0.0, 2.0 ** 122, 0.0)), fp_vector(point(2.0 ** -126, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(2, fp_vector(point(16383.0 * 2.0 ** 86, 0.0, 0.0)), fp_vector(point(2.0 ** -100, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(3, fp_vector(point(16385.0 * 2.0 ** 86, 0.0, 0.0)), fp_vector(point(2.0 ** -100, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(4, fp_vector(point(far, 0.0, 0.0)), fp_vector(point(2.0 ** -60, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(5, fp_vector(point(far, 0.0, 0.0)), fp_vector(point(2.0 ** -95, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(6, fp_vector(point(far, 0.0, 0.0)), fp_vector(point(1.0, 0.0, 0.0)), INFINITY);
+    traffic.queue_ray(7, fp_vector(point(far, 0.0, 0.0)), fp_vector(point(2.0 ** -126, 0.0, 0.0)), INFINITY);
+    wait_rays();
+
+    // offset 2^100 and 0, then one unit above and below each
+    planes[0] = origin_plane(traffic.scene[0].d, 8'd253, 48'd1 << 20, 32'h1234);
+    planes[1] = origin_plane(traffic.scene[0].d, 8'd0, 48'd0, 32'h5678);
+    planes[2] = origin_plane(traffic.scene[0].d, 8'd253, (48'd1 << 20) - 48'd1, 32'h1235);
+    planes[3] = origin_plane(traffic.scene[0].d, 8'd253, (48'd1 << 20) + 48'd1, 32'h1236);
+    planes[4] = origin_plane(traffic.scene[0].d, 8'd0, 48'd1, 32'h5679);
+    planes[5] = origin_plane(traffic.scene[0].d, 8'd0, '1, 32'h567A);
+
+    x = model_exact(traffic.scene[0], planes[0][479:0]);
+    if (!x.hit || x.t !== 32'h0) fail($sformatf("model: slot 0 and offset 2^100 give hit %0d t %08x where t = +0 is due", x.hit, x.t));
+    x = model_exact(traffic.scene[1], planes[1][479:0]);
+    if (!x.hit || x.t !== 32'h0) fail($sformatf("model: slot 1 and offset 0 give hit %0d t %08x where t = +0 is due", x.hit, x.t));
+    for (int s = 4; s < 8; s++) begin
+      x = model_exact(traffic.scene[s], planes[0][479:0]);
+      if (!x.hit || x.t !== 32'h0) fail($sformatf("model: slot %0d and offset 2^100 give hit %0d t %08x where t = +0 is due", s, x.hit, x.t));
+    end
+    for (int s = 2; s < 4; s++)
+      if (model_exact(traffic.scene[s], planes[0][479:0]).hit) fail($sformatf("test construction: slot %0d lies on the plane", s));
+
+    first = first_fill_edge.size();
+    for (int k = 0; k < 6; k++) begin
+      traffic.add(planes[k]);
+      traffic.push_leaf();
+    end
+    wait_done();
+
+    if (result_of.exists(8 * first) && result_of[8 * first] === {1'b1, 32'h1234, 32'h0}
+        && result_of.exists(8 * first + 9) && result_of[8 * first + 9] === {1'b1, 32'h5678, 32'h0})
+      $display("zero_numerator: both cases give t = +0");
+    else
+      fail($sformatf("zero numerator: slot 0 %s and slot 1 %s, where hit 1, id 00001234 and 00005678, t 00000000 are due",
+                     result_text(first, 0), result_text(first + 1, 1)));
+    for (int s = 4; s < 8; s++)
+      if (!result_of.exists(8 * first + s) || result_of[8 * first + s] !== {1'b1, 32'h1234, 32'h0})
+        fail($sformatf("zero numerator: slot %0d (direction 2^%0d) %s where t = +0 is due", s, int'(traffic.scene[s].d.e) - 127,
+                       result_text(first, s)));
+
+    // the model counts only the leaves whose results matched
+    if (fail_count == failed) check_counters();
+  endtask
+
+  // leaves of one size, candidates of slot 0 bunched at the start of every 64 triangles or one per leaf;
+  // the pattern repeats every period leaves
+  task automatic burst_stream(int leaves, int size, int burst, bit spread, int period, int unsigned base, output int overhead,
+                              output int drift);
+    int first;
+    int position;
+    int span;
+    string kind;
+    traffic.stream_candidates.delete();
+    traffic.stream_ends.delete();
+    first = first_fill_edge.size();
+    position = 0;
+    for (int leaf = 0; leaf < leaves; leaf++) begin
+      for (int k = 0; k < size; k++) begin
+        real t;
+        t = 2.0 + position % 7;
+        if (spread ? (k == (3 * leaf) % size) : (position % 64 < burst))
+          traffic.add(triangle(point(t, -0.5, -0.5), point(t, 0.6, -0.3), point(t, -0.2, 0.7), base + position), 1);
+        else traffic.add(triangle(point(t, 2.5, -0.5), point(t, 3.6, -0.3), point(t, 2.8, 0.7), base + position), 0);
+        position++;
+      end
+      traffic.push_leaf();
+    end
+    traffic.check_window_rule();
+    wait_done();
+
+    // Each result is timed against the end of its leaf's words at one word a cycle, and compared with
+    // the leaf a whole number of periods earlier, which holds its candidates in the same places. The
+    // first 4 leaves are left out as the start of the stream.
+    overhead = last_fill_edge - first_fill_edge[first] + 1 - leaves * size;
+    span = period * ((leaves - 4 - period) / period);
+    if (span < period) fail($sformatf("test construction: %0d leaves hold less than two periods of %0d", leaves - 4, period));
+    drift = -(1 << 30);
+    for (int leaf = 4 + span; leaf < leaves; leaf++) begin
+      int lag;
+      int earlier;
+      if (!result_edge_of.exists(first + leaf) || !result_edge_of.exists(first + leaf - span)) continue;
+      lag = result_edge_of[first + leaf] - first_fill_edge[first] - (leaf + 1) * size;
+      earlier = result_edge_of[first + leaf - span] - first_fill_edge[first] - (leaf - span + 1) * size;
+      if (lag - earlier > drift) drift = lag - earlier;
+    end
+    kind = spread ? "one per leaf" : "bunched";
+    $display("leaf_ends_after_burst: %0d leaves of %0d, %0d candidates per 64 %s: %0d transfers in %0d cycles, results up to %0d cycles later than %0d leaves before",
+             leaves, size, spread ? 64 / size : burst, kind, leaves * size, leaves * size + overhead, drift, span);
+  endtask
+
+  // The stream without candidates takes 641 cycles for its 640 transfers, and its results keep their
+  // distance exactly. The limits leave 3 cycles more for the fill and 2 for the results, against the
+  // 80 and more that a unit falling behind loses over 640 triangles.
+  localparam int BURST_FILL_SLACK = 4;
+  localparam int BURST_DRIFT_SLACK = 2;
+
+  task automatic test_leaf_ends_after_burst();
+    int bursts [4];
+    int sizes [4];
+    int counts [4];
+    int periods [4];
+    int overhead;
+    int drift;
+    int failed;
+    failed = fail_count;
+    expect_register(TMIN, 32'h0);
+    expect_register(TILE_ENABLE, 32'hFF);
+
+    // slot 0 tests alone, the other slots hold void rays
+    traffic.queue_ray(0, '0, fp_vector(point(1.0, 0.0, 0.0)), INFINITY);
+    for (int s = 1; s < 8; s++) traffic.queue_ray(s, '0, '0, INFINITY);
+    wait_rays();
+
+    // reference without candidates
+    burst_stream(40, 16, 0, 0, 4, 800000, overhead, drift);
+    if (overhead > BURST_FILL_SLACK || drift > BURST_DRIFT_SLACK)
+      fail($sformatf("leaves of 16 without candidates: %0d cycles of fill overhead and %0d of drift", overhead, drift));
+
+    // bunched at the keep-up limit and one below it, then leaves of 13 with their ends behind the burst
+    bursts = '{(64 - 4) / cycles_per_candidate, (64 - 4) / cycles_per_candidate - 1, (64 - 5) / cycles_per_candidate, 1};
+    sizes = '{16, 16, 13, 16};
+    counts = '{40, 40, 132, 40};
+    periods = '{4, 4, 64, 16};
+    for (int p = 0; p < 4; p++) begin
+      burst_stream(counts[p], sizes[p], bursts[p], p == 3, periods[p], 810000 + 10000 * p, overhead, drift);
+      if (overhead > BURST_FILL_SLACK || drift > BURST_DRIFT_SLACK)
+        fail($sformatf("leaves of %0d, %0d candidates per 64 at %0d cycles each: %0d fill transfers took %0d cycles (limit %0d), results fell %0d cycles further behind (limit %0d)",
+                       sizes[p], (p == 3) ? 64 / sizes[p] : bursts[p], cycles_per_candidate, counts[p] * sizes[p],
+                       counts[p] * sizes[p] + overhead, counts[p] * sizes[p] + BURST_FILL_SLACK, drift, BURST_DRIFT_SLACK));
+    end
+    if (fail_count == failed) check_counters();
+  endtask
+
+  // hresetn low at one hclk edge, with TILE_ENABLE 0x0F applied and the block idle, then six leaves
+  // that every ray hits. Once a leaf has used the reset values, no later leaf may use 0x0F. Each period
+  // is run after one and after two settings changes, because a toggle handshake can fail after an odd
+  // number of copies alone.
+  task automatic test_fabric_reset_short();
+    real periods [3];
+    int failed;
+    failed = fail_count;
+    periods = '{6.0, 10.0, 25.0};
+    traffic.load_scene();
+    wait_rays();
+    for (int round = 0; round < 6; round++) begin
+      real period;
+      int first;
+      int first_reset;
+      string used;
+      period = periods[round / 2];
+      hclk_period = period;
+      hclk_step(2);
+      if (round % 2 == 1) begin
+        ahb_write(TMIN, 32'h0);
+        settle_settings();
+      end
+      ahb_write(TILE_ENABLE, 32'h0F);
+      settle_settings();
+      wait_done();
+
+      // hresetn changes 0.1 ns after the edges, as a fabric that releases it with its clock
+      @(posedge hclk);
+      #(0.1);
+      hresetn = 0;
+      written = RESET_SETTINGS;
+      new_version(written);
+      @(posedge hclk);
+      #(0.1);
+      hresetn = 1;
+
+      first = first_fill_edge.size();
+      for (int leaf = 0; leaf < 6; leaf++) begin
+        traffic.add(traffic.cover_triangle(2.0 + leaf, 900000 + 10 * round + leaf), 8);
+        traffic.push_leaf();
+      end
+      wait_done();
+
+      // the tiles that each leaf used, from the slots that hit
+      used = "";
+      first_reset = -1;
+      for (int leaf = first; leaf < first + 6; leaf++) begin
+        logic [7:0] tiles;
+        for (int s = 0; s < 8; s++) tiles[s] = result_of.exists(8 * leaf + s) ? result_of[8 * leaf + s][64] : 1'b0;
+        used = {used, $sformatf(" %02x", tiles)};
+        if (tiles == 8'hFF && first_reset < 0) first_reset = leaf;
+        if (first_reset >= 0 && tiles != 8'hFF)
+          fail($sformatf("hclk %0.1f ns: leaf %0d of 6 used TILE_ENABLE %02x after leaf %0d had used the reset value FF", period,
+                         leaf - first + 1, tiles, first_reset - first + 1));
+      end
+      $display("fabric_reset_short: hclk %0.1f ns, %0d settings changes before the reset, TILE_ENABLE of the six leaves:%s", period,
+               1 + round % 2, used);
+      if (first_reset < 0)
+        fail($sformatf("hclk %0.1f ns: none of the six leaves after the reset used the reset value FF, so their order was not checked",
+                       period));
+
+      expect_register(TILE_ENABLE, 32'hFF);
+      settle_settings();
+      traffic.add(traffic.cover_triangle(8.5, 900100 + round), 8);
+      traffic.push_leaf();
+      wait_done();
+    end
+    hclk_period = HCLK_PERIOD;
+    hclk_step(2);
+    if (fail_count == failed) check_counters();
+  endtask
+
   // fill port tests
 
   function automatic int words_taken(int index);
@@ -2593,6 +2949,10 @@ module rti_tb;
       "fill_stage_last": test_fill_stage_last();
       "replay_refill": test_replay_refill();
       "reset_fill": test_reset_fill();
+      "ray_after_begun_leaves": test_ray_after_begun_leaves();
+      "zero_numerator": test_zero_numerator();
+      "leaf_ends_after_burst": test_leaf_ends_after_burst();
+      "fabric_reset_short": test_fabric_reset_short();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask

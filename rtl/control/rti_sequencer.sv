@@ -4,7 +4,6 @@ module rti_sequencer (
   input  logic        scan_en,
 
   input  logic        fill_first,
-  input  logic        leaf_waiting,
   input  logic        leaf_start,
   input  logic        stream_idle,
   input  logic        exact_idle,
@@ -22,6 +21,8 @@ module rti_sequencer (
   output logic        settings_apply,
 
   output logic        start_allow,
+  output logic        start_limited,
+  output logic [5:0]  start_limit,
   output logic [7:0]  slot_mask,
   output logic [7:0]  tile_enable,
   output logic [31:0] tmin
@@ -39,7 +40,6 @@ module rti_sequencer (
 
   logic [5:0] start_seen;
   logic [5:0] done_seen;
-  logic       start_unseen;
   logic       drained;
   logic [5:0] ray_mark_now;
   logic [5:0] older_leaves;
@@ -49,19 +49,19 @@ module rti_sequencer (
   logic [1:0] ray_count_next;
 
   always_comb begin
+    // starts up to this edge, seen one edge late
     start_seen = start_count + 6'(leaf_start);
     done_seen = done_count + 6'(leaf_done);
 
-    // a start may happen at this edge without being visible yet
-    start_unseen = start_allow & leaf_waiting;
+    // with start_allow low no leaf starts at this edge, so the counts are complete
+    drained = (start_seen == done_seen) & ~start_allow & stream_idle & exact_idle;
 
-    drained = (start_seen == done_seen) & ~start_unseen & stream_idle & exact_idle;
-
-    // a ray waits for every leaf whose first fill came before it, and no younger leaf may start.
-    // Up to two rays wait, and the older one holds back the starts.
+    // A ray waits for every leaf whose first fill came before it, and no younger leaf may start.
+    // Up to two rays wait, and the older one holds back the starts. The read issue stops at the
+    // older ray's mark by itself, so start_allow may fall an edge after the last older start.
     ray_mark_now = (ray_count == 2'd0) ? fill_count : ray_mark[0];
     older_leaves = ray_mark_now - start_seen;
-    ray_hold = ((ray_count != 2'd0) | ray_accept) & (older_leaves <= 6'(start_unseen));
+    ray_hold = ((ray_count != 2'd0) | ray_accept) & (older_leaves == 6'd0);
 
     // the ray in the setup's hold registers is always the older one
     apply_ray = (ray_count != 2'd0) & ray_pending & ~ray_apply & (done_seen == ray_mark[0]) & drained;
@@ -121,6 +121,9 @@ module rti_sequencer (
       slot_mask <= tile_enable & slot_ray;
     end
   end
+
+  assign start_limited = ray_count != 2'd0;
+  assign start_limit = ray_mark[0];
 
   // t-min in force
   logic tmin_clk;

@@ -126,11 +126,15 @@ module rti_settings_cdc (
 
   assign settings_busy = settings_write | copy_wanted | ~copy_idle;
 
-  // the source is clocked during reset as well, so the clk side finds the reset values in it
-  // when the request is dropped by a fabric reset.
+  // The source is clocked at every edge in reset, so that it holds the reset values from the
+  // edge at which a fabric reset drops the request, which the clk side may take as a new copy.
+  logic source_load;
+
+  assign source_load = copy_load | ~hresetn;
+
   rti_clock_gate u_source_gate (
     .clk(hclk),
-    .enable(copy_load),
+    .enable(source_load),
     .scan_en(scan_en),
     .gclk(source_clk)
   );

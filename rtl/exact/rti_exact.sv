@@ -1799,8 +1799,9 @@ module rti_exact #(
     .gclk(pack_clk)
   );
 
+  // a zero quotient keeps the exponent of its terms, so it is never judged against the limits
   always_ff @(posedge pack_clk) begin
-    track_hit <= r_hit & ~overflow;
+    track_hit <= r_hit & (r_zero | ~overflow);
     track_t <= t_next;
     {track_slot, track_tmax, track_id} <= side_word;
   end

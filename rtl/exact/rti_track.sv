@@ -41,30 +41,117 @@ module rti_track (
     return magnitude[30:23] == 8'hff && magnitude[22:0] != '0;
   endfunction
 
-  logic copy;
-  logic busy_next;
-  logic copy_next;
-  logic last_accepted;
+  // Results wait in a queue of leaves behind the one being sent. A leaf without a hit keeps
+  // only its tag, so that leaf ends bunched behind a burst of candidates pass the exact unit
+  // one a cycle; leaves with a hit also take one of the waiting buffers.
+  localparam int WAITING = 2;
+  localparam int QUEUED = 8;
+
+  logic                      copy;
+  logic                      copy_next;
+  logic                      copy_data;
+  logic                      data_next;
+  logic                      last_accepted;
+  logic                      current_free;
+  logic                      direct;
+  logic                      push;
+  logic                      push_data;
+  logic                      pop;
+  logic                      pop_data;
+  logic                      load_current;
+  logic                      room;
+  logic [QUEUED-1:0]         queue_tag;
+  logic [$clog2(QUEUED)-1:0] tag_write;
+  logic [$clog2(QUEUED)-1:0] tag_read;
+  logic [$clog2(QUEUED):0]   queue_count;
+  logic [$clog2(QUEUED):0]   queue_count_next;
+  logic                      waiting_write;
+  logic                      waiting_read;
+  logic                      waiting_write_next;
+  logic [1:0]                waiting_count;
+  logic [1:0]                waiting_count_next;
+  logic [7:0]                kept_hit;
+  logic [7:0]                slot_load;
 
   assign last_accepted = res_valid & res_ready & (res_slot == 3'd7);
-  assign busy_next = copy | (res_valid & ~last_accepted);
-  assign copy_next = track_mark_next & ~busy_next;
-  assign track_hold_next = track_mark_next & busy_next;
+  assign current_free = ~res_valid | last_accepted;
+  assign copy_data = |kept_hit;
+  assign direct = copy & (queue_count == '0) & current_free;
+  assign push = copy & ~direct;
+  assign push_data = push & copy_data;
+  assign pop = (queue_count != '0) & current_free;
+  assign pop_data = pop & queue_tag[tag_read];
+  assign load_current = direct | pop;
+
+  assign queue_count_next = queue_count + ($clog2(QUEUED) + 1)'(push) - ($clog2(QUEUED) + 1)'(pop);
+  assign waiting_count_next = waiting_count + 2'(push_data) - 2'(pop_data);
+  assign waiting_write_next = waiting_write ^ push_data;
+
+  // A leaf end passes when the queue has room after this edge, and a waiting buffer if it has a
+  // hit. The room is found for both outcomes of the port at this edge and picked by it last,
+  // since res_ready arrives late and track_hold_next stalls the whole exact unit.
+  logic                    busy_room;
+  logic                    free_room;
+  logic                    queued;
+  logic [$clog2(QUEUED):0] busy_queue;
+  logic [$clog2(QUEUED):0] free_queue;
+  logic [1:0]              busy_waiting;
+  logic [1:0]              free_waiting;
+
+  assign data_next = |((copy ? 8'd0 : kept_hit) | slot_load);
+  assign queued = queue_count != '0;
+
+  assign busy_queue = queue_count + ($clog2(QUEUED) + 1)'(copy);
+  assign busy_waiting = waiting_count + 2'(copy & copy_data);
+  assign busy_room = (busy_queue != ($clog2(QUEUED) + 1)'(QUEUED)) &
+                     (~data_next | (busy_waiting != 2'(WAITING)));
+
+  assign free_queue = busy_queue - ($clog2(QUEUED) + 1)'(queued);
+  assign free_waiting = waiting_count + 2'(copy & queued & copy_data) - 2'(queued & queue_tag[tag_read]);
+  assign free_room = (free_queue != ($clog2(QUEUED) + 1)'(QUEUED)) &
+                     (~data_next | (free_waiting != 2'(WAITING)));
+
+  assign room = current_free ? free_room : busy_room;
+  assign copy_next = track_mark_next & room;
+  assign track_hold_next = track_mark_next & ~room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy <= 1'b0;
       track_hold <= 1'b0;
       leaf_done <= 1'b0;
+      queue_count <= '0;
+      tag_write <= '0;
+      tag_read <= '0;
+      waiting_count <= '0;
+      waiting_write <= 1'b0;
+      waiting_read <= 1'b0;
     end else begin
       copy <= copy_next;
       track_hold <= track_hold_next;
       leaf_done <= copy;
+      queue_count <= queue_count_next;
+      waiting_count <= waiting_count_next;
+      waiting_write <= waiting_write_next;
+      if (push) begin
+        tag_write <= tag_write + 1'b1;
+      end
+      if (pop) begin
+        tag_read <= tag_read + 1'b1;
+      end
+      if (pop_data) begin
+        waiting_read <= ~waiting_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_tag[tag_write] <= copy_data;
     end
   end
 
   // acceptance and closest hit
-  logic [7:0]       kept_hit;
   logic [7:0][31:0] kept_t;
   logic [7:0][31:0] kept_id;
   logic             accept;
@@ -73,7 +160,6 @@ module rti_track (
   logic [31:0]      kept_key;
   logic             win;
   logic [2:0]       win_slot;
-  logic [7:0]       slot_load;
   logic             win_clk;
   logic [31:0]      win_t;
   logic [31:0]      win_id;
@@ -145,41 +231,163 @@ module rti_track (
     assign kept_id[s] = slot_id;
   end
 
-  // output buffer, with the t and ID of a slot without a hit cleared on the way out
-  logic             buffer_clk;
-  logic [7:1]       buffer_hit;
-  logic [7:1][31:0] buffer_id;
-  logic [7:1][31:0] buffer_t;
+  // waiting buffers, written at a leaf end into the free one whether or not the leaf is queued
+  logic [WAITING-1:0]            waiting_open;
+  logic [WAITING-1:0][7:0]       waiting_hit;
+  logic [WAITING-1:0][7:0][31:0] waiting_t;
+  logic [WAITING-1:0][7:0][31:0] waiting_id;
 
-  rti_clock_gate u_buffer_gate (
-    .clk(clk),
-    .enable(copy),
-    .scan_en(scan_en),
-    .gclk(buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    for (int s = 1; s < 8; s++) begin
-      buffer_hit[s] <= kept_hit[s];
-      buffer_id[s] <= kept_id[s];
-      buffer_t[s] <= kept_t[s];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_open <= '0;
+    end else begin
+      for (int w = 0; w < WAITING; w++) begin
+        waiting_open[w] <= copy_next & (waiting_count_next != 2'(WAITING)) & (waiting_write_next == w[0]);
+      end
     end
   end
 
-  logic [2:0] next_slot;
-  logic [3:0][7:1] pick;
+  for (genvar w = 0; w < WAITING; w++) begin : g_waiting
+    logic             waiting_clk;
+    logic [7:0]       leaf_hit;
+    logic [7:0][31:0] leaf_t;
+    logic [7:0][31:0] leaf_id;
+
+    rti_clock_gate u_waiting_gate (
+      .clk(clk),
+      .enable(waiting_open[w]),
+      .scan_en(scan_en),
+      .gclk(waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk) begin
+      leaf_hit <= kept_hit;
+      leaf_t <= kept_t;
+      leaf_id <= kept_id;
+    end
+
+    assign waiting_hit[w] = leaf_hit;
+    assign waiting_t[w] = leaf_t;
+    assign waiting_id[w] = leaf_id;
+  end
+
+  // the leaf to send next: the head of the queue, or the leaf ending now
+  logic             from_queue;
+  logic [7:0]       source_hit;
+  logic [7:0][31:0] source_t;
+  logic [7:0][31:0] source_id;
+
+  assign from_queue = queue_count != '0;
+
+  always_comb begin
+    if (from_queue) begin
+      source_hit = queue_tag[tag_read] ? waiting_hit[waiting_read] : 8'd0;
+      source_t = waiting_t[waiting_read];
+      source_id = waiting_id[waiting_read];
+    end else begin
+      source_hit = kept_hit;
+      source_t = kept_t;
+      source_id = kept_id;
+    end
+  end
+
+  // result register, next state
+  logic        res_valid_next;
+  logic [2:0]  res_slot_next;
+  logic        res_hit_next;
+  logic [31:0] res_id_next;
+  logic [31:0] res_t_next;
+  logic [2:0]  next_slot;
   logic [31:0] pick_id;
   logic [31:0] pick_t;
   logic        pick_hit;
 
   assign next_slot = res_slot + 3'd1;
 
+  always_comb begin
+    res_valid_next = res_valid;
+    res_slot_next = res_slot;
+    res_hit_next = res_hit;
+    res_id_next = res_id;
+    res_t_next = res_t;
+    if (load_current) begin
+      res_valid_next = 1'b1;
+      res_slot_next = '0;
+      res_hit_next = source_hit[0];
+      res_id_next = source_hit[0] ? source_id[0] : '0;
+      res_t_next = source_hit[0] ? source_t[0] : '0;
+    end else if (res_valid && res_ready) begin
+      if (res_slot == 3'd7) begin
+        res_valid_next = 1'b0;
+        res_slot_next = '0;
+        res_hit_next = 1'b0;
+        res_id_next = '0;
+        res_t_next = '0;
+      end else begin
+        res_slot_next = next_slot;
+        res_hit_next = pick_hit;
+        res_id_next = pick_id;
+        res_t_next = pick_t;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_slot <= '0;
+      res_hit <= 1'b0;
+      res_id <= '0;
+      res_t <= '0;
+    end else begin
+      res_valid <= res_valid_next;
+      res_slot <= res_slot_next;
+      res_hit <= res_hit_next;
+      res_id <= res_id_next;
+      res_t <= res_t_next;
+    end
+  end
+
+  // Output buffer, with the t and ID of a slot without a hit cleared on the way out. Once the
+  // last slot is in the result register the buffer is free, so it takes the next leaf at every
+  // edge until that leaf is sent, and the gate enable stays a register.
+  logic             buffer_open;
+  logic             buffer_clk;
+  logic [7:1]       buffer_hit;
+  logic [7:1][31:0] buffer_id;
+  logic [7:1][31:0] buffer_t;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_open <= 1'b0;
+    end else begin
+      buffer_open <= (~res_valid_next | (res_slot_next == 3'd7)) & (copy_next | (queue_count_next != '0));
+    end
+  end
+
+  rti_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(buffer_open),
+    .scan_en(scan_en),
+    .gclk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    for (int s = 1; s < 8; s++) begin
+      buffer_hit[s] <= source_hit[s];
+      buffer_id[s] <= source_id[s];
+      buffer_t[s] <= source_t[s];
+    end
+  end
+
+  logic [3:0][7:1] pick;
+
   // the slot after res_slot as a one-hot register, in four copies for the fanout
   for (genvar c = 0; c < 4; c++) begin : g_pick
     logic [7:1] bits;
 
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n || copy) begin
+      if (!rst_n || load_current) begin
         bits <= 7'd1;
       end else if (res_valid && res_ready) begin
         bits <= {bits[6:1], 1'b0};
@@ -198,35 +406,6 @@ module rti_track (
       for (int b = 0; b < 32; b++) begin
         pick_id[b] = pick_id[b] | (pick[1 + b % 3][s] & buffer_hit[s] & buffer_id[s][b]);
         pick_t[b] = pick_t[b] | (pick[1 + (b + 1) % 3][s] & buffer_hit[s] & buffer_t[s][b]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_slot <= '0;
-      res_hit <= 1'b0;
-      res_id <= '0;
-      res_t <= '0;
-    end else if (copy) begin
-      res_valid <= 1'b1;
-      res_slot <= '0;
-      res_hit <= kept_hit[0];
-      res_id <= kept_hit[0] ? kept_id[0] : '0;
-      res_t <= kept_hit[0] ? kept_t[0] : '0;
-    end else if (res_valid && res_ready) begin
-      if (res_slot == 3'd7) begin
-        res_valid <= 1'b0;
-        res_slot <= '0;
-        res_hit <= 1'b0;
-        res_id <= '0;
-        res_t <= '0;
-      end else begin
-        res_slot <= next_slot;
-        res_hit <= pick_hit;
-        res_id <= pick_id;
-        res_t <= pick_t;
       end
     end
   end

@@ -3,7 +3,8 @@ module rti_read_issue (
   input  logic             rst_n,
 
   input  logic             start_allow,
-  output logic             leaf_waiting,
+  input  logic             start_limited,
+  input  logic [5:0]       start_limit,
   output logic             leaf_start,
 
   input  logic [1:0]       leaf_full,
@@ -62,6 +63,8 @@ module rti_read_issue (
   logic [8:1]      stage_epoch;
 
   logic            start_now;
+  logic [5:0]      start_total;
+  logic            start_stop;
   logic            issue_now;
   logic            resume;
   logic            current_last;
@@ -75,7 +78,8 @@ module rti_read_issue (
   assign start_bank = next_leaf[0];
   assign start_ready = leaf_full[start_bank] | leaf_closing[start_bank];
   assign start_end = leaf_full[start_bank] ? leaf_length[start_bank] : closing_length;
-  assign start_now = !active & !rewind_pending & !rewind_seen & start_ready & start_allow;
+  assign start_stop = start_limited & (start_total == start_limit);
+  assign start_now = !active & !rewind_pending & !rewind_seen & start_ready & start_allow & !start_stop;
   assign issue_now = active & !rewind_seen;
   assign resume = rewind_pending & queue_space;
   assign current_last = current_address == current_end;
@@ -147,6 +151,16 @@ module rti_read_issue (
     end
   end
 
+  // Starts counted here as in the sequencer. A waiting ray sets the limit, so that no younger
+  // leaf starts on the edge before the sequencer sees the last older start and drops start_allow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_total <= 6'd0;
+    end else if (start_now) begin
+      start_total <= start_total + 6'd1;
+    end
+  end
+
   // last read of each bank's newest leaf releases the bank for refill
   always_comb begin
     busy_next = busy;
@@ -196,11 +210,9 @@ module rti_read_issue (
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_start <= 1'b0;
-      leaf_waiting <= 1'b0;
     end else begin
       read_valid <= issue_now | start_now;
       read_start <= start_now;
-      leaf_waiting <= leaf_full[next_leaf_next[0]];
     end
   end
 

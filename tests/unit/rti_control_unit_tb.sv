@@ -50,8 +50,9 @@ module rti_control_unit_tb;
   logic [31:0]  ahb_hrdata;
 
   logic         fill_first;
-  logic         leaf_waiting;
   logic         leaf_start;
+  logic         start_limited;
+  logic [5:0]   start_limit;
   logic         stream_idle;
   logic         exact_idle;
   logic         leaf_done;
@@ -145,7 +146,6 @@ module rti_control_unit_tb;
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .fill_first(fill_first),
-    .leaf_waiting(leaf_waiting),
     .leaf_start(leaf_start),
     .stream_idle(stream_idle),
     .exact_idle(exact_idle),
@@ -160,6 +160,8 @@ module rti_control_unit_tb;
     .copy_tmin(copy[40:9]),
     .settings_apply(settings_apply),
     .start_allow(start_allow),
+    .start_limited(start_limited),
+    .start_limit(start_limit),
     .slot_mask(slot_mask),
     .tile_enable(tile_enable),
     .tmin(tmin)
@@ -905,7 +907,6 @@ module rti_control_unit_tb;
   logic [3:0]  count_ambig_q;
 
   assign fill_first = fill_first_q;
-  assign leaf_waiting = leaf_waiting_q;
   assign leaf_start = leaf_start_q;
   assign stream_idle = stream_idle_q;
   assign exact_idle = exact_idle_q;
@@ -985,9 +986,9 @@ module rti_control_unit_tb;
         done_total++;
       end
 
-      // start, on the registered waiting flag and start_allow
+      // start, on the registered waiting flag and start_allow, up to the limit of a waiting ray
       leaf_start_q <= 1'b0;
-      if (leaf_waiting_q && start_allow && stream_left == 0) begin
+      if (leaf_waiting_q && start_allow && stream_left == 0 && !(start_limited && 6'(start_total) == start_limit)) begin
         if (!settings_seen) begin
           fail("leaf started before the settings copy was applied");
         end

@@ -20,7 +20,6 @@ module rti_stream_unit_tb;
   logic [511:0]      fill_data;
   logic              fill_last;
   logic              fill_first;
-  logic              leaf_waiting;
   logic              leaf_start;
   logic              stream_idle;
   logic              count_valid;
@@ -94,7 +93,8 @@ module rti_stream_unit_tb;
     .clk(clk),
     .rst_n(rst_n),
     .start_allow(start_allow),
-    .leaf_waiting(leaf_waiting),
+    .start_limited(1'b0),
+    .start_limit(6'd0),
     .leaf_start(leaf_start),
     .leaf_full(leaf_full),
     .leaf_length(leaf_length),
@@ -650,7 +650,7 @@ module rti_stream_unit_tb;
     if (port_ready !== 1'b1 || fill_valid !== 1'b1) begin
       fail("no transfer offered and allowed in the cycle after a reset");
     end
-    if (head_valid !== 1'b0 || leaf_waiting !== 1'b0 || count_valid !== 1'b0) begin
+    if (head_valid !== 1'b0 || leaf_full !== 2'b00 || count_valid !== 1'b0) begin
       fail("state left over after reset");
     end
     @(posedge clk);
@@ -729,8 +729,8 @@ module rti_stream_unit_tb;
     if (stalled_transfers != 5 + 7 + 1) begin
       fail($sformatf("%0d transfers taken with both banks full, expected %0d", stalled_transfers, 5 + 7 + 1));
     end
-    if (port_ready || !leaf_waiting) begin
-      fail("fill_ready or leaf_waiting with both banks full");
+    if (port_ready || leaf_full != 2'b11) begin
+      fail("fill_ready, or a bank not full, with both banks filled");
     end
     start_allow = 1'b1;
     drain("stall", 2000);

@@ -10,7 +10,9 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-Not signed off. The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF flat over both levels in the functional mode, and as much or more in the shift mode) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks had not ended when the run was stopped after 7,565 s to land within the session; they were run on the same layout afterwards (`--only`, 9,359 s): exceptions, constrained, clocks (16 of 16), sdc, macros, routing and levels pass, and ir fails on VSS, 2.30% (16.1 mV) at the north-west corner of `u_tile0` against the top's share of 2.0%, with VDD at 1.54%. A second ECO stage (`make top-eco-fix`, `runs/top_eco.rst`) repairs setup and the four links on the extracted wires of that route (setup +5.4 ps on placement estimates of the 143 changed nets) and routes only the changed nets around the others' wires, fixed through a DEF; its route ended with one short between a new net and a fixed one, and the database read from the DEF was not fully annotated by its own SPEF, so the final layout is still the ECO of f00ba1e. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
+Not signed off. The RTL and the top's constraints were corrected after the layout described below (`runs/rtl_corrections.rst`, design review D1 to D5): the read issue stops at the mark of a waiting ray by itself, a zero numerator gives a hit with t = +0, tracking has an output queue of eight leaves so that leaf ends bunched behind a burst of candidates no longer stall the exact unit, the settings source takes the reset values on the edge at which a fabric reset drops the copy request, and `hresetn` is timed against the `hclk` pin. The tile is unchanged and passes its sign-off again from an empty build folder on the corrected tree. Every layout figure of the top below is of the RTL before the corrections; the corrected top's layout has not ended yet.
+
+The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF flat over both levels in the functional mode, and as much or more in the shift mode) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks had not ended when the run was stopped after 7,565 s to land within the session; they were run on the same layout afterwards (`--only`, 9,359 s): exceptions, constrained, clocks (16 of 16), sdc, macros, routing and levels pass, and ir fails on VSS, 2.30% (16.1 mV) at the north-west corner of `u_tile0` against the top's share of 2.0%, with VDD at 1.54%. A second ECO stage (`make top-eco-fix`, `runs/top_eco.rst`) repairs setup and the four links on the extracted wires of that route (setup +5.4 ps on placement estimates of the 143 changed nets) and routes only the changed nets around the others' wires, fixed through a DEF; its route ended with one short between a new net and a fixed one, and the database read from the DEF was not fully annotated by its own SPEF, so the final layout is still the ECO of f00ba1e. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
 RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`). The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
 
@@ -53,7 +55,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 - The top's static drop on VSS is 2.30% at the north-west corner of `u_tile0` on the final layout of f00ba1e, against the top's share of 2.0% (design review C4); the same check read 1.34% on the route of cd18170. The VSS bumps leave that corner about 30 um from the nearest one; why the drop rose (the ECO's added cells or the workload's activity) has not been read (`runs/top_signoff.rst`).
 - No single sign-off run of the top has ended: the full run of the final layout of f00ba1e was stopped to land, and the checks that it left were run on their own, so goals and record have not been judged on this layout (`runs/top_signoff.rst`).
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
-- Leaves of 8 to 12 triangles do not follow each other without a gap: with two single-port banks only leaves of equal size can, and the refill guard frees an address about 10 cycles after its read (`make leaf-gap`, design review S7).
+- Leaves of 8 to 12 triangles do not follow each other without a gap (`make leaf-gap`, design review S7).
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
 - Mutants that survive: in the tile, its input, stage-one and stage-two valid bits stuck at 1; at the top (run of cd18170), a counter carry term stuck at 0, a counter bit inverted (`u_counters.counter[0].high_up[14]`), an enable of the exact unit's correction gate stuck at 1, a tile's input valid held high under reset and the exact unit's idle flag under the inverted reset.
 - The two reset synchronizer flops of the top (`u_reset_sync.stage1_reg`, `compute_rst_n_reg`) have an asynchronous reset and no scan twin, so they are on no chain.
@@ -69,4 +71,4 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
 runs what CI runs (`.ci/run` calls it under `make -j 4`, in 2,010 s on a clean clone of commit 5aae383, beside the second ECO's route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
-`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. The top's detailed route takes about 49 minutes of routing at twelve threads on this machine, and its ECO stage (repair, then the top routed again in full) about 85 minutes more (commit f00ba1e). `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
+`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. The top's detailed route takes about 49 minutes of routing at twelve threads on this machine, and its ECO stage (repair, then the top routed again in full) about 85 minutes more (commit f00ba1e). `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`) was written for the layout of f00ba1e at commit 5aae383 and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
