@@ -476,3 +476,43 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 1 short on M2 after 64 passes (43.7 min, peak 23.6 GB)
      - 48,996 (56%)
+   * - `rtl_corrections <rtl_corrections.rst>`_ (bench runs of the five corrections)
+     - 4181921
+     - top
+     - RTL bench, each new test failing with its own mend taken back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,952 cells (sign-off count)
+   * - `top_corrected <top_corrected.rst>`_ (global route of the corrected RTL)
+     - 4181921
+     - top
+     - global route
+     - -60.0 (estimates)
+     - -1.37
+     - -3.8 ps
+     - 0
+     - -
+     - 48,202 (55%)
+   * - `top_corrected <top_corrected.rst>`_ (final layout of the corrected RTL, after the ECO stage)
+     - 4181921
+     - top
+     - ECO stage routed and finished, extracted in the flow; not signed off
+     - -25.1 (flow, SS)
+     - -0.30
+     - +0.4 ps SS, +2.3 ps FF
+     - 0
+     - 0 router violations
+     - 49,954 (57%)
+   * - `top_corrected <top_corrected.rst>`_ (part of a sign-off run of the corrected top, stopped to land)
+     - 4181921
+     - top
+     - lock, design, size, structure, equiv, crossings, placement and grid pass; rtl fails on register pairing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

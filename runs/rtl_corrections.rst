@@ -70,7 +70,9 @@ Leaf ends behind a burst. A leaf end that found the single output buffer still s
     c 8 leaves of 14: at most 5 leaves in the output, 2 with a candidate
     c 8 leaves of 16: at most 3 leaves in the output, 2 with a candidate
 
-The search is not a proof: a pattern that it did not find could need more waiting buffers, and would then cost cycles, never results. Tracking grew from 3,753 to 6,519 cells in synthesis, and the top's outline from 87,618 to 88,671 um2 at the same 52%.
+In the first version the room for a leaf end was formed from the queue counts after this edge, which take ``res_ready`` through the pop and two small adders before ``track_hold_next`` stalls the exact unit: on the placed top (clock tree stage) the path from ``res_ready`` to the exact unit's gate enables read -177.9 ps at SS against -104.6 ps for the next path. The room is now formed for both outcomes of the port at this edge and picked by it last, and the same stage read -75.1 ps on that path, with ``u_track/buffer_open_reg`` worst at -77.9 ps; these are repaired in the later stages like the rest.
+
+The search is not a proof: a pattern that it did not find could need more waiting buffers, and would then cost cycles, never results. Tracking grew from 3,753 to 6,519 cells in synthesis, and the top's outline from 87,618 to 88,745 um2 at the same 52% (``runs/top_corrected.rst``).
 
 Fabric reset of one edge. The reset dropped the copy request on the edge at which ``hresetn`` was sampled low, but the source of the copy was clocked only from the next edge, so with ``hclk`` slower than about 2.9 ns the ``clk`` side could capture the settings from before the reset after the reset values. The source's clock gate is now also open whenever ``hresetn`` is low.
 
