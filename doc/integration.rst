@@ -92,13 +92,13 @@ The block has one supply net, ``VDD``, and one ground, ``VSS``, with no power do
 ========== ======= ======== ====================================================================
 level      net     layer    pins
 ========== ======= ======== ====================================================================
-rti_top    VDD     M9       straps 1.6 um wide, one of each net every 10.8 um, 0.4 um apart
+rti_top    VDD     M9       straps 1.6 um wide, one of each net every 5.4 um, 0.4 um apart
 rti_top    VSS     M9       (same pattern as VDD)
 rti_tile   VDD     M5       straps 0.12 um wide at a pitch of 5.4 um, joined from the top's M6
 rti_tile   VSS     M5       (same pattern as VDD)
 ========== ======= ======== ====================================================================
 
-M9 is the top routing layer of the kit, so the chip can feed the block only from bumps above it. Each rail takes one bump every 50 um in x and in y. The VDD bumps stand at 25 um plus multiples of 50 um from the lower left corner of the outline in both directions, and the VSS bumps are offset from them by half a pitch (25 um) in both directions. Each bump is a 16 um pad that lands on every M9 strap of its net below it, and the strap pitch of 10.8 um puts at least one strap of each net under every pad. Fewer or smaller bumps raise the drop above the figures below.
+M9 is the top routing layer of the kit, so the chip can feed the block only from bumps above it. Each rail takes one bump every 50 um in x and in y. The VDD bumps stand at 25 um plus multiples of 50 um from the lower left corner of the outline in both directions, and the VSS bumps are offset from them by half a pitch (25 um) in both directions. Each bump is a 16 um pad that lands on every M9 strap of its net below it, and the strap pitch of 5.4 um puts at least two straps of each net under every pad. Fewer or smaller bumps raise the drop above the figures below.
 
 The specification allows a static drop of 3% on each rail. It is shared between the levels, because their drops add. The tile takes 1.0%, from its M5 pins to its cells, and the top 2.0%, from the bumps to the tile pins and to the top's own cells. Each share is judged by the ir check of sign-off at its level. The top's check is fed at the bump pads above and draws each tile's power at the tile's pins, so the 3% on each rail holds when both levels pass. The drop counts from the bumps, and the chip's own drop above them is not part of it.
 
@@ -109,7 +109,7 @@ tile, from its M5 pins           1.0%        0.16%           0.16%
 top, from the bumps              2.0%        1.54%           2.30% (open)
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the final layout of f00ba1e (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS misses the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump, and the sum of the two levels' worst figures on VSS is 2.46%, within the 3%. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the final layout of f00ba1e, whose M8 and M9 straps stood a pair every 10.8 um; the straps now stand twice as close, and that grid has not been judged by the check yet (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS misses the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump, and the sum of the two levels' worst figures on VSS is 2.46%, within the 3%. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----

@@ -230,6 +230,6 @@ After the tree each gate group (a gate or clone and its registers, or an ungated
 
 After the route, the ECO stage clocks later a register that misses setup on the extracted wires, or keeps less than 5 ps, while every path that it launches keeps room, by a BUFx2 of its own on its leaf (``flow/useful_skew.tcl``); at commit b768dc3 it moved 20 registers of the exact unit, whose launch and capture clocks part at the south H-tree's first branch, onto 13 such buffers. It then adds repeaters at most 120 um apart with a 30% margin on slew and capacitance, repairs setup to 5 ps, and repairs hold last, to 20 ps and then to 10 ps, so that no later buffer takes the hold margin. The margins cover the stage's full reroute, which routes the clock nets again as well and moved hold by up to 20 ps on unrepaired links at b768dc3. Buffers and logic cells whose outputs drive nothing are removed before the route; tie cells without a load (264 in the exact unit) stay.
 
-The tile grid has M1 rails, M2 followpins and M5 straps, with its supply pins on M5. The top adds M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um), a macro grid of M5 over the SRAMs' M4 stripes, and M8 and M9 straps of 1.6 um every 10.8 um for power alone. The tiles' M5 pins are joined from the M6 straps. The top is fed only from bumps on M9, the kit's top routing layer: each rail has a 16 um bump every 50 um in both directions, VSS offset by half a pitch from VDD, and a bump feeds each M9 strap of its net under the pad (``scripts/bump_sources.tcl`` writes them into the top's sign-off configuration). The static drop of 3% per rail is shared as 1.0% inside the tile, fed at its M5 pins, and 2.0% in the top from the bumps with every tile's power included, with each SRAM at 1.5 mW.
+The tile grid has M1 rails, M2 followpins and M5 straps, with its supply pins on M5. The top adds M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um), a macro grid of M5 over the SRAMs' M4 stripes, and M8 and M9 straps of 1.6 um, a pair every 5.4 um, for power alone. The tiles' M5 pins are joined from the M6 straps. The top is fed only from bumps on M9, the kit's top routing layer: each rail has a 16 um bump every 50 um in both directions, VSS offset by half a pitch from VDD, and a bump feeds each M9 strap of its net under the pad (``scripts/bump_sources.tcl`` writes them into the top's sign-off configuration). The static drop of 3% per rail is shared as 1.0% inside the tile, fed at its M5 pins, and 2.0% in the top from the bumps with every tile's power included, with each SRAM at 1.5 mW.
 
 Every flop is scanned in chains of at most 512 flops that never mix clocks. The tile's chains and the top's ``hclk`` chains are stitched by placement after global placement. The top's ``clk`` chains are stitched again after the tree: the flops are ordered by the gate, clone or gate-depth buffer above them, then by leaf, so that the two flops of a scan link share their clock path down to a leaf wherever they can, and the 60 chains are cut from that order. Clock gates are ICG cells behind ``rti_clock_gate``, with ``scan_en`` as test enable, and every gate enable comes from a register.

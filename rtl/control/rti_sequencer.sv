@@ -32,7 +32,8 @@ module rti_sequencer (
   logic [5:0] fill_count;
   logic [5:0] start_count;
   logic [5:0] done_count;
-  logic [5:0] ray_mark [2];
+  logic [5:0] first_mark;
+  logic [5:0] second_mark;
   logic [1:0] ray_count;
   logic       settings_valid;
   logic       enable;
@@ -59,12 +60,12 @@ module rti_sequencer (
     // A ray waits for every leaf whose first fill came before it, and no younger leaf may start.
     // Up to two rays wait, and the older one holds back the starts. The read issue stops at the
     // older ray's mark by itself, so start_allow may fall an edge after the last older start.
-    ray_mark_now = (ray_count == 2'd0) ? fill_count : ray_mark[0];
+    ray_mark_now = (ray_count == 2'd0) ? fill_count : first_mark;
     older_leaves = ray_mark_now - start_seen;
     ray_hold = ((ray_count != 2'd0) | ray_accept) & (older_leaves == 6'd0);
 
     // the ray in the setup's hold registers is always the older one
-    apply_ray = (ray_count != 2'd0) & ray_pending & ~ray_apply & (done_seen == ray_mark[0]) & drained;
+    apply_ray = (ray_count != 2'd0) & ray_pending & ~ray_apply & (done_seen == first_mark) & drained;
     apply_settings = settings_pending & ~settings_apply & drained;
 
     ray_count_next = ray_count + 2'(ray_accept) - 2'(apply_ray);
@@ -75,8 +76,8 @@ module rti_sequencer (
       fill_count <= 6'd0;
       start_count <= 6'd0;
       done_count <= 6'd0;
-      ray_mark[0] <= 6'd0;
-      ray_mark[1] <= 6'd0;
+      first_mark <= 6'd0;
+      second_mark <= 6'd0;
       ray_count <= 2'd0;
       ray_apply <= 1'b0;
       settings_apply <= 1'b0;
@@ -91,13 +92,15 @@ module rti_sequencer (
       start_count <= start_seen;
       done_count <= done_seen;
 
-      // marks in acceptance order
+      // marks in acceptance order, the older one first
       ray_count <= ray_count_next;
-      if (apply_ray) begin
-        ray_mark[0] <= ray_mark[1];
+      if (ray_accept && ray_count_next == 2'd1) begin
+        first_mark <= fill_count;
+      end else if (apply_ray) begin
+        first_mark <= second_mark;
       end
-      if (ray_accept) begin
-        ray_mark[ray_count_next - 2'd1] <= fill_count;
+      if (ray_accept && ray_count_next == 2'd2) begin
+        second_mark <= fill_count;
       end
 
       ray_apply <= apply_ray;
@@ -123,7 +126,7 @@ module rti_sequencer (
   end
 
   assign start_limited = ray_count != 2'd0;
-  assign start_limit = ray_mark[0];
+  assign start_limit = first_mark;
 
   // t-min in force
   logic tmin_clk;

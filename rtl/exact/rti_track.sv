@@ -51,7 +51,6 @@ module rti_track (
   logic                      copy_next;
   logic                      copy_data;
   logic                      data_next;
-  logic                      last_accepted;
   logic                      current_free;
   logic                      direct;
   logic                      push;
@@ -73,8 +72,25 @@ module rti_track (
   logic [7:0]                kept_hit;
   logic [7:0]                slot_load;
 
-  assign last_accepted = res_valid & res_ready & (res_slot == 3'd7);
-  assign current_free = ~res_valid | last_accepted;
+  // res_ready arrives late and fans out to the whole result register, so each use of it is
+  // formed for both of its values first (index 0: low, 1: high) and picked by it last.
+  logic [1:0]                     free_if;
+  logic [1:0]                     load_if;
+  logic [1:0]                     push_if;
+  logic [1:0]                     pop_if;
+  logic [1:0][$clog2(QUEUED):0]   queue_count_if;
+
+  assign free_if[0] = ~res_valid;
+  assign free_if[1] = ~res_valid | (res_slot == 3'd7);
+
+  for (genvar r = 0; r < 2; r++) begin : g_ready
+    assign load_if[r] = (copy | (queue_count != '0)) & free_if[r];
+    assign push_if[r] = copy & ~((queue_count == '0) & free_if[r]);
+    assign pop_if[r] = (queue_count != '0) & free_if[r];
+    assign queue_count_if[r] = queue_count + ($clog2(QUEUED) + 1)'(push_if[r]) - ($clog2(QUEUED) + 1)'(pop_if[r]);
+  end
+
+  assign current_free = res_ready ? free_if[1] : free_if[0];
   assign copy_data = |kept_hit;
   assign direct = copy & (queue_count == '0) & current_free;
   assign push = copy & ~direct;
@@ -83,13 +99,12 @@ module rti_track (
   assign pop_data = pop & queue_tag[tag_read];
   assign load_current = direct | pop;
 
-  assign queue_count_next = queue_count + ($clog2(QUEUED) + 1)'(push) - ($clog2(QUEUED) + 1)'(pop);
+  assign queue_count_next = res_ready ? queue_count_if[1] : queue_count_if[0];
   assign waiting_count_next = waiting_count + 2'(push_data) - 2'(pop_data);
   assign waiting_write_next = waiting_write ^ push_data;
 
   // A leaf end passes when the queue has room after this edge, and a waiting buffer if it has a
-  // hit. The room is found for both outcomes of the port at this edge and picked by it last,
-  // since res_ready arrives late and track_hold_next stalls the whole exact unit.
+  // hit; track_hold_next stalls the whole exact unit.
   logic                    busy_room;
   logic                    free_room;
   logic                    queued;
@@ -111,7 +126,7 @@ module rti_track (
   assign free_room = (free_queue != ($clog2(QUEUED) + 1)'(QUEUED)) &
                      (~data_next | (free_waiting != 2'(WAITING)));
 
-  assign room = current_free ? free_room : busy_room;
+  assign room = res_ready ? (free_if[1] ? free_room : busy_room) : (free_if[0] ? free_room : busy_room);
   assign copy_next = track_mark_next & room;
   assign track_hold_next = track_mark_next & ~room;
 
@@ -291,12 +306,17 @@ module rti_track (
     end
   end
 
-  // result register, next state
+  // result register, next state for each value of res_ready
   logic        res_valid_next;
   logic [2:0]  res_slot_next;
   logic        res_hit_next;
   logic [31:0] res_id_next;
   logic [31:0] res_t_next;
+  logic [1:0]        valid_if;
+  logic [1:0][2:0]   slot_if;
+  logic [1:0]        hit_if;
+  logic [1:0][31:0]  id_if;
+  logic [1:0][31:0]  t_if;
   logic [2:0]  next_slot;
   logic [31:0] pick_id;
   logic [31:0] pick_t;
@@ -305,32 +325,40 @@ module rti_track (
   assign next_slot = res_slot + 3'd1;
 
   always_comb begin
-    res_valid_next = res_valid;
-    res_slot_next = res_slot;
-    res_hit_next = res_hit;
-    res_id_next = res_id;
-    res_t_next = res_t;
-    if (load_current) begin
-      res_valid_next = 1'b1;
-      res_slot_next = '0;
-      res_hit_next = source_hit[0];
-      res_id_next = source_hit[0] ? source_id[0] : '0;
-      res_t_next = source_hit[0] ? source_t[0] : '0;
-    end else if (res_valid && res_ready) begin
-      if (res_slot == 3'd7) begin
-        res_valid_next = 1'b0;
-        res_slot_next = '0;
-        res_hit_next = 1'b0;
-        res_id_next = '0;
-        res_t_next = '0;
-      end else begin
-        res_slot_next = next_slot;
-        res_hit_next = pick_hit;
-        res_id_next = pick_id;
-        res_t_next = pick_t;
+    for (int r = 0; r < 2; r++) begin
+      valid_if[r] = res_valid;
+      slot_if[r] = res_slot;
+      hit_if[r] = res_hit;
+      id_if[r] = res_id;
+      t_if[r] = res_t;
+      if (load_if[r]) begin
+        valid_if[r] = 1'b1;
+        slot_if[r] = '0;
+        hit_if[r] = source_hit[0];
+        id_if[r] = source_hit[0] ? source_id[0] : '0;
+        t_if[r] = source_hit[0] ? source_t[0] : '0;
+      end else if (r == 1 && res_valid) begin
+        if (res_slot == 3'd7) begin
+          valid_if[r] = 1'b0;
+          slot_if[r] = '0;
+          hit_if[r] = 1'b0;
+          id_if[r] = '0;
+          t_if[r] = '0;
+        end else begin
+          slot_if[r] = next_slot;
+          hit_if[r] = pick_hit;
+          id_if[r] = pick_id;
+          t_if[r] = pick_t;
+        end
       end
     end
   end
+
+  assign res_valid_next = res_ready ? valid_if[1] : valid_if[0];
+  assign res_slot_next = res_ready ? slot_if[1] : slot_if[0];
+  assign res_hit_next = res_ready ? hit_if[1] : hit_if[0];
+  assign res_id_next = res_ready ? id_if[1] : id_if[0];
+  assign res_t_next = res_ready ? t_if[1] : t_if[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,12 +384,18 @@ module rti_track (
   logic [7:1]       buffer_hit;
   logic [7:1][31:0] buffer_id;
   logic [7:1][31:0] buffer_t;
+  logic [1:0]       buffer_open_if;
+
+  for (genvar r = 0; r < 2; r++) begin : g_open
+    assign buffer_open_if[r] = (~valid_if[r] | (slot_if[r] == 3'd7)) &
+                               ((track_mark_next & (free_if[r] ? free_room : busy_room)) | (queue_count_if[r] != '0));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_open <= 1'b0;
     end else begin
-      buffer_open <= (~res_valid_next | (res_slot_next == 3'd7)) & (copy_next | (queue_count_next != '0));
+      buffer_open <= res_ready ? buffer_open_if[1] : buffer_open_if[0];
     end
   end
 
@@ -386,11 +420,16 @@ module rti_track (
   for (genvar c = 0; c < 4; c++) begin : g_pick
     logic [7:1] bits;
 
+    logic [1:0][7:1] bits_if;
+
+    assign bits_if[0] = load_if[0] ? 7'd1 : bits;
+    assign bits_if[1] = load_if[1] ? 7'd1 : res_valid ? {bits[6:1], 1'b0} : bits;
+
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n || load_current) begin
+      if (!rst_n) begin
         bits <= 7'd1;
-      end else if (res_valid && res_ready) begin
-        bits <= {bits[6:1], 1'b0};
+      end else begin
+        bits <= res_ready ? bits_if[1] : bits_if[0];
       end
     end
 

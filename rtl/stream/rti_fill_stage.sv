@@ -53,15 +53,27 @@ module rti_fill_stage (
   // fill_ready is registered, so it falls a cycle after the head stops moving and the second
   // entry takes the word that arrives meanwhile. While the next word's bank holds a whole leaf
   // that has not started, ready is kept to one word, since that word cannot leave before the start.
-  assign transfer = fill_valid & fill_ready;
-  assign write_pointer_next = write_pointer ^ transfer;
+  // fill_valid arrives late, so the next state is formed for both of its values (index 0: low,
+  // 1: high) and picked by it last.
+  logic [1:0][1:0] full_if;
+  logic [1:0]      pointer_if;
+  logic [1:0]      ready_if;
+  logic [1:0][1:0] load_if;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_full
-    assign full_next[entry] = (entry_full[entry] & !(head_take & (read_pointer == entry)))
-                            | (transfer & (write_pointer == entry));
+  for (genvar valid = 0; valid < 2; valid++) begin : g_valid
+    for (genvar entry = 0; entry < 2; entry++) begin : g_full
+      assign full_if[valid][entry] = (entry_full[entry] & !(head_take & (read_pointer == entry)))
+                                   | ((valid != 0) & fill_ready & (write_pointer == entry));
+    end
+    assign pointer_if[valid] = write_pointer ^ ((valid != 0) & fill_ready);
+    assign ready_if[valid] = (full_if[valid] == 2'b00) | ((full_if[valid] != 2'b11) & !bank_closed[port_bank]);
+    assign load_if[valid] = {ready_if[valid] & pointer_if[valid], ready_if[valid] & !pointer_if[valid]};
   end
 
-  assign ready_next = (full_next == 2'b00) | ((full_next != 2'b11) & !bank_closed[port_bank]);
+  assign transfer = fill_valid & fill_ready;
+  assign write_pointer_next = fill_valid ? pointer_if[1] : pointer_if[0];
+  assign full_next = fill_valid ? full_if[1] : full_if[0];
+  assign ready_next = fill_valid ? ready_if[1] : ready_if[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,8 +89,7 @@ module rti_fill_stage (
       read_pointer <= read_pointer ^ head_take;
       entry_full <= full_next;
       fill_ready <= ready_next;
-      entry_load[0] <= ready_next & !write_pointer_next;
-      entry_load[1] <= ready_next & write_pointer_next;
+      entry_load <= fill_valid ? load_if[1] : load_if[0];
     end
   end
 

@@ -64,6 +64,7 @@ module rti_read_issue (
 
   logic            start_now;
   logic [5:0]      start_total;
+  logic [5:2]      start_upper;
   logic            start_stop;
   logic            issue_now;
   logic            resume;
@@ -153,11 +154,14 @@ module rti_read_issue (
 
   // Starts counted here as in the sequencer. A waiting ray sets the limit, so that no younger
   // leaf starts on the edge before the sequencer sees the last older start and drops start_allow.
+  // The leaf pointer counts the starts too, so it gives the low bits.
+  assign start_total = {start_upper, next_leaf};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_total <= 6'd0;
-    end else if (start_now) begin
-      start_total <= start_total + 6'd1;
+      start_upper <= 4'd0;
+    end else if (start_now && next_leaf == 2'd3) begin
+      start_upper <= start_upper + 4'd1;
     end
   end
 
