@@ -46,12 +46,6 @@ what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the slave always answers OKAY"
 
-# Synthesis stores the sequencer's array of two 6-bit marks (logic [5:0] ray_mark [2]) as one
-# 12-bit vector, so its flops are named ray_mark[0] to ray_mark[11] and have no partner by name.
-[[retimed]]
-registers = ["u_sequencer.ray_mark"]
-reason = "synthesis flattens the two-word array ray_mark into one vector and renames its flops"
-
 # ports that the specification leaves to the project
 [[timing.port]]
 name = "scan_*"
