@@ -217,8 +217,9 @@ $(TOP)/%: export EXTRA_GDS := $(TILE)/final.gds
 $(TOP)/%: export ECO_HOLD_MARGINS := 20 10
 $(TOP)/%: export ECO_HOLD_BUFFER_PERCENT := 40
 
-$(TOP)/1_synth.v: $(TILE)/rti_tile_SS.lib $(call stamp,flow/synth.tcl flow/platform.tcl $(TOP_RTL))
-	$(call run,synth,env RTL_FILES="$(TOP_RTL)" BLOCK_LIBS="$(TILE)/rti_tile_SS.lib" PERIOD_PS=943 $(YOSYS) flow/synth.tcl)
+# flow/synth_top.tcl runs flow/synth.tcl with the exact unit's adders mapped as written
+$(TOP)/1_synth.v: $(TILE)/rti_tile_SS.lib $(call stamp,flow/synth_top.tcl flow/synth.tcl flow/platform.tcl $(TOP_RTL))
+	$(call run,synth,env RTL_FILES="$(TOP_RTL)" BLOCK_LIBS="$(TILE)/rti_tile_SS.lib" PERIOD_PS=943 $(YOSYS) flow/synth_top.tcl)
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TILE)/rti_tile.lef $(TILE)/rti_tile_SS.lib $(call stamp,flow/platform.tcl flow/floorplan_top.tcl constraints/rti_top.sdc)
 	$(call run,floorplan,$(OPENROAD) flow/floorplan_top.tcl)

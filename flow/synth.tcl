@@ -22,8 +22,6 @@ hierarchy -check -top $design
 # Pipeline registers that are equal across lanes would be merged by a flat run, and the modules
 # give the cell report by unit.
 synth -top $design -booth -run :fine
-# The prefix adders are kept apart until they are mapped (below).
-setattr -mod -set keep_hierarchy 1 rti_exact_adder*
 setattr -mod -set gate_cost_equivalent 4 =A:blackbox
 keep_hierarchy -min_cost 2000
 synth -top $design -flatten -booth -run coarse:fine
@@ -49,17 +47,7 @@ foreach lib [gate_libs SS] {
 }
 # Mapping is timed without port constraints, so ABC adds no buffers; fanout and drive are
 # repaired after placement, where the loads are known.
-# ABC's own script rewrites a prefix adder into a ripple of majority cells, whatever the delay
-# target: the exact unit's 33-bit adder came out at 903 ps at SS against 325 ps mapped as written.
-# The adders are therefore mapped without restructuring, then flattened into their parents.
-set adder_script $out_dir/adder.abc
-set script [open $adder_script w]
-puts $script "strash; &get -n; &nf -D $period; &put"
-close $script
-abc -script $adder_script {*}$gate_args {*}$dont_use_args rti_exact_adder*
 abc -D $period {*}$gate_args {*}$dont_use_args
-setattr -mod -unset keep_hierarchy rti_exact_adder*
-flatten
 
 setundef -zero
 splitnets
