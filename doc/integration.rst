@@ -106,10 +106,10 @@ The specification allows a static drop of 3% on each rail. It is shared between 
 static drop, workload power      limit       VDD             VSS
 ================================ =========== =============== ===============
 tile, from its M5 pins           1.0%        0.16%           0.16%
-top, from the bumps              2.0%        1.54%           2.30% (open)
+top, from the bumps              2.0%        1.00%           1.26%
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the final layout of f00ba1e, whose M8 and M9 straps stood a pair every 10.8 um; the straps now stand twice as close, and that grid has not been judged by the check yet (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS misses the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump, and the sum of the two levels' worst figures on VSS is 2.46%, within the 3%. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the detailed route of f02ceb2, before its ECO stage (the check alone, on a copy of the configuration that points at that database), with the M8 and M9 straps a pair every 5.4 um; no final layout with that grid has been judged yet. On the final layout of f00ba1e, with a strap pair every 10.8 um, the check read 1.54% on VDD and 2.30% on VSS (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS missed the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----
