@@ -8,7 +8,7 @@ The top has not passed sign-off. Its figures here come from the runs named besid
 Outline and pins
 ----------------
 
-The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 159.246 um by 557.280 um (the top's LEF, ``SIZE``). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
+The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 159.192 um by 557.280 um (the top's LEF, ``SIZE``, of the layout of commit f02ceb2). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
 
 ============== ====== ==================================================================
 interface      edge   ports

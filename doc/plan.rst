@@ -182,8 +182,8 @@ tile                 about 9,500 cells, outline 35.5 um by 71 um (1:2) at 58%, a
                      pins on the spine edge, M1 to M5
 top's own logic      about 68,700 cells, 25,800 of them flops
 SRAM                 fakeram_256x128, 16.72 um by 84 um, pins on one long edge on M4
-top outline          159.25 um by 557.28 um (2:7 as laid, long side north to south) at 52%,
-                     88,745 um2
+top outline          159.19 um by 557.28 um (2:7 as laid, long side north to south) at 52%,
+                     88,714 um2
 spine                about 87 um wide between the tile columns, 45 um between the SRAM columns
 outline limits       tile die at most 2,560 um2, top die at most 89,000 um2
 cell limits          tile 20,000 and top 130,000, twice the corrected sizes

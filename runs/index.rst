@@ -516,3 +516,33 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - -
      - -
+   * - `top_port_paths <top_port_paths.rst>`_ (global route, port paths restructured, denser top grid)
+     - f02ceb2
+     - top
+     - global route
+     - -73.8 (estimates)
+     - -0.71
+     - -6.4 ps
+     - 0
+     - -
+     - -
+   * - `top_port_paths <top_port_paths.rst>`_ (ir and rtl checks on the detailed route, before the ECO stage)
+     - f02ceb2 (configuration of a1973fc)
+     - top
+     - detailed route, clean; ir passes (VDD 1.00%, VSS 1.26%), rtl passes
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - -
+   * - `top_port_paths <top_port_paths.rst>`_ (final layout after the ECO stage)
+     - f02ceb2
+     - top
+     - ECO stage routed and finished, extracted in the flow; size, structure, equiv, rtl, crossings and placement pass; not signed off
+     - -29.4 (flow, SS)
+     - -0.09
+     - +2.2 ps SS, +6.8 ps FF
+     - 0
+     - 0 router violations
+     - 49,845 (57%)
