@@ -12,7 +12,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 Not signed off. The RTL and the top's constraints were corrected after the layout described below (`runs/rtl_corrections.rst`, design review D1 to D5): the read issue stops at the mark of a waiting ray by itself, a zero numerator gives a hit with t = +0, tracking has an output queue of eight leaves so that leaf ends bunched behind a burst of candidates no longer stall the exact unit, the settings source takes the reset values on the edge at which a fabric reset drops the copy request, and `hresetn` is timed against the `hclk` pin. The tile is unchanged and passes its sign-off again from an empty build folder on the corrected tree.
 
-The corrected top was laid out twice. The first layout (commit 4181921, `runs/top_corrected.rst`) missed setup at SS by up to 25.1 ps on the `res_ready` and `fill_valid` port paths, and sign-off's rtl check failed on register pairing. Commit f02ceb2 forms every use of those two ports for both of their values and picks by the port last, gives the read issue's start count no repeated register and the sequencer plain mark registers, and puts the top's M8 and M9 straps a pair every 5.4 um; its layout (`runs/top_port_paths.rst`, 88,714 um2 at 52.05%, routed and ECO-routed clean) passes hold at every corner in the flow's extracted timing (+2.2 ps at SS, +17.0 ps at TT, +6.8 ps at FF on `clk`; `hresetn` from the `hclk` pin +39.0 and +15.2 ps at SS and FF) and misses setup at SS by up to 29.4 ps (TNS -85.1 ps) on five endpoints inside the top, none of them a port path: the closest-hit comparison into `u_track/win_reg`, and the exact unit's adder into `first_value[30..32]` (which ABC had mapped as a ripple of majority cells) and `edge_shift_early[1]`; two scan links of the broadcast unit read up to 358.7 ps against the 320 ps slew limit at SS. On its detailed route before the ECO stage, sign-off's ir check reads 1.00% on VDD and 1.26% on VSS against the top's 2.0% share (1.54% and 2.30% on the final layout of f00ba1e), and its rtl check passes; each was run alone on a copy of the configuration that points at that database. On the final layout, size (68,817 cells), structure, equiv, rtl, crossings and placement pass; the rest of sign-off has not been run on it. Since commit 6bd013d the top's synthesis maps the exact unit's adders as written (`flow/synth_top.tcl`, 843.0 to 383.1 ps into `first_value[32]` on the synthesized netlist), with the tile's synthesis unchanged; that layout has been started and has not ended. The figures of the top below that name f00ba1e, 54f13e5 or earlier are of the layout of the RTL before the corrections.
+The corrected top was laid out twice. The first layout (commit 4181921, `runs/top_corrected.rst`) missed setup at SS by up to 25.1 ps on the `res_ready` and `fill_valid` port paths, and sign-off's rtl check failed on register pairing. Commit f02ceb2 forms every use of those two ports for both of their values and picks by the port last, gives the read issue's start count no repeated register and the sequencer plain mark registers, and puts the top's M8 and M9 straps a pair every 5.4 um; its layout (`runs/top_port_paths.rst`, 88,714 um2 at 52.05%, routed and ECO-routed clean) passes hold at every corner in the flow's extracted timing (+2.2 ps at SS, +17.0 ps at TT, +6.8 ps at FF on `clk`; `hresetn` from the `hclk` pin +39.0 and +15.2 ps at SS and FF) and misses setup at SS by up to 29.4 ps (TNS -85.1 ps) on five endpoints inside the top, none of them a port path: the closest-hit comparison into `u_track/win_reg`, and the exact unit's adder into `first_value[30..32]` (which ABC had mapped as a ripple of majority cells) and `edge_shift_early[1]`; two scan links of the broadcast unit read up to 358.7 ps against the 320 ps slew limit at SS. On its detailed route before the ECO stage, sign-off's ir check reads 1.00% on VDD and 1.26% on VSS against the top's 2.0% share (1.54% and 2.30% on the final layout of f00ba1e), and its rtl check passes; each was run alone on a copy of the configuration that points at that database. On the final layout, size (68,817 cells), structure, equiv, rtl, crossings and placement pass; the rest of sign-off has not been run on it. Since commit 6bd013d the top's synthesis maps the exact unit's adders as written (`flow/synth_top.tcl`, 843.0 to 383.1 ps into `first_value[32]` on the synthesized netlist), with the tile's synthesis unchanged; that layout reads -10.1 ps of setup at global route (-73.8 ps at the same stage of f02ceb2) and has not gone further yet. The figures of the top below that name f00ba1e, 54f13e5 or earlier are of the layout of the RTL before the corrections.
 
 The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`). The top is built with the fill input stage, the designed clock structure (`runs/top_clock.rst`), its scan chains restitched within clock groups (57e091d), `scan_en` as a tree by position (cd18170) and, from commit b768dc3, the clock trunk at the minimum width with double spacing, since the kit's rules forbid twice the width on M6 and M7. Its final layout is the ECO stage of commit f00ba1e on the clean route of b768dc3 (`runs/top_eco.rst`): useful skew for the registers under 5 ps of setup, repeaters at most 120 um apart ahead of hold repair, hold repaired last to 20 ps and then to 10 ps, and the top routed again in full, clean in 50.3 minutes at twelve threads. On that layout the flow's extracted timing and `make flat-timing` pass hold at every corner (+11.5 ps at SS, +11.7 ps at TT, +2.9 ps at FF flat over both levels in the functional mode, and as much or more in the shift mode) and read setup -12.6 ps at SS on 8 endpoints of the exact unit; 4 scan links in the broadcast unit exceed the slew limit at SS by up to 19.4 ps. A full sign-off run of this layout (`signoff run signoff/rti_top.toml -j 12 --record`, `runs/top_signoff.rst`) passes lock, size, design, structure, bench, equiv, coverage, placement, gatesim, mutants, rtl, crossings, lvs, power, drc (180 of 896 windows drawn), parasitics, corners and grid, and holds slack (setup -12.6 ps at SS on 8 endpoints) and electrical (8 pins of those 4 links at SS) open under their pending rows; hold passes at every corner. Its other checks had not ended when the run was stopped after 7,565 s to land within the session; they were run on the same layout afterwards (`--only`, 9,359 s): exceptions, constrained, clocks (16 of 16), sdc, macros, routing and levels pass, and ir fails on VSS, 2.30% (16.1 mV) at the north-west corner of `u_tile0` against the top's share of 2.0%, with VDD at 1.54%. A second ECO stage (`make top-eco-fix`, `runs/top_eco.rst`) repairs setup and the four links on the extracted wires of that route (setup +5.4 ps on placement estimates of the 143 changed nets) and routes only the changed nets around the others' wires, fixed through a DEF; its route ended with one short between a new net and a fixed one, and the database read from the DEF was not fully annotated by its own SPEF, so the final layout is still the ECO of f00ba1e. `make views` writes the hand-off views of both levels from these layouts and reads each back with the tool that takes it; every view of both levels is read, and every driver with a load is annotated by the SPEF of each corner. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
