@@ -151,9 +151,9 @@ Counters
 
 TEST_COUNT grows by the number of enabled tiles holding a ray that is not void for each triangle whose verdicts are accepted at the candidate queue, and AMBIG_COUNT by the number of ambiguous verdicts among them. A triangle that is dropped and read again is counted once. Both wrap at 2^32 and return to zero on a ``clk`` reset only.
 
-A read of either counter takes a snapshot of both in the ``clk`` domain: the slave holds ``ahb_hreadyout`` low while a request crosses to ``clk`` and the snapshot crosses back. With Tclk and Thclk the periods of ``clk`` and ``hclk``, a counter read takes at most 6 + floor(4 Tclk / Thclk) wait states in steady operation (7 at the rated periods, 10 with both clocks at 2.5 ns). A read of TEST_COUNT followed by AMBIG_COUNT returns one snapshot taken for the first read when no other transfer to this slave comes between them. IDLE and BUSY transfers and transfers to other slaves do not end the pair. A counter that is incremented in the cycle of the snapshot is read with the increment.
+A read of either counter takes a snapshot of both in the ``clk`` domain: the slave holds ``ahb_hreadyout`` low while a request crosses to ``clk`` and the snapshot crosses back. With Tclk and Thclk the periods of ``clk`` and ``hclk``, a counter read takes at most 6 + floor(4 Tclk / Thclk) wait states (7 at the rated periods, 10 with both clocks at 2.5 ns), except the reads after a reset that the next paragraph names. A read of TEST_COUNT followed by AMBIG_COUNT returns one snapshot taken for the first read when no other transfer to this slave comes between them. IDLE and BUSY transfers and transfers to other slaves do not end the pair. A counter that is incremented in the cycle of the snapshot is read with the increment.
 
-While the ``clk`` domain is in reset a counter read completes at once with zero, and STATUS bit 2 is set until the next counter read that completes normally. A TEST_COUNT read that completes during a ``clk`` reset also opens a pair, so an AMBIG_COUNT read after it with no other transfer to this slave between them returns zero at once and leaves STATUS bit 2 set. After a counter read that a ``clk`` reset cut short, the next read that takes a snapshot may first wait for the ``clk`` domain to leave reset and for the handshake that the reset cut to finish. It takes at most 4 + floor(4 Tclk / Thclk) + max(2, ceil(6 Tclk / Thclk)) wait states (8 at the rated periods, 14 with both clocks at 2.5 ns). Both bounds count each synchronizer as two edges of its clock.
+While the ``clk`` domain is in reset a counter read completes at once with zero, and STATUS bit 2 is set until the next counter read that completes normally. A TEST_COUNT read that completes during a ``clk`` reset also opens a pair, so an AMBIG_COUNT read after it with no other transfer to this slave between them returns zero at once and leaves STATUS bit 2 set. After a counter read that a ``clk`` reset cut short, the next read that takes a snapshot may first wait for the ``clk`` domain to leave reset and for the handshake that the reset cut to finish. It takes at most 4 + floor(4 Tclk / Thclk) + max(2, ceil(6 Tclk / Thclk)) wait states (8 at the rated periods, 14 with both clocks at 2.5 ns). After a reset of ``hclk`` alone, one counter read that takes a snapshot may take longer than the first bound: the first such read, or, when the reset came during a counter read, any later one, the reads before it then taking fewer wait states. That read takes at most 6 + floor(4 Tclk / Thclk) + max(1, ceil(6 Tclk / Thclk)) wait states (10 at the rated periods, 16 with both clocks at 2.5 ns). The bounds count each synchronizer as two edges of its clock.
 
 Scan
 ----

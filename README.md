@@ -59,6 +59,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 - No single sign-off run of the top has ended: the full run of the final layout of f00ba1e was stopped to land, and the checks that it left were run on their own, so goals and record were not judged on that layout (`runs/top_signoff.rst`); the layouts of the corrected RTL have been judged only in parts.
 - The input port gates, meant to clock 25 ps ahead of the mean arrival, stood 4.4 ps (SS) and 13.9 ps (FF) short of that lead at commit 036d416, because balancing counts the lead from the latest group; at 391b3e7 every `fill_data` bit took a hold cell (480). Counting it from the mean of all registers (commit 1e981e8) raised every group instead and made hold worse (4,025 endpoints and 2,888 cells against 2,317 and 1,692), so it was taken back. At commit 54f13e5 they stand 10.3 ps (SS) and 18.2 ps (FF) short, the gated groups' means stand 36.6 ps apart at SS against 30 ps, and hold at FF before repair is -104.7 ps on 2,047 endpoints against about -20 ps.
 - Leaves of 8 to 12 triangles do not follow each other without a gap (`make leaf-gap`, design review S7).
+- After a reset of `hclk` alone that came during a counter read, the slave can end counter reads on the acknowledge of the handshake that the reset cut, so that one read then waits for the `clk` side to catch up (interface "Counters" bounds it). In a scratch simulation of `rti_ahb` and `rti_settings_cdc` (not in the tree) with `hclk` at 2.5 ns, that read was as late as the twelfth after the reset with `clk` at 6.2 ns, and no read returned a count older than the count at its own address phase; no check in the tree covers this.
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
 - Mutants that survive: in the tile's own run on this machine (tile inputs as at 4181921), a carry-propagate term of an edge adder stuck at 1 (`rtl/tile/rti_tile_adder.sv`, `edge_test[2].u_edge.u_upper`); at the top (RTL of f02ceb2), a counter carry term stuck at 0 (`rtl/control/rti_ray_setup_adder.sv`), a counter bit inverted (`u_counters.counter[0].high_up[14]`), an enable of the exact unit's correction gate stuck at 1 and a tile's input valid held high under reset. No better test has been written for them yet.
 - The two reset synchronizer flops of the top (`u_reset_sync.stage1_reg`, `compute_rst_n_reg`) have an asynchronous reset and no scan twin, so they are on no chain.
