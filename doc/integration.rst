@@ -3,12 +3,12 @@ Limpopo-RTI integration
 
 Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 for 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold checked at FF as well. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
 
-The top has not passed sign-off. Its figures here come from the runs named beside them on its final layout at commit f00ba1e (the ECO stage of that commit on the route of commit b768dc3), and they change with the layout. The tile's come from its sign-off run at commit 2e6d2c5.
+The top has not passed sign-off (see "Open items"), and its figures here change with its layout. The tile's come from its sign-off run at commit 2e6d2c5.
 
 Outline and pins
 ----------------
 
-The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 159.192 um by 557.280 um (the top's LEF, ``SIZE``, of the layout of commit f02ceb2). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
+The outline is a 2:7 rectangle, laid with its long side north to south, and its size is 159.408 um by 557.820 um (the top's LEF, ``SIZE``). Every signal pin lies on the edge of its interface, on M4 on the west edge and on M5 on the north and south edges.
 
 ============== ====== ==================================================================
 interface      edge   ports
@@ -37,19 +37,19 @@ In the ``shift`` mode both clocks run at 10 ns. Uncertainty is 28 ps for setup a
 
 The neighbours of the block on the shader core's clock spine run at matched latency with it. The budgets of the ray, result and fill ports therefore count from the mean arrival of ``clk`` at the block's registers, not from the pin. The spine must deliver the edge to the neighbours' registers at the time that it reaches the block's pin plus the mean insertion below, and any difference comes out of the port budgets. The specification limits the insertion from the pin to any flop, tiles included, to 595 ps, and the skew over both levels to 100 ps.
 
-The insertion of ``clk`` is measured flat over both levels, from the pin to every register clock pin, on the routed layout with extracted parasitics (``make flat-timing``, the late arrival at each of the 31,578 cell flops on ``clk``).
+The insertion of ``clk`` is measured flat over both levels, from the pin to every register clock pin, on the routed layout with extracted parasitics (``make flat-timing``, the late arrival at each of the 32,646 cell flops on ``clk``).
 
 ====== =============== =============== =============== ===============
 corner minimum (ps)    mean (ps)       maximum (ps)    skew (ps)
 ====== =============== =============== =============== ===============
-SS     420.5           468.9           513.9           93.4
-TT     322.9           360.5           398.6           75.7
-FF     267.8           299.0           333.8           66.0
+SS     416.5           465.1           512.6           96.1
+TT     322.1           357.4           395.0           72.9
+FF     268.6           296.6           330.8           62.3
 ====== =============== =============== =============== ===============
 
-The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is 137.5 ps over its 178 flops (same run).
+The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is 145.5 ps over its 178 flops (same run).
 
-The pin of ``clk`` lies on the west edge in the gap between the tile stack and the south region (y = 252.73 um, the pin's centre), near the centroid of the registers that it clocks. The pin of ``hclk`` lies on the south edge (x = 56.70 um).
+The pin of ``clk`` lies on the west edge in the gap between the tile stack and the south region (y = 257.05 um, the pin's centre), near the centroid of the registers that it clocks. The pin of ``hclk`` lies on the south edge (x = 57.13 um).
 
 Port budgets
 ------------
@@ -120,7 +120,7 @@ Every flop of both levels is a scan flop, except the two of the reset synchroniz
 chains     clock      count    flops                                              longest chain
 ========== ========== ======== ================================================== =================
 0 to 31    clk        32       tile *i* holds chains 4 *i* to 4 *i* + 3           221 flops
-32 to 91   clk        60       the top's own ``clk`` registers                    409 flops
+32 to 91   clk        60       the top's own ``clk`` registers                    427 flops
 92 to 95   hclk       4        the AHB-Lite slave and the ``hclk`` half of each   45 flops
                                crossing
 ========== ========== ======== ================================================== =================
@@ -178,7 +178,7 @@ For timing across both levels flat, read ``rti_top.v`` and ``rti_tile.v``, link 
 Open items
 ----------
 
-* The top has not passed sign-off. On its final layout at f00ba1e, setup misses by 12.6 ps at SS on 8 endpoints of the exact unit, and 4 scan links in the broadcast unit exceed the 320 ps slew limit at SS by up to 19.4 ps (the flow's extracted timing). Every figure of the top in this document comes from that layout.
+* The top has not passed sign-off. Every figure of the top in this document comes from its final layout at commit 6bd013d, from the run named beside it. On that layout setup misses by 15.4 ps at SS on four address pins of one SRAM, an estimate on the SRAM's typical view, and one scan link in the broadcast unit exceeds the 320 ps slew limit at SS by 24.3 ps (the flow's extracted timing).
 * The SRAM has no layout in the kit. The chip must place the SRAM's own layout in the empty ``fakeram_256x128`` cell of the top's GDS, and its timing rests on the typical view derated by 10%.
 * The three SPEF files of a level are the same extraction, so the block's parasitics do not change with the corner.
 * In the ``shift`` mode the test enable of every clock gate is held at 1, and OpenSTA then passes only the falling edge through the gate, so an OpenSTA run of the chip in that mode leaves the gated registers untimed unless the constant is set on the loads of the ``scan_en`` tree and the gates' test enables are left free, as ``make flat-timing`` does.

@@ -92,17 +92,6 @@ The three ``first_value`` paths run through the adder that ABC mapped as a rippl
 
 The picture in ``runs/pictures/rti_top_routed.png`` is this final layout (``flow/picture.tcl``).
 
-Next layout
------------
-
-The top's synthesis since commit 6bd013d maps the exact unit's adders as written (``flow/synth_top.tcl``); the tile keeps ``flow/synth.tcl`` unchanged, since rebuilding the tile from an identical netlist gave a different detail placement (its ``9_placed.odb`` differed from the signed-off tile's from an identical ``8_stitch.odb``) and so would need its sign-off again. The top's floorplan with that netlist is 159.408 x 557.820 um (88,921 um2 against 89,000; 14,260.0 um2 of cells against 14,145.5), and ``scripts/bump_sources.tcl`` on its grid gives the same ``[power]`` sources. That layout was started in a second build folder at commit 6bd013d's content. Its tree stage balanced the clock to 460.4 ps insertion and 47.6 ps skew at SS (group means 415.9 to 454.1 ps), found 2,140 hold endpoints at FF and added 137 hold cells, and its global route read, after its repair::
-
-    worst slack max -10.1
-    worst slack min -6.4
-    tns max -79.5
-
-against -73.8 ps at the same stage of f02ceb2. The ``first_value`` paths are no longer among the worst; the worst are the exact unit's ``sum_a`` and ``sum_b`` registers (-10.1 ps and less) and ``u_track/win_reg`` (-8.3 ps), read with ``estimate_parasitics -global_routing`` at SS. Its detailed route had not ended when this record was written.
-
 OpenSTA on the final layout's SPEF at SS (``report_check_types -max_slew``, a script outside the project) finds two scan links of the broadcast unit over the 320 ps slew limit::
 
     u_broadcast/g_row[3].clone_triangle[88]_reg/QN -> g_row[3].clone_triangle[85]_reg/SI   358.7 ps
@@ -123,3 +112,8 @@ and (``--only rtl,crossings,placement -j 3``, its own output folder)::
     figures: die_area_um2=88715 core_area_um2=87942 cell_area_um2=18221
 
 The rest of sign-off (gatesim, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals) was not run on this layout, nor ``make flat-timing`` or the other own checks of the routed top.
+
+Next layout
+-----------
+
+The top's synthesis since commit 6bd013d maps the exact unit's adders as written (``flow/synth_top.tcl``). Its layout is recorded in ``runs/top_adders.rst``.
