@@ -54,10 +54,16 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # ran after hold and took hold from +10.0 to +4.4 ps. It keeps a margin on slew and capacitance,
 # since placement estimates read long nets short, and repeaters at most 120 um apart: a BUFx8 that
 # it placed 152 um from its load read 381.8 ps of slew at SS on the rerouted wire against 320 ps
-# (runs/top_eco.rst).
+# (runs/top_eco.rst). The full reroute after this stage raised the slew of nets that it did not
+# change by up to 136 ps: scan links in the broadcast unit at 203.8 to 214.0 ps on the route before
+# the stage read up to 339.4 ps after it at f00ba1e, and one at 344.3 ps at 6bd013d. A margin of 40%
+# (192 ps at SS) repairs such nets before the reroute.
+# Setup is repaired to a margin of 25 ps: the reroute moved setup paths by 14.6 ps at f00ba1e and
+# 11.8 ps at b768dc3, and at 6bd013d it took the address pins of one SRAM from above the 5 ps margin
+# of the repair to -15.4 ps (runs/top_adders.rst).
 set_dont_touch [data_port_buffers]
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 120
-repair_timing -setup -setup_margin 5 -max_passes 100 -repair_tns 100
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 120
+repair_timing -setup -setup_margin 25 -max_passes 100 -repair_tns 100
 unset_dont_touch [data_port_buffers]
 
 # The fill port's skid registers miss hold by about 87 ps at FF because their clock comes about
@@ -89,7 +95,7 @@ unset_dont_touch $fill_nets
 
 # setup once more, keeping the hold buffers
 set_dont_touch [data_port_buffers]
-repair_timing -setup -setup_margin 5 -max_passes 100 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 25 -max_passes 100 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch [data_port_buffers]
 puts "after repair, placement estimates on the changed nets:"
 report_worst_slack -max -digits 1

@@ -546,3 +546,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 router violations
      - 49,845 (57%)
+   * - `top_adders <top_adders.rst>`_ (global route, the exact unit's adders mapped as written)
+     - 6bd013d
+     - top
+     - global route
+     - -10.1 (estimates)
+     - -0.08
+     - -6.4 ps
+     - 0
+     - -
+     - -
+   * - `top_adders <top_adders.rst>`_ (final layout after the ECO stage)
+     - 6bd013d
+     - top
+     - ECO stage routed and finished, extracted in the flow; a full sign-off run ended by a machine stop after 18 checks passed, slack and electrical open; not signed off
+     - -15.4 (flow, SS; SRAM address pins, estimate)
+     - -0.04
+     - +6.4 ps SS, +1.7 ps FF
+     - 0
+     - 0 router violations
+     - 49,888 (57%)
