@@ -3,7 +3,7 @@ Limpopo-RTI integration
 
 Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 for 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold checked at FF as well. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
 
-The top has not passed sign-off (see "Open items"), and its figures here change with its layout. The tile's come from its sign-off run at commit 2e6d2c5.
+The top has not passed sign-off (see "Open items"), and its figures here change with its layout. The tile's come from its sign-off run at commit b4bdcd6.
 
 Outline and pins
 ----------------
@@ -105,11 +105,11 @@ The specification allows a static drop of 3% on each rail. It is shared between 
 ================================ =========== =============== ===============
 static drop, workload power      limit       VDD             VSS
 ================================ =========== =============== ===============
-tile, from its M5 pins           1.0%        0.16%           0.16%
+tile, from its M5 pins           1.0%        0.16%           0.19%
 top, from the bumps              2.0%        1.00%           1.26%
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit 2e6d2c5. The top's comes from sign-off's ir check of the detailed route of f02ceb2, before its ECO stage (the check alone, on a copy of the configuration that points at that database), with the M8 and M9 straps a pair every 5.4 um; no final layout with that grid has been judged yet. On the final layout of f00ba1e, with a strap pair every 10.8 um, the check read 1.54% on VDD and 2.30% on VSS (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS missed the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit b4bdcd6. The top's comes from sign-off's ir check of the detailed route of f02ceb2, before its ECO stage (the check alone, on a copy of the configuration that points at that database), with the M8 and M9 straps a pair every 5.4 um; no final layout with that grid has been judged yet. On the final layout of f00ba1e, with a strap pair every 10.8 um, the check read 1.54% on VDD and 2.30% on VSS (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS missed the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----

@@ -100,3 +100,14 @@ Again on the kept build
     PASS  record       15 of 15 items passed, 0 s
     figures: bench_leaf_overhead_cycles=0 synth_cells=9537 die_area_um2=2519.3 core_area_um2=2405.5 cell_area_um2=1494.1 wire_length_um=44635 power_mw=4.3666 period_ns=0.943 setup_slack_ns=0.034021 hold_slack_ns=0.002962 timed_endpoints=3528 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS rti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+On a new machine, from an empty build folder
+--------------------------------------------
+
+The machine was replaced and its build folder lost, so the tile was built again from an empty folder at commit b4bdcd6, whose tile sources and flow scripts are those of 2e6d2c5 (``make top-route tile-gds tile-abstract``, six threads; detailed route 377 s). ``signoff run signoff/rti_tile.toml -j 3`` on it (727 s)::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_leaf_overhead_cycles=0 synth_cells=9537 die_area_um2=2519.3 core_area_um2=2405.5 cell_area_um2=1493.4 wire_length_um=44591 power_mw=4.3495 period_ns=0.943 setup_slack_ns=0.040792 hold_slack_ns=0.001792 timed_endpoints=3528 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its ir check reads 0.16% (1.13 mV) on VDD and 0.19% (1.30 mV) on VSS against the tile's 1.0% share; its mutant check passes with 96.7% of all mutants and 90.0% of the control mutants caught by the design's own bench.

@@ -22,7 +22,7 @@ A full sign-off run of the layout of 6bd013d (`signoff run signoff/rti_top.toml 
 
 The next layout repairs setup to 25 ps and slew with a 40% margin in the ECO stage before its full reroute (`flow/eco_repair.tcl`), since the reroute moved setup by up to about 22 ps and the slew of unchanged scan links by up to 136 ps.
 
-The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, and again at commit 2e6d2c5 on the kept build, `runs/tile_signoff.rst`).
+The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, again at commit 2e6d2c5 on the kept build, and again from an empty build folder on a new machine at b4bdcd6, `runs/tile_signoff.rst`).
 
 Earlier, before the RTL corrections, the final layout of f00ba1e (`runs/top_eco.rst`, `runs/top_signoff.rst`) passed 25 sign-off checks in a stopped full run and a run of the checks it left, with setup -12.6 ps at SS, 4 scan links over the slew limit and ir failing on VSS (2.30%) with the straps a pair every 10.8 um. The second ECO stage written for it (`make top-eco-fix`, `flow/eco_fix*.tcl`, runs as at commit 5aae383) is not in the chain of any final database.
 
@@ -32,7 +32,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15) | tile sign-off, 37fac3e; again from an empty build folder at 6f3c6b3, and at 2e6d2c5 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15); on a new machine from an empty build folder: setup +40.8 ps, hold +1.8 ps (FF), drop 0.16% on VDD and 0.19% on VSS | tile sign-off, 37fac3e; again from empty build folders at 6f3c6b3 and b4bdcd6, and at 2e6d2c5 |
 | sign-off, top | SIGNOFF PASS | not passed. Final layout of 6bd013d: 18 checks pass (lock, size, design, structure, bench, coverage, equiv, gatesim, crossings, mutants, rtl, placement, drc on 180 of 896 windows, lvs, power, parasitics, corners, grid); slack open on setup -15.4 ps at SS (5 endpoints; every hold item passes); electrical open on one scan link (344.3 ps); the rest not judged, the run ended by a machine stop (`runs/top_adders.rst`) | full top sign-off run, 6bd013d, ended early |
 | compute clock, top | 943 ps at SS | setup -15.4 ps at SS (TNS -39.4 ps) on four SRAM address pins, an estimate, open; hold +6.4 ps at SS, +9.9 ps at TT, +1.7 ps at FF (flow's extracted timing, `flow/finish.tcl`) | routed top after the ECO, 6bd013d |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e |
