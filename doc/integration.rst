@@ -3,7 +3,7 @@ Limpopo-RTI integration
 
 Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 for 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold checked at FF as well. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
 
-The top has not passed sign-off (see "Open items"), and its figures here change with its layout. The tile's come from its sign-off run at commit b4bdcd6.
+The top has not passed sign-off (see "Open items"), and its figures here change with its layout. The tile's come from its sign-off run at commit 9289ef2.
 
 Outline and pins
 ----------------
@@ -35,19 +35,19 @@ hclk     2.5 ns or longer the AHB-Lite slave and its half of each crossing, asyn
 
 In the ``shift`` mode both clocks run at 10 ns. Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in both modes.
 
-The neighbours of the block on the shader core's clock spine run at matched latency with it. The budgets of the ray, result and fill ports therefore count from the mean arrival of ``clk`` at the block's registers, not from the pin. The spine must deliver the edge to the neighbours' registers at the time that it reaches the block's pin plus the mean insertion below, and any difference comes out of the port budgets. The specification limits the insertion from the pin to any flop, tiles included, to 595 ps, and the skew over both levels to 100 ps.
+The neighbours of the block on the shader core's clock spine run at matched latency with it. The budgets of the ray, result and fill ports therefore count from the mean arrival of ``clk`` at the block's registers, not from the pin. The spine must deliver the edge to the neighbours' registers at the time that it reaches the block's pin plus the mean insertion below, and any difference comes out of the port budgets. The specification limits the insertion from the pin to any flop, tiles included, to 595 ps, and the skew over both levels to 100 ps, which the layout misses at SS by 0.4 ps (see "Open items").
 
 The insertion of ``clk`` is measured flat over both levels, from the pin to every register clock pin, on the routed layout with extracted parasitics (``make flat-timing``, the late arrival at each of the 32,646 cell flops on ``clk``).
 
 ====== =============== =============== =============== ===============
 corner minimum (ps)    mean (ps)       maximum (ps)    skew (ps)
 ====== =============== =============== =============== ===============
-SS     416.5           465.1           512.6           96.1
-TT     322.1           357.4           395.0           72.9
-FF     268.6           296.6           330.8           62.3
+SS     418.4           467.7           518.8           100.4
+TT     323.7           359.7           392.8           69.1
+FF     270.1           298.7           327.2           57.2
 ====== =============== =============== =============== ===============
 
-The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is 145.5 ps over its 178 flops (same run).
+The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is 144.7 ps over its 178 flops (same run).
 
 The pin of ``clk`` lies on the west edge in the gap between the tile stack and the south region (y = 257.05 um, the pin's centre), near the centroid of the registers that it clocks. The pin of ``hclk`` lies on the south edge (x = 57.13 um).
 
@@ -105,11 +105,11 @@ The specification allows a static drop of 3% on each rail. It is shared between 
 ================================ =========== =============== ===============
 static drop, workload power      limit       VDD             VSS
 ================================ =========== =============== ===============
-tile, from its M5 pins           1.0%        0.16%           0.19%
-top, from the bumps              2.0%        1.00%           1.26%
+tile, from its M5 pins           1.0%        0.16%           0.16%
+top, from the bumps              2.0%        0.99%           1.41%
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit b4bdcd6. The top's comes from sign-off's ir check of the detailed route of f02ceb2, before its ECO stage (the check alone, on a copy of the configuration that points at that database), with the M8 and M9 straps a pair every 5.4 um; no final layout with that grid has been judged yet. On the final layout of f00ba1e, with a strap pair every 10.8 um, the check read 1.54% on VDD and 2.30% on VSS (``signoff run --only`` with the checks that the stopped full run left, from a checkout of commit 30a9903): VSS missed the top's share at the north-west corner of ``u_tile0`` (16.1 mV at 0.70 V), which lies about 30 um from the nearest VSS bump. On the route of cd18170 before its ECO the same check read 1.09% on VDD and 1.34% on VSS. Power on the workload run was 82.8 mW in sign-off's power check of that same route; on the final layout the power check passes, and its figure is written only when a full run ends, which none has. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 9289ef2, and the top's from sign-off's ir check of its final layout at that commit, with the M8 and M9 straps a pair every 5.4 um: 6.96 mV on VDD at ``u_tile5`` and 9.87 mV on VSS at ``u_tile0``, at 0.70 V. On the final layout of f00ba1e, with a strap pair every 10.8 um, VSS read 2.30% at the north-west corner of ``u_tile0``, about 30 um from the nearest VSS bump. Power on the workload run is 118.9 mW at TT in the same run's power check, with each tile counted at the 4.37 mW of its own run. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----
@@ -178,7 +178,7 @@ For timing across both levels flat, read ``rti_top.v`` and ``rti_tile.v``, link 
 Open items
 ----------
 
-* The top has not passed sign-off. Every figure of the top in this document comes from its final layout at commit 6bd013d, from the run named beside it. On that layout setup misses by 15.4 ps at SS on four address pins of one SRAM, an estimate on the SRAM's typical view, and one scan link in the broadcast unit exceeds the 320 ps slew limit at SS by 24.3 ps (the flow's extracted timing).
+* The top has not passed sign-off. Every figure of the top in this document comes from its final layout at commit 9289ef2 and that layout's full sign-off run. In that run every setup and hold check passes at every corner, with paths through the SRAMs resting on its typical view, and two scan links in the row stage that feeds the tiles' ray inputs exceed the 320 ps slew limit at SS, by up to 5.5 ps. Timed flat over both levels, the clock skew at SS is 100.4 ps against 100 ps.
 * The SRAM has no layout in the kit. The chip must place the SRAM's own layout in the empty ``fakeram_256x128`` cell of the top's GDS, and its timing rests on the typical view derated by 10%.
 * The three SPEF files of a level are the same extraction, so the block's parasitics do not change with the corner.
 * In the ``shift`` mode the test enable of every clock gate is held at 1, and OpenSTA then passes only the falling edge through the gate, so an OpenSTA run of the chip in that mode leaves the gated registers untimed unless the constant is set on the loads of the ``scan_en`` tree and the gates' test enables are left free, as ``make flat-timing`` does.

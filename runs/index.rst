@@ -566,3 +566,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 router violations
      - 49,888 (57%)
+   * - `top_margins <top_margins.rst>`_ (global route, on a new machine from an empty build folder)
+     - 9289ef2
+     - top
+     - global route
+     - -10.1 (estimates)
+     - -0.08
+     - -6.4 ps
+     - 0
+     - -
+     - -
+   * - `top_margins <top_margins.rst>`_ (final layout, the ECO stage with a 25 ps setup margin and a 40% slew margin)
+     - 9289ef2
+     - top
+     - ECO stage routed and finished; the first full sign-off run to end: 27 checks pass, every slack item passes, electrical open on 4 slew pins (325.5 ps against 320 ps); not signed off
+     - +6.9 (sign-off, SS; SRAM paths estimates)
+     - 0
+     - +11.0 ps SS, +2.9 ps FF
+     - 0
+     - 0 router violations
+     - 49,935 (57%)

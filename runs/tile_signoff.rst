@@ -111,3 +111,14 @@ The machine was replaced and its build folder lost, so the tile was built again 
     SIGNOFF PASS rti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Its ir check reads 0.16% (1.13 mV) on VDD and 0.19% (1.30 mV) on VSS against the tile's 1.0% share; its mutant check passes with 96.7% of all mutants and 90.0% of the control mutants caught by the design's own bench.
+
+Again on a new machine, from an empty build folder
+--------------------------------------------------
+
+The machine was replaced again and its build folder lost. The tile was built from an empty folder at commit 9289ef2, whose tile sources and flow scripts are those of 2e6d2c5 (``make -j3 views``, six threads), and ``signoff run signoff/rti_tile.toml -j 3`` on it passed with the figures of 37fac3e and 6f3c6b3, not those of the run above::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_leaf_overhead_cycles=0 synth_cells=9537 die_area_um2=2519.3 core_area_um2=2405.5 cell_area_um2=1494.1 wire_length_um=44635 power_mw=4.3666 period_ns=0.943 setup_slack_ns=0.034021 hold_slack_ns=0.002962 timed_endpoints=3528 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its ir check reads 0.162% (1.13 mV) on VDD and on VSS. This is the tile of the top's layout in ``runs/top_margins.rst``.
