@@ -109,7 +109,7 @@ tile, from its M5 pins           1.0%        0.16%           0.16%
 top, from the bumps              2.0%        0.99%           1.41%
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit 9289ef2, and the top's from sign-off's ir check of its final layout at that commit, with the M8 and M9 straps a pair every 5.4 um: 6.96 mV on VDD at ``u_tile5`` and 9.87 mV on VSS at ``u_tile0``, at 0.70 V. On the final layout of f00ba1e, with a strap pair every 10.8 um, VSS read 2.30% at the north-west corner of ``u_tile0``, about 30 um from the nearest VSS bump. Power on the workload run is 118.9 mW at TT in the same run's power check, with each tile counted at the 4.37 mW of its own run. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 9289ef2, and the top's from sign-off's ir check of its final layout at that commit, with the M8 and M9 straps a pair every 5.4 um: 6.96 mV on VDD at ``u_tile5`` and 9.87 mV on VSS at ``u_tile0``, at 0.70 V. Power on the workload run is 118.9 mW at TT in the same run's power check, with each tile counted at the 4.37 mW of its own run. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----
