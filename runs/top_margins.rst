@@ -59,7 +59,7 @@ Setup and hold pass at every corner; the reroute took 12.0 ps of the 18.9 ps of 
     g_row[1].row_ray_in_q[57]_reg/SI      320.0  320.4   -0.4 (VIOLATED)
     g_row[1].row_ray_in_q[58]_reg/QN      320.0  320.4   -0.4 (VIOLATED)
 
-In the final netlist ``g_row[1].row_ray_in_q[3]_reg``, an SDFHx1, drives ``row_ray_in[79]`` with no buffer: the ray inputs of two tiles, one in each column, and the scan input of ``g_row[0].row_ray_in_q[29]_reg``, placed beside it. Other bits of the same bus have buffers from the repair. The same kind of pin read 325.4 ps (``g_row[0].row_ray_in_q[0]_reg/SI``) after the global route's repair, on other bits; what these nets read before the full reroute was not read.
+In the final netlist ``g_row[1].row_ray_in_q[3]_reg``, an SDFHx1, drives ``row_ray_in[79]`` with no buffer: the ray inputs of two tiles, one in each column, and the scan input of ``g_row[0].row_ray_in_q[29]_reg``, placed beside it. Other bits of the same bus have buffers from the repair. The same kind of pin read 325.4 ps (``g_row[0].row_ray_in_q[0]_reg/SI``) after the global route's repair, on other bits. On the extracted detailed route before the ECO stage (``12_route.odb`` extracted with the flow's rules in a scratch session, OpenSTA at SS) the two driver pins read 66.5 and 61.6 ps, far under the repair's 192 ps target, so the repair left them alone. In the final route the net's branch to ``u_tile1`` runs about 40 um west on M2, the lowest routing layer, between x = 36.1 and 72.1 um, where its branch to ``u_tile5`` takes M6.
 
 The picture in ``runs/pictures/rti_top_routed.png`` is this final layout (``flow/picture.tcl``).
 

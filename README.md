@@ -59,7 +59,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 ## Open
 
-- On the final layout of 9289ef2 four pins exceed the 320 ps slew limit at SS, on two scan links of the row stage that feeds the tiles' ray inputs: `g_row[1].row_ray_in_q[3]_reg/QN` to `g_row[0].row_ray_in_q[29]_reg/SI` at 325.5 ps and `g_row[1].row_ray_in_q[58]_reg/QN` to `g_row[1].row_ray_in_q[57]_reg/SI` at 320.4 ps. The first net, `row_ray_in[79]`, is driven by an SDFHx1 with no buffer to the ray inputs of two tiles, one in each column, and to the scan input beside it; other bits of the bus have the repair's buffers. The ECO stage's full reroute raises the slew of nets that it does not change, and its 40% margin did not cover these; what they read before the reroute was not read. Neither a repair on the routed database that routes only the changed nets nor repeaters on the row nets before the route has been run for them.
+- On the final layout of 9289ef2 four pins exceed the 320 ps slew limit at SS, on two scan links of the row stage that feeds the tiles' ray inputs: `g_row[1].row_ray_in_q[3]_reg/QN` to `g_row[0].row_ray_in_q[29]_reg/SI` at 325.5 ps and `g_row[1].row_ray_in_q[58]_reg/QN` to `g_row[1].row_ray_in_q[57]_reg/SI` at 320.4 ps. The first net, `row_ray_in[79]`, is driven by an SDFHx1 with no buffer to the ray inputs of two tiles, one in each column, and to the scan input beside it; other bits of the bus have the repair's buffers. On the detailed route before the ECO stage these driver pins read 66.5 and 61.6 ps, so the repair's 40% margin left them alone; the stage's full reroute took the branch of `row_ray_in[79]` to `u_tile1` about 40 um along M2, the lowest routing layer. Neither a repair on the routed database that routes only the changed nets nor repeaters on the row nets before the route has been run for them.
 - The flat skew over both levels is 100.4 ps at SS against the specification's 100 ps (`make flat-timing`), from `u_ray_setup/tmax_q[20]_reg` at 418.4 ps to `u_cand_queue/entry_word[6805]_reg` at 518.8 ps. The same tree read 96.1 ps on the final layout of 6bd013d, so the full reroute of the clock nets moved it; which wires moved was not read. Sign-off's clocks check passes (port skew 42.9 ps at SS against 47.15 ps).
 - The ECO stage routes the top again in full, the clock nets included, and that moves setup, hold and slew on unrepaired nets (hold by up to 20.3 ps at b768dc3). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), and the second ECO stage, which routes only the changed nets around fixed wires (`make top-eco-fix`), ended with one short and a database that its own SPEF did not fully annotate (`runs/top_eco.rst`). The stage therefore covers the moves with margins. On 9289ef2 the margins covered setup (+18.9 ps on estimates, +6.9 ps after the reroute) but not the four slew pins above.
 - The gated groups' means stand 38.2 ps apart at SS against 30 ps, and hold at FF before repair is -117.5 ps on 2,140 endpoints against about -20 ps, at 6bd013d and 9289ef2. The input port gates, meant to clock 25 ps ahead of the mean arrival, stand short of that lead because balancing counts it from the latest group; counting it from the mean of all registers (commit 1e981e8) made hold worse and was taken back (`runs/top_clock.rst`).
