@@ -78,7 +78,13 @@ Sign-off
     figures: bench_leaf_overhead_cycles=0 synth_cells=70007 die_area_um2=88921 core_area_um2=88148 cell_area_um2=18310 wire_length_um=1.1661e+06 power_mw=118.94 period_ns=0.943 setup_slack_ns=0.006903 hold_slack_ns=0.002943 timed_endpoints=1.1144e+05 exceptions=10 excepted_endpoints=460 max_delays_ns=28.136
     SIGNOFF FAIL rti_top (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every setup and hold item of the slack check passes in both modes at every corner: setup +6.9 ps at SS (``u_exact/track_slot[0]_reg`` to ``u_track/win_reg``), hold +11.0 ps at SS, +16.0 ps at TT and +2.9 ps at FF. The check fails only on the pending row of the setup miss of 6bd013d, which this layout no longer has; the row is removed (``signoff/pending``). The electrical check stays open on the four slew pins of the section above, under their pending row. This is the first full sign-off run of the top to end. ``record`` wrote the figures to ``runs/signoff.csv``. The port skew at SS is 42.9 ps against 47.15 ps on the 1,472 port registers of ``clk``.
+Every setup and hold item of the slack check passes in both modes at every corner: setup +6.9 ps at SS (``u_exact/track_slot[0]_reg`` to ``u_track/win_reg``), hold +11.0 ps at SS, +16.0 ps at TT and +2.9 ps at FF. The check fails only on the pending row of the setup miss of 6bd013d, which this layout no longer has; the row is removed (``signoff/pending``). Run again on the same layout with the row removed (``signoff run signoff/rti_top.toml -j 10 --only slack,electrical --out`` a folder of its own, at commit 0ac11dd)::
+
+    OPEN  electrical   11 of 13 items passed, 1603 s
+    PASS  slack        42 of 42 items passed, 1604 s
+    figures: period_ns=0.943 setup_slack_ns=0.006903 hold_slack_ns=0.002943
+
+ The electrical check stays open on the four slew pins of the section above, under their pending row. This is the first full sign-off run of the top to end. ``record`` wrote the figures to ``runs/signoff.csv``. The port skew at SS is 42.9 ps against 47.15 ps on the 1,472 port registers of ``clk``.
 
 Own checks
 ----------

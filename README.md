@@ -17,7 +17,7 @@ The RTL and the top's constraints were corrected after the first full layouts (`
 - 4181921 (`runs/top_corrected.rst`): setup -25.1 ps at SS on the `res_ready` and `fill_valid` port paths; sign-off's rtl check failed on register pairing.
 - f02ceb2 (`runs/top_port_paths.rst`): both ports' uses formed for both values and picked by the port last, the M8 and M9 straps a pair every 5.4 um. Hold met at every corner; setup -29.4 ps at SS on the closest-hit comparison and on the exact unit's adder, which ABC had mapped as a ripple of majority cells.
 - 6bd013d (`runs/top_adders.rst`): the top's synthesis maps the exact unit's adders as written (`flow/synth_top.tcl`, 843.0 to 383.1 ps into `first_value[32]` on the synthesized netlist); the tile's synthesis is unchanged. Outline 159.408 by 557.820 um (88,921 um2). In the flow's extracted timing of the final layout hold passes at every corner (`clk` +6.4 ps at SS, +9.9 ps at TT, +1.7 ps at FF; `hresetn` from the `hclk` pin +47.2 and +18.7 ps at SS and FF), the adder and closest-hit paths meet, and setup misses at SS by up to 15.4 ps (TNS -39.4 ps) on four address pins of the SRAM `u_tri_buffer/g_bank[0].g_part[3]`, which were above the ECO repair's 5 ps margin before its full reroute. One scan link of the broadcast unit reads 344.3 ps against the 320 ps slew limit at SS. Its full sign-off run was ended by a stop of the machine after 18 checks.
-- 9289ef2 (`runs/top_margins.rst`), on a new machine from an empty build folder: the ECO stage repairs setup to 25 ps and slew with a 40% margin before its full reroute (`flow/eco_repair.tcl`, 5 ps and 30% before); the stages before it repeat those of 6bd013d figure for figure. The reroute took 12.0 ps of the repair's +18.9 ps. A full sign-off run (`signoff run signoff/rti_top.toml -j 10 --record`, 6,183 s) passed 27 checks, among them every slack item (setup +6.9 ps at SS on `u_exact/track_slot[0]_reg` to `u_track/win_reg`; hold +11.0 ps at SS, +16.0 ps at TT, +2.9 ps at FF), clocks, ir, power (118.9 mW), drc (180 of 896 windows), lvs and routing. Slack failed only on the pending row of the setup miss of 6bd013d, which this layout no longer has, and the row is removed; electrical is open on four slew pins at SS. Its figures are in `runs/signoff.csv`.
+- 9289ef2 (`runs/top_margins.rst`), on a new machine from an empty build folder: the ECO stage repairs setup to 25 ps and slew with a 40% margin before its full reroute (`flow/eco_repair.tcl`, 5 ps and 30% before); the stages before it repeat those of 6bd013d figure for figure. The reroute took 12.0 ps of the repair's +18.9 ps. A full sign-off run (`signoff run signoff/rti_top.toml -j 10 --record`, 6,183 s) passed 27 checks, among them every slack item (setup +6.9 ps at SS on `u_exact/track_slot[0]_reg` to `u_track/win_reg`; hold +11.0 ps at SS, +16.0 ps at TT, +2.9 ps at FF), clocks, ir, power (118.9 mW), drc (180 of 896 windows), lvs and routing. Slack failed only on the pending row of the setup miss of 6bd013d, which this layout no longer has; with the row removed, `signoff --only slack,electrical` on the same layout passes slack (42 of 42) and leaves electrical open on four slew pins at SS. Its figures are in `runs/signoff.csv`.
 
 The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, again at commit 2e6d2c5 on the kept build, and again from empty build folders on new machines at b4bdcd6 and 9289ef2, `runs/tile_signoff.rst`).
 
@@ -30,7 +30,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15), again from an empty build folder on a new machine at 9289ef2 (the tile of the top's final layout); at b4bdcd6, on another machine, setup +40.8 ps and hold +1.8 ps | tile sign-off, 37fac3e; again from empty build folders at 6f3c6b3, b4bdcd6 and 9289ef2, and at 2e6d2c5 |
-| sign-off, top | SIGNOFF PASS | not passed. Final layout of 9289ef2, one full run: 27 checks pass (lock, size, structure, design, bench, equiv, coverage, placement, crossings, gatesim, rtl, mutants, drc on 180 of 896 windows, lvs, parasitics, corners, grid, exceptions, constrained, clocks, sdc, power, macros, ir, routing, levels, goals); every slack item passes, and slack failed only on the pending row of the setup miss of 6bd013d, now removed; electrical open on 4 slew pins at SS (325.5 ps against 320 ps) (`runs/top_margins.rst`) | full top sign-off run, 9289ef2 |
+| sign-off, top | SIGNOFF PASS | not passed. Final layout of 9289ef2, one full run: 27 checks pass (lock, size, structure, design, bench, equiv, coverage, placement, crossings, gatesim, rtl, mutants, drc on 180 of 896 windows, lvs, parasitics, corners, grid, exceptions, constrained, clocks, sdc, power, macros, ir, routing, levels, goals); every slack item passes, and slack failed only on the pending row of the setup miss of 6bd013d, now removed (slack 42 of 42 in `--only slack,electrical` after); electrical open on 4 slew pins at SS (325.5 ps against 320 ps) (`runs/top_margins.rst`) | full top sign-off run, 9289ef2 |
 | compute clock, top | 943 ps at SS | setup +6.9 ps at SS; hold +11.0 ps at SS, +16.0 ps at TT, +2.9 ps at FF, in both modes (sign-off's slack check; paths through the SRAMs are estimates) | final layout, sign-off run, 9289ef2 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e and 9289ef2 |
 | insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 518.8 ps at SS flat over both levels, mean 467.7 ps (`make flat-timing`); 460.4 ps at SS after the tree with placement parasitics | routed top after the ECO, and placed top, 9289ef2 |
@@ -79,6 +79,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,888 s on a clean clone of a commit with the tree of dcd0cc5, beside the top's tree and global-route stages): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,252 s on a clean clone of 0ac11dd with an empty HOME, beside a sign-off run of the top): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
 `make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. From an empty build folder the top takes about four hours from synthesis to its views on this machine, after the tile's 24 minutes (commit 4181921): its detailed-route stage 3,286 s at twelve threads, and its ECO stage (repair, then the top routed again in full) 1,447 and 3,463 s more; at f02ceb2, with other runs beside it, those stages took 4,799, 1,570 and 4,964 s. At 9289ef2, on a later machine, `make -j3 views` built both levels from an empty build folder in 2 h 43 min: the top's detailed route 2,371 s and its ECO stage 761 and 2,688 s. The top's synthesis is `flow/synth_top.tcl`, which runs `flow/synth.tcl` with the exact unit's adders mapped as written. `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`) was written for the layout of f00ba1e at commit 5aae383 and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
