@@ -46,7 +46,7 @@ PYTHON_EXE ?= python3
 .PHONY: tile-check-bad tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-stitch tile-place tile-timing \
 	tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-check ci-flow \
 	top-synth top-floorplan top-pins top-macros top-pdn top-scan top-global top-stitch top-place top-timing \
-	top-cts top-grt top-route top-eco top-eco-fix top-eco-slew top-final top-gds top-abstract top-check flow-clean
+	top-cts top-grt top-route top-eco top-eco-fix top-eco-slew top-eco-skew top-final top-gds top-abstract top-check flow-clean
 
 # tile
 tile-synth: $(TILE)/1_synth.v
@@ -169,6 +169,7 @@ top-route: $(TOP)/12_route.odb
 top-eco: $(TOP)/13_eco.odb
 top-eco-fix: $(TOP)/14_eco_fix.odb
 top-eco-slew: $(TOP)/14_eco_slew.odb
+top-eco-skew: $(TOP)/15_eco_skew.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-abstract: $(TOP)/rti_top.lef $(TOP)/rti_top_SS.lib $(TOP)/rti_top_TT.lib $(TOP)/rti_top_FF.lib
@@ -294,11 +295,27 @@ $(TOP)/14_eco_slew_repair.odb: $(TOP)/13_eco.odb $(call stamp,flow/platform.tcl 
 	$(call run,eco_slew,$(OPENROAD) flow/eco_slew.tcl)
 
 $(TOP)/14_eco_slew.odb: private THREADS = 12
-$(TOP)/14_eco_slew.odb: $(TOP)/14_eco_slew_repair.odb $(call stamp,flow/platform.tcl flow/eco_route_lib.tcl flow/eco_slew_route.tcl flow/route_tries.sh)
-	$(call run,eco_slew_route,env THREADS=$(THREADS) sh flow/route_tries.sh eco_slew 8 flow/eco_slew_route.tcl)
+$(TOP)/14_eco_slew.odb: $(TOP)/14_eco_slew_repair.odb $(call stamp,flow/platform.tcl flow/eco_route_lib.tcl flow/eco_open_route.tcl flow/route_tries.sh)
+	$(call run,eco_slew_route,env THREADS=$(THREADS) ECO_NAME=eco_slew ECO_FROM=14_eco_slew_repair.odb ECO_TO=14_eco_slew.odb \
+	  sh flow/route_tries.sh eco_slew 8 flow/eco_open_route.tcl)
 
-$(TOP)/final.odb: $(TOP)/14_eco_slew.odb $(call stamp,flow/platform.tcl flow/finish.tcl)
-	$(call run,finish,env ROUTED=14_eco_slew.odb $(OPENROAD) flow/finish.tcl)
+# Skew ECO on the slew ECO's route: one clock buffer behind each clock gate whose flops reach the
+# clk edge at SS more than the target before the top's latest flop, on the extracted wires, and only
+# the gate's net and the new net routed, every other wire kept (runs/top_skew_eco.rst). The
+# specification bounds the skew over both levels at 100 ps; the target leaves 5 ps for the new wires.
+$(TOP)/%: export ECO_SKEW_TARGET := 95
+$(TOP)/%: export ECO_SKEW_BUFFER := BUFx4_ASAP7_75t_L
+$(TOP)/15_eco_skew_repair.odb: $(TOP)/14_eco_slew.odb $(call stamp,flow/platform.tcl flow/input_stage.tcl flow/eco_lib.tcl flow/eco_fix_extract.tcl flow/eco_skew.tcl)
+	$(call run,eco_skew_extract,env ROUTED=14_eco_slew.odb SPEF=eco_skew_routed.spef $(OPENROAD) flow/eco_fix_extract.tcl)
+	$(call run,eco_skew,$(OPENROAD) flow/eco_skew.tcl)
+
+$(TOP)/15_eco_skew.odb: private THREADS = 12
+$(TOP)/15_eco_skew.odb: $(TOP)/15_eco_skew_repair.odb $(call stamp,flow/platform.tcl flow/eco_route_lib.tcl flow/eco_open_route.tcl flow/route_tries.sh)
+	$(call run,eco_skew_route,env THREADS=$(THREADS) ECO_NAME=eco_skew ECO_FROM=15_eco_skew_repair.odb ECO_TO=15_eco_skew.odb \
+	  sh flow/route_tries.sh eco_skew 8 flow/eco_open_route.tcl)
+
+$(TOP)/final.odb: $(TOP)/15_eco_skew.odb $(call stamp,flow/platform.tcl flow/finish.tcl)
+	$(call run,finish,env ROUTED=15_eco_skew.odb $(OPENROAD) flow/finish.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds $(call stamp,flow/gds.py)
 	$(call run,gds,$(PYTHON_EXE) flow/gds.py rti_top $(TOP)/final.def $@)

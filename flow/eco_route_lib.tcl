@@ -1,5 +1,5 @@
 # Steps shared by the routes of the ECOs that keep every other net's wires (flow/eco_fix_def.tcl,
-# flow/eco_slew_route.tcl).
+# flow/eco_open_route.tcl).
 
 # Pins where an earlier try of the route stopped with DRT-1231 (no access point), one "instance pin"
 # a line (flow/route_tries.sh): their nets lose their wires and are routed with the changed ones.

@@ -11,7 +11,7 @@ set near_um 10.0
 # at SS on the extracted wires of that route is over ECO_SLEW_TARGET gets a buffer beside its
 # driver, which takes over the loads that lie more than 10 um from the driver; the nearer loads stay
 # on the driver. Only the new buffers are placed (every other cell is locked), and only the nets
-# whose pins change lose their wires; flow/eco_slew_route.tcl routes them around every other wire,
+# whose pins change lose their wires; flow/eco_open_route.tcl routes them around every other wire,
 # which stays as routed. The reroute of the timing ECO left the scan links of the row stage, which
 # also drive the ray inputs of two tiles each, over 320 ps at SS (runs/top_margins.rst).
 read_db $out_dir/13_eco.odb
