@@ -3,7 +3,7 @@ Limpopo-RTI integration
 
 Limpopo-RTI is handed to chip integration as the hardened block ``rti_top``. It contains eight placed copies of the hardened tile ``rti_tile``, eight ``fakeram_256x128`` SRAMs in the spine between the two tile columns, and the rest of the logic in the south region. It is built in ASAP7 for 943 ps on ``clk`` at SS (0.63 V, 100 C), with hold checked at FF as well. What is seen at the ports and registers is specified in the interface document, and the arithmetic, pipeline, floorplan and clocking in the plan.
 
-Both levels have passed sign-off. Every figure of the top here comes from its final layout at commit 9c43169 and that layout's full sign-off run, and the tile's from its sign-off run at commit 9289ef2.
+The design is not signed off in the specification's terms: one of the project's own checks fails, the leaf-gap run (see "Open items"). Both levels pass sign-off (SIGNOFF PASS), and the other own checks pass, flat timing over both levels among them. Every figure of the top here comes from its final layout at commit d82f6a8 and that layout's full sign-off run, and the tile's from its sign-off run at commit 9289ef2.
 
 Outline and pins
 ----------------
@@ -35,16 +35,16 @@ hclk     2.5 ns or longer the AHB-Lite slave and its half of each crossing, asyn
 
 In the ``shift`` mode both clocks run at 10 ns. Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in both modes.
 
-The neighbours of the block on the shader core's clock spine run at matched latency with it. The budgets of the ray, result and fill ports therefore count from the mean arrival of ``clk`` at the block's registers, not from the pin. The spine must deliver the edge to the neighbours' registers at the time that it reaches the block's pin plus the mean insertion below, and any difference comes out of the port budgets. The specification limits the insertion from the pin to any flop, tiles included, to 595 ps, and the skew over both levels to 100 ps, which the layout misses at SS by 0.4 ps (see "Open items").
+The neighbours of the block on the shader core's clock spine run at matched latency with it. The budgets of the ray, result and fill ports therefore count from the mean arrival of ``clk`` at the block's registers, not from the pin. The spine must deliver the edge to the neighbours' registers at the time that it reaches the block's pin plus the mean insertion below, and any difference comes out of the port budgets. The specification limits the insertion from the pin to any flop, tiles included, to 595 ps, and the skew over both levels to 100 ps.
 
 The insertion of ``clk`` is measured flat over both levels, from the pin to every register clock pin, on the routed layout with extracted parasitics (``make flat-timing``, the late arrival at each of the 32,646 cell flops on ``clk``).
 
 ====== =============== =============== =============== ===============
 corner minimum (ps)    mean (ps)       maximum (ps)    skew (ps)
 ====== =============== =============== =============== ===============
-SS     418.4           467.7           518.8           100.4
-TT     323.7           359.7           392.8           69.1
-FF     270.1           298.7           327.2           57.2
+SS     426.7           467.8           518.8           92.0
+TT     328.6           359.8           392.8           64.2
+FF     272.6           298.7           327.2           54.6
 ====== =============== =============== =============== ===============
 
 The AHB-Lite ports are timed against the ``hclk`` pin, so the fabric needs no matched latency. The mean insertion of ``hclk`` at SS is 144.7 ps over its 178 flops (same run).
@@ -109,7 +109,7 @@ tile, from its M5 pins           1.0%        0.16%           0.16%
 top, from the bumps              2.0%        0.99%           1.41%
 ================================ =========== =============== ===============
 
-The tile's drop comes from its sign-off run at commit 9289ef2, and the top's from sign-off's ir check of its final layout at commit 9c43169, with the M8 and M9 straps a pair every 5.4 um: 6.96 mV on VDD at ``u_tile5`` and 9.87 mV on VSS at ``u_tile0``, at 0.70 V. Power on the workload run is 118.9 mW at TT in the same run's power check, with each tile counted at the 4.37 mW of its own run. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
+The tile's drop comes from its sign-off run at commit 9289ef2, and the top's from sign-off's ir check of its final layout at commit d82f6a8, with the M8 and M9 straps a pair every 5.4 um: 6.96 mV on VDD at ``u_tile5`` and 9.87 mV on VSS at ``u_tile0``, at 0.70 V. Power on the workload run is 118.9 mW at TT in the same run's power check, with each tile counted at the 4.37 mW of its own run. Each active SRAM is counted at 1.5 mW, as the specification assumes, so the power and drop figures of the top are estimates.
 
 Scan
 ----
@@ -178,7 +178,7 @@ For timing across both levels flat, read ``rti_top.v`` and ``rti_tile.v``, link 
 Open items
 ----------
 
-* Timed flat over both levels on the final layout, the clock skew at SS is 100.4 ps against the specification's 100 ps (the project's own flat timing check); sign-off's clocks check, which bounds the skew of the port registers, passes with 42.9 ps against 47.15 ps.
+* Leaves of 8 to 12 triangles do not always follow each other without a gap, which the specification asks for: in the project's leaf-gap run 22 of 38 such leaves start late, by up to 12 cycles. With two single-port banks, a leaf shorter than the one before waits while the older leaf still reads the other bank, and the refill guard frees an address only when its read is accepted at the queue. The interface document gives what a host may count on (leaves of at least 13 triangles). A third bank or a release at issue would change the architecture.
 * The SRAM has no layout in the kit. The chip must place the SRAM's own layout in the empty ``fakeram_256x128`` cell of the top's GDS, and its timing rests on the typical view derated by 10%.
 * The three SPEF files of a level are the same extraction, so the block's parasitics do not change with the corner.
 * In the ``shift`` mode the test enable of every clock gate is held at 1, and OpenSTA then passes only the falling edge through the gate, so an OpenSTA run of the chip in that mode leaves the gated registers untimed unless the constant is set on the loads of the ``scan_en`` tree and the gates' test enables are left free, as ``make flat-timing`` does.

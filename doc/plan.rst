@@ -228,7 +228,7 @@ Clock, power and test
 
 After the tree each gate group (a gate or clone and its registers, or an ungated leaf) is measured at SS and at FF and brought up to the latest group by buffers ahead of its clock pins (a BUFx2 before a gate, a BUFx4 before a leaf's own registers). A group gets the smallest count that either corner asks for, since a branch of buffers and a branch of wire scale differently between the corners. The gates whose registers mostly take input ports are held 25 ps (at SS) ahead of the others, because an input's hold is timed from the mean arrival with no minimum delay. A tile counts with the insertion delay of its timing view. The tile's own tree, from its pin through its clock gates to any flop, is about 180 ps at SS. Over both levels, measured flat, insertion is at most 595 ps (540 ps at placement), skew at most 60 ps, and the gate groups' means lie within 30 ps. Registers on port paths lie within 30 ps of the mean arrival, which the input port gates' lead of 25 ps nearly fills; sign-off's port skew check bounds them at 47 ps (5% of the period).
 
-After the route, the ECO stage clocks later a register that misses setup on the extracted wires, or keeps less than 5 ps, while every path that it launches keeps room, by a BUFx2 of its own on its leaf (``flow/useful_skew.tcl``); at commit b768dc3 it moved 20 registers of the exact unit, whose launch and capture clocks part at the south H-tree's first branch, onto 13 such buffers. It then adds repeaters at most 120 um apart with margins of 40% on slew and 30% on capacitance, repairs setup to 25 ps, and repairs hold last, to 20 ps and then to 10 ps, so that no later buffer takes the hold margin. The margins cover the stage's full reroute, which routes the clock nets again as well: it moved hold by up to 20 ps on unrepaired links at b768dc3, setup by up to about 22 ps and the slew of unchanged scan links by up to 136 ps. Buffers and logic cells whose outputs drive nothing are removed before the route; tie cells without a load (264 in the exact unit) stay. A slew ECO follows on the new route: each net with a pin over 288 ps at SS on its extracted wires, 90% of the 320 ps limit, gets a BUFx4f beside its driver for the loads more than 10 um away, and only the changed nets are routed again, around the wires of every other net (``flow/eco_slew.tcl``); on the route of 9289ef2 it took four nets, two of them over the limit by up to 5.5 ps.
+After the route, the ECO stage clocks later a register that misses setup on the extracted wires, or keeps less than 5 ps, while every path that it launches keeps room, by a BUFx2 of its own on its leaf (``flow/useful_skew.tcl``); at commit b768dc3 it moved 20 registers of the exact unit, whose launch and capture clocks part at the south H-tree's first branch, onto 13 such buffers. It then adds repeaters at most 120 um apart with margins of 40% on slew and 30% on capacitance, repairs setup to 25 ps, and repairs hold last, to 20 ps and then to 10 ps, so that no later buffer takes the hold margin. The margins cover the stage's full reroute, which routes the clock nets again as well: it moved hold by up to 20 ps on unrepaired links at b768dc3, setup by up to about 22 ps and the slew of unchanged scan links by up to 136 ps. Buffers and logic cells whose outputs drive nothing are removed before the route; tie cells without a load (264 in the exact unit) stay. A slew ECO follows on the new route: each net with a pin over 288 ps at SS on its extracted wires, 90% of the 320 ps limit, gets a BUFx4f beside its driver for the loads more than 10 um away, and only the changed nets are routed again, around the wires of every other net (``flow/eco_slew.tcl``); on the route of 9289ef2 it took four nets, two of them over the limit by up to 5.5 ps. A skew ECO comes last: the top's flops are timed at SS on the extracted wires of that route, and each clock gate with a flop more than 95 ps ahead of the latest top flop gets a BUFx4 behind it, beside the gate, and only the gate's net and the new one are routed (``flow/eco_skew.tcl``); on the route of 9289ef2 it took the ray setup's third input gate clone, whose tree of BUFx12 cells reached its 57 registers at 418.4 to 426.4 ps at SS, up to 8.3 ps ahead of the next earliest group and 100.4 ps ahead of the latest flop.
 
 The tile grid has M1 rails, M2 followpins and M5 straps, with its supply pins on M5. The top adds M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every 10.8 um), a macro grid of M5 over the SRAMs' M4 stripes, and M8 and M9 straps of 1.6 um, a pair every 5.4 um, for power alone. The tiles' M5 pins are joined from the M6 straps. The top is fed only from bumps on M9, the kit's top routing layer: each rail has a 16 um bump every 50 um in both directions, VSS offset by half a pitch from VDD, and a bump feeds each M9 strap of its net under the pad (``scripts/bump_sources.tcl`` writes them into the top's sign-off configuration). The static drop of 3% per rail is shared as 1.0% inside the tile, fed at its M5 pins, and 2.0% in the top from the bumps with every tile's power included, with each SRAM at 1.5 mW.
 

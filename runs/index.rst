@@ -586,10 +586,20 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 router violations
      - 49,935 (57%)
-   * - `top_slew_eco <top_slew_eco.rst>`_ (final layout, the slew ECO on the route of 9289ef2)
+   * - `top_slew_eco <top_slew_eco.rst>`_ (the slew ECO on the route of 9289ef2)
      - 9c43169
      - top
-     - slew ECO routed and finished; full sign-off run: SIGNOFF PASS, 29 checks
+     - slew ECO routed and finished; full sign-off run: SIGNOFF PASS, 29 checks; flat skew over both levels 100.4 ps at SS against 100 ps (own check fails)
+     - +6.9 (sign-off, SS; SRAM paths estimates)
+     - 0
+     - +11.0 ps SS, +2.9 ps FF
+     - 0
+     - 0 router violations
+     - 49,935 (57%)
+   * - `top_skew_eco <top_skew_eco.rst>`_ (final layout, the skew ECO on the route of 9c43169)
+     - d82f6a8
+     - top
+     - skew ECO routed and finished; full sign-off run: SIGNOFF PASS, 29 checks; flat skew over both levels 92.0 ps at SS
      - +6.9 (sign-off, SS; SRAM paths estimates)
      - 0
      - +11.0 ps SS, +2.9 ps FF

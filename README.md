@@ -4,21 +4,24 @@ Limpopo-RTI is the ray-triangle intersection unit of the GPU's ray-tracing core.
 
 <img src="runs/pictures/rti_top_routed.png" alt="routed top: eight tiles in two columns, the SRAM spine between them, the top's logic in the south" height="500">
 
-The routed top after the ECO stages, its signed-off final layout (commit 9c43169, `runs/top_slew_eco.rst`): the tiles in two columns of four, the two SRAM banks in the spine between them, and the top's own logic, most of its wiring, in the south region. The routed tile is pictured in `runs/pictures/rti_tile_routed.png` and the placed top in `runs/pictures/rti_top_placed.png`.
+The routed top after the ECO stages, its final layout (commit d82f6a8, `runs/top_skew_eco.rst`): the tiles in two columns of four, the two SRAM banks in the spine between them, and the top's own logic, most of its wiring, in the south region. The routed tile is pictured in `runs/pictures/rti_tile_routed.png` and the placed top in `runs/pictures/rti_top_placed.png`.
 
 The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking and the sizes from synthesis) with `doc/interface.rst` (ports, registers and the order of requests). The review findings and the runs that cover them are in `doc/design_review.rst`, and every run that decided something is recorded in `runs/`.
 
 ## Status
 
-Both levels pass sign-off. The tile passes its own (SIGNOFF PASS), and the top's final layout, commit 9c43169 (`runs/top_slew_eco.rst`), passes a full sign-off run: SIGNOFF PASS, 29 checks, with setup +6.9 ps at SS and hold +2.9 ps at FF (paths through the SRAMs, and the power and drop, are estimates on the SRAM's typical-only view), slew at most 283.1 ps at SS against 320 ps, and ir 0.99% on VDD and 1.41% on VSS. That layout is the one of 9289ef2 (`runs/top_margins.rst`) with a slew ECO on its route: four buffers on the nets that its full reroute had taken over or near the slew limit, and only those nets routed again. Two of the project's own checks stay open: timed flat over both levels, the clock skew at SS is 100.4 ps against the specification's 100 ps (sign-off's clocks check passes), and the leaf-gap run is a listed miss (below). The design inputs of this commit are those of that layout, but for the retry script of the ECO routes, which became one shared script with the same steps at 75e635e; run again on the same repaired database and pin file, it wrote the same routed database byte for byte.
+The design is not signed off in the specification's terms: one of the project's own checks fails, the leaf-gap run (`make leaf-gap`), a listed miss that needs an architecture change (design review S7). The rest passes on the final layout, commit d82f6a8 (`runs/top_skew_eco.rst`): the tile's sign-off and the top's full sign-off run each give SIGNOFF PASS, and every other own check passes, flat timing over both levels among them (clock skew 92.0 ps at SS against the specification's 100 ps).
 
-The RTL and the top's constraints were corrected after the first full layouts (`runs/rtl_corrections.rst`, design review D1 to D5): the read issue stops at the mark of a waiting ray by itself, a zero numerator gives a hit with t = +0, tracking has an output queue of eight leaves so that leaf ends bunched behind a burst of candidates no longer stall the exact unit, the settings source takes the reset values on the edge at which a fabric reset drops the copy request, and `hresetn` is timed against the `hclk` pin. The corrected top has been laid out four times, each time routed clean and ECO-routed clean, and the last layout took a second, smaller ECO:
+The top's final layout is the one of 9289ef2 (`runs/top_margins.rst`) with two ECO stages on its route, each routing only the nets that it changes: the slew ECO (`make top-eco-slew`, 9c43169, `runs/top_slew_eco.rst`) buffers four nets that the full reroute had taken over or near the slew limit, and the skew ECO (`make top-eco-skew`, d82f6a8) puts one clock buffer behind the clock gate of 57 input registers of the ray setup, which the tree reached up to 8.3 ps ahead of every other group and 100.4 ps ahead of the latest flop. The top's full sign-off run on it gave SIGNOFF PASS with 29 checks: setup +6.9 ps at SS, hold +11.0 ps at SS, +16.8 ps at TT and +2.9 ps at FF (paths through the SRAMs, and the power and drop, are estimates on the SRAM's typical-only view), slew at most 283.1 ps at SS against 320 ps, the port skew of `clk` 36.0 ps at SS against 47.15 ps, and ir 0.99% on VDD and 1.41% on VSS.
+
+The RTL and the top's constraints were corrected after the first full layouts (`runs/rtl_corrections.rst`, design review D1 to D5): the read issue stops at the mark of a waiting ray by itself, a zero numerator gives a hit with t = +0, tracking has an output queue of eight leaves so that leaf ends bunched behind a burst of candidates no longer stall the exact unit, the settings source takes the reset values on the edge at which a fabric reset drops the copy request, and `hresetn` is timed against the `hclk` pin. The corrected top has been laid out four times, each time routed clean and ECO-routed clean, and the last layout took two smaller ECO stages:
 
 - 4181921 (`runs/top_corrected.rst`): setup -25.1 ps at SS on the `res_ready` and `fill_valid` port paths; sign-off's rtl check failed on register pairing.
 - f02ceb2 (`runs/top_port_paths.rst`): both ports' uses formed for both values and picked by the port last, the M8 and M9 straps a pair every 5.4 um. Hold met at every corner; setup -29.4 ps at SS on the closest-hit comparison and on the exact unit's adder, which ABC had mapped as a ripple of majority cells.
 - 6bd013d (`runs/top_adders.rst`): the top's synthesis maps the exact unit's adders as written (`flow/synth_top.tcl`, 843.0 to 383.1 ps into `first_value[32]` on the synthesized netlist); the tile's synthesis is unchanged. Outline 159.408 by 557.820 um (88,921 um2). In the flow's extracted timing of the final layout hold passes at every corner (`clk` +6.4 ps at SS, +9.9 ps at TT, +1.7 ps at FF; `hresetn` from the `hclk` pin +47.2 and +18.7 ps at SS and FF), the adder and closest-hit paths meet, and setup misses at SS by up to 15.4 ps (TNS -39.4 ps) on four address pins of the SRAM `u_tri_buffer/g_bank[0].g_part[3]`, which were above the ECO repair's 5 ps margin before its full reroute. One scan link of the broadcast unit reads 344.3 ps against the 320 ps slew limit at SS. Its full sign-off run was ended by a stop of the machine after 18 checks.
 - 9289ef2 (`runs/top_margins.rst`), on a new machine from an empty build folder: the ECO stage repairs setup to 25 ps and slew with a 40% margin before its full reroute (`flow/eco_repair.tcl`, 5 ps and 30% before); the stages before it repeat those of 6bd013d figure for figure. The reroute took 12.0 ps of the repair's +18.9 ps. A full sign-off run (`signoff run signoff/rti_top.toml -j 10 --record`, 6,183 s) passed 27 checks, among them every slack item (setup +6.9 ps at SS on `u_exact/track_slot[0]_reg` to `u_track/win_reg`; hold +11.0 ps at SS, +16.0 ps at TT, +2.9 ps at FF), clocks, ir, power (118.9 mW), drc (180 of 896 windows), lvs and routing. Slack failed only on the pending row of the setup miss of 6bd013d, which this layout no longer has; with the row removed, `signoff --only slack,electrical` on the same layout passes slack (42 of 42) and leaves electrical open on four slew pins at SS, up to 325.5 ps on two scan links of the row stage whose nets also feed the ray inputs of two tiles.
-- 9c43169 (`runs/top_slew_eco.rst`), the final layout, on the kept build of 9289ef2: a slew ECO stage after the timing ECO (`make top-eco-slew`) puts a buffer beside the driver of each net with a pin over 288 ps at SS on the extracted route (four nets) and routes only those nets, every other net keeping its wires; the detailed router needs the kept nets' guides removed and the nets of the pins where it stops with DRT-1231 routed with the changed ones (`flow/route_tries.sh`), and ended clean in its fourth try. The flow's extracted timing equals that of 9289ef2 in every group at every corner. Its full sign-off run (`signoff run signoff/rti_top.toml -j 10 --record`, 7,539 s) gave SIGNOFF PASS: 29 checks, among them slack 42 of 42 (setup +6.9 ps at SS on `u_exact/track_slot[0]_reg` to `u_track/win_reg`; hold +11.0 ps at SS, +16.5 ps at TT, +2.9 ps at FF), electrical 13 of 13 (worst slew 283.1 ps at SS), clocks, ir, power (118.9 mW), drc (180 of 896 windows), lvs and routing. Its figures are in `runs/signoff.csv`.
+- 9c43169 (`runs/top_slew_eco.rst`), on the kept build of 9289ef2: a slew ECO stage after the timing ECO (`make top-eco-slew`) puts a buffer beside the driver of each net with a pin over 288 ps at SS on the extracted route (four nets) and routes only those nets, every other net keeping its wires; the detailed router needs the kept nets' guides removed and the nets of the pins where it stops with DRT-1231 routed with the changed ones (`flow/route_tries.sh`), and ended clean in its fourth try. The flow's extracted timing equals that of 9289ef2 in every group at every corner. Its full sign-off run (`signoff run signoff/rti_top.toml -j 10 --record`, 7,539 s) gave SIGNOFF PASS: 29 checks, among them slack 42 of 42 (setup +6.9 ps at SS on `u_exact/track_slot[0]_reg` to `u_track/win_reg`; hold +11.0 ps at SS, +16.5 ps at TT, +2.9 ps at FF), electrical 13 of 13 (worst slew 283.1 ps at SS), clocks, ir, power (118.9 mW), drc (180 of 896 windows), lvs and routing. Timed flat over both levels (`make flat-timing`), its clock skew was 100.4 ps at SS, from `u_ray_setup/tmax_q[20]_reg` at 418.4 ps to `u_cand_queue/entry_word[6805]_reg` at 518.8 ps, so the own checks failed there.
+- d82f6a8 (`runs/top_skew_eco.rst`), the final layout, on the kept build of 9c43169: a skew ECO stage after the slew ECO (`make top-eco-skew`) times the top's flops at SS on the extracted route and puts a BUFx4 behind each clock gate with a flop more than 95 ps ahead of the latest (one gate, `u_ray_setup/u_input_gate.u_icg_clone3`), and routes only its two nets, clean in one try. Timed flat over both levels, skew is 64.2 ps at TT and 54.6 ps at FF besides the 92.0 ps at SS, and setup +6.4 ps at SS. Its full sign-off run (`signoff run signoff/rti_top.toml -j 10 --record`, 6,262 s) gave the figures in "Status"; against 9c43169 only hold at TT (+16.5 to +16.8 ps) and the port skew of `clk` at SS (42.9 to 36.0 ps, now at `u_ray_setup/dir_q[44]_reg`) moved. Its figures are in `runs/signoff.csv`.
 
 The tile passes a full sign-off run under the corrected limits (SIGNOFF PASS, commit 37fac3e, again from an empty build folder at 6f3c6b3, again at commit 2e6d2c5 on the kept build, and again from empty build folders on new machines at b4bdcd6 and 9289ef2, `runs/tile_signoff.rst`).
 
@@ -26,16 +29,16 @@ Earlier, before the RTL corrections, the final layout of f00ba1e (`runs/top_eco.
 
 `make views` writes the hand-off views of both levels and reads each back with the tool that takes it. Every open item is listed in `signoff/pending`. Figures of the top rest on the SRAM's typical-only view derated by 10%, so every top figure that passes through an SRAM is an estimate.
 
-RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`) and the corrections above. The leaf-gap run stays a listed miss, since it needs an architecture change (design review S7).
+RTL changes after the first full pass end at commit 9628f3f (the two-entry fill input stage, `rtl/stream/rti_fill_stage.sv`) and the corrections above.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15), again from an empty build folder on a new machine at 9289ef2 (the tile of the top's final layout); at b4bdcd6, on another machine, setup +40.8 ps and hold +1.8 ps | tile sign-off, 37fac3e; again from empty build folders at 6f3c6b3, b4bdcd6 and 9289ef2, and at 2e6d2c5 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, size, design, structure, bench, equiv, coverage, gatesim, rtl, mutants, lvs, drc on 180 of 896 windows, parasitics, electrical, corners, slack, crossings, exceptions, constrained, clocks, sdc, power, placement, grid, macros, ir, routing, levels, goals) (`runs/top_slew_eco.rst`) | full top sign-off run, final layout of 9c43169 |
-| compute clock, top | 943 ps at SS | setup +6.9 ps at SS; hold +11.0 ps at SS, +16.5 ps at TT, +2.9 ps at FF, in both modes (sign-off's slack check; paths through the SRAMs are estimates) | final layout, sign-off run, 9c43169 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, size, design, structure, bench, equiv, coverage, gatesim, rtl, mutants, lvs, drc on 180 of 896 windows, parasitics, electrical, corners, slack, crossings, exceptions, constrained, clocks, sdc, power, placement, grid, macros, ir, routing, levels, goals) (`runs/top_skew_eco.rst`) | full top sign-off run, final layout of d82f6a8 |
+| compute clock, top | 943 ps at SS | setup +6.9 ps at SS; hold +11.0 ps at SS, +16.8 ps at TT, +2.9 ps at FF, in both modes (sign-off's slack check; paths through the SRAMs are estimates) | final layout, sign-off run, d82f6a8 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e and 9289ef2 |
-| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 518.8 ps at SS flat over both levels, mean 467.7 ps (`make flat-timing`); 460.4 ps at SS after the tree with placement parasitics | final layout of 9c43169, and placed top of 9289ef2 |
-| skew, both levels | at most 100 ps; at most 60 ps at placement | 47.6 ps at SS, 43.2 ps at FF (placed top); routed, flat over both levels: 100.4 ps at SS, open, 69.1 ps at TT, 57.2 ps at FF (`make flat-timing`); sign-off's port skew 42.9 ps at SS against 47.15 ps | placed top of 9289ef2, final layout of 9c43169 |
+| insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 518.8 ps at SS flat over both levels, mean 467.8 ps (`make flat-timing`); 460.4 ps at SS after the tree with placement parasitics | final layout of d82f6a8, and placed top of 9289ef2 |
+| skew, both levels | at most 100 ps; at most 60 ps at placement | 47.6 ps at SS, 43.2 ps at FF (placed top); routed, flat over both levels: 92.0 ps at SS, 64.2 ps at TT, 54.6 ps at FF (`make flat-timing`; 100.4 ps at SS before the skew ECO); sign-off's port skew 36.0 ps at SS against 47.15 ps | placed top of 9289ef2, final layout of d82f6a8 |
 | gated groups' means | within 30 ps | 38.2 ps at SS (415.9 to 454.1 ps) and 29.6 ps at FF, open (31.6 and 30.3 ps at f02ceb2) | placed top, 6bd013d and 9289ef2 (the same tree) |
 | hold at FF before repair | about -20 ps | -117.5 ps worst on 2,140 endpoints (`settings[37]_reg`, an `hclk` register behind `hresetn` timed from the pin), open; the input port gates stand short of their lead (`runs/top_clock.rst`) | placed top, 6bd013d and 9289ef2 |
 | hold cells after the tree | fewer than about 2,000 | 137 | placed top, 6bd013d and 9289ef2 |
@@ -43,25 +46,24 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | leaf overhead (`bench_leaf_overhead_cycles`) | at most 13 cycles | 0 | tile sign-off, 37fac3e |
 | leaf gap, leaves of 8 to 12 triangles | no gap | 22 of 38 late, up to 12 cycles (`make leaf-gap`), open | 9628f3f |
 | die area, tile | at most 2,560 um2 | 2,519.3 um2 | tile sign-off, 37fac3e |
-| die area, top | at most 89,000 um2 | 88,921 um2 (159.408 by 557.820 um, the top's LEF; sign-off's goals check) | final layout, 9c43169 |
+| die area, top | at most 89,000 um2 | 88,921 um2 (159.408 by 557.820 um, the top's LEF; sign-off's goals check) | final layout, d82f6a8 |
 | tile cells | at most 20,000 | 9,537 | tile sign-off, 37fac3e |
-| top's own cells | at most 130,000 | 69,363, buffers and ties aside (sign-off's size check) | sign-off run, 9c43169 |
+| top's own cells | at most 130,000 | 69,363, buffers and ties aside (sign-off's size check) | sign-off run, d82f6a8 |
 | utilization, tile | 58% at the floorplan | 57.9% (routed 62.9%, reported only) | tile sign-off, 37fac3e |
 | utilization, top | 52% at the floorplan | 52.05% (routed 56.65%; `scripts/check_floorplan.tcl`, the script of `make top-check`) | top floorplan of 9289ef2, final layout of 9c43169 |
 | static drop, tile | 1.0% | 0.16% | tile sign-off, 37fac3e and 9289ef2 |
-| static drop, top, fed at bumps on a 50 um grid | 2.0% | 0.99% on VDD (6.96 mV at `u_tile5`), 1.41% on VSS (9.87 mV at `u_tile0`), the M8 and M9 straps a pair every 5.4 um (sign-off's ir check). Before: 2.30% on VSS on the final layout of f00ba1e, straps a pair every 10.8 um | final layout, sign-off run, 9c43169 (the same figures at 9289ef2); f00ba1e |
+| static drop, top, fed at bumps on a 50 um grid | 2.0% | 0.99% on VDD (6.96 mV at `u_tile5`), 1.41% on VSS (9.87 mV at `u_tile0`), the M8 and M9 straps a pair every 5.4 um (sign-off's ir check). Before: 2.30% on VSS on the final layout of f00ba1e, straps a pair every 10.8 um | final layout, sign-off run, d82f6a8 (the same figures at 9289ef2 and 9c43169); f00ba1e |
 | stage balance, tile | within 236 ps | 696.4, 710.7 and 840.6 ps, largest difference 144.3 ps (`make stage-balance`) | routed tile, build of 6f3c6b3 |
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
-| mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, f02ceb2; the same four survivors in the runs of 6bd013d, 9289ef2 and 9c43169 |
+| mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, f02ceb2; the same four survivors in the runs of 6bd013d, 9289ef2, 9c43169 and d82f6a8 |
 | coverage, lines and branches | 90% each | 100% and 100% | tile sign-off, 37fac3e |
-| row clones of the broadcast | each reaches at most 2 tiles | 916 clones in 4 rows, each reaching the 2 tiles of its row, farthest tile pin 130.0 um (row 0); all tile `tri_in` and `tri_valid` pins reached (`make clone-report`) | final layout, 9289ef2 and 9c43169 |
-| scan shift and reset, top | every chain shifts; outputs known after reset | 96 chains shift through both levels, longest 427 flops, in 683 cycles; outputs known after reset (`make scan-shift reset-xcheck`) | final layout, 9289ef2 and 9c43169 |
-| flat timing | every register clocked; slack met | 32,824 registers of the top flat over both levels, 30,012 behind 525 clock gates; setup +4.6 ps at SS; hold +10.4 ps at SS, +11.8 ps at TT, +2.9 ps at FF in both modes, +27.6 ps across the tile boundary at FF; fails on skew (row above) (`make flat-timing`) | final layout, 9c43169 |
+| row clones of the broadcast | each reaches at most 2 tiles | 916 clones in 4 rows, each reaching the 2 tiles of its row, farthest tile pin 130.0 um (row 0); all tile `tri_in` and `tri_valid` pins reached (`make clone-report`) | final layout, 9289ef2, 9c43169 and d82f6a8 |
+| scan shift and reset, top | every chain shifts; outputs known after reset | 96 chains shift through both levels, longest 427 flops, in 683 cycles; outputs known after reset (`make scan-shift reset-xcheck`) | final layout, 9289ef2, 9c43169 and d82f6a8 |
+| flat timing | every register clocked; slack met | 32,824 registers of the top flat over both levels, 30,012 behind 525 clock gates; setup +6.4 ps at SS; hold +10.4 ps at SS, +11.8 ps at TT, +2.9 ps at FF in both modes, +27.6 ps across the tile boundary at FF; skew in the row above (`make flat-timing`) | final layout, d82f6a8 |
 
 ## Open
 
-- The flat skew over both levels is 100.4 ps at SS against the specification's 100 ps (`make flat-timing` on the final layout of 9c43169, whose clock nets are those of 9289ef2), from `u_ray_setup/tmax_q[20]_reg` at 418.4 ps to `u_cand_queue/entry_word[6805]_reg` at 518.8 ps. The same tree read 96.1 ps on the final layout of 6bd013d, so the full reroute of the clock nets moved it; which wires moved was not read. Sign-off's clocks check passes (port skew 42.9 ps at SS against 47.15 ps).
-- The timing ECO routes the top again in full, the clock nets included, and that moves setup, hold and slew on unrepaired nets (hold by up to 20.3 ps at b768dc3, slew by up to 260 ps at 9289ef2). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), so that stage covers the moves with margins, and the slew ECO after it (`make top-eco-slew`) mends what its reroute took over 288 ps, routing only the changed nets. The detailed router of that stage stops with DRT-1231 on a pin of a kept net that it takes up beside a violation anywhere on the die, so `flow/route_tries.sh` routes that net again with the changed ones and starts over: at 9c43169 the route ended clean in its fourth try, and from the same repaired database with no pin file in its third, after stopping on the same two pins. A layout whose router stops on more kept nets needs more tries, up to eight, or ends without a route. The second timing ECO on the routed database (`make top-eco-fix`), which fixes the kept wires through a DEF, ended with one short and a database that its own SPEF did not fully annotate (`runs/top_eco.rst`).
+- The timing ECO routes the top again in full, the clock nets included, and that moves setup, hold and slew on unrepaired nets (hold by up to 20.3 ps at b768dc3, slew by up to 260 ps at 9289ef2). Keeping the clock nets' wires failed in the detailed router (483,982 violations after its first pass), so that stage covers the moves with margins, the slew ECO after it (`make top-eco-slew`) mends what its reroute took over 288 ps, and the skew ECO (`make top-eco-skew`) the clock gates that its tree left more than 95 ps ahead of the latest flop at SS, both routing only the changed nets. The detailed router of that stage stops with DRT-1231 on a pin of a kept net that it takes up beside a violation anywhere on the die, so `flow/route_tries.sh` routes that net again with the changed ones and starts over: at 9c43169 the slew ECO's route ended clean in its fourth try, and from the same repaired database with no pin file in its third, after stopping on the same two pins; the skew ECO's route of d82f6a8 ended clean in its first. A layout whose router stops on more kept nets needs more tries, up to eight, or ends without a route. The second timing ECO on the routed database (`make top-eco-fix`), which fixes the kept wires through a DEF, ended with one short and a database that its own SPEF did not fully annotate (`runs/top_eco.rst`).
 - The gated groups' means stand 38.2 ps apart at SS against 30 ps, and hold at FF before repair is -117.5 ps on 2,140 endpoints against about -20 ps, at 6bd013d and 9289ef2. The input port gates, meant to clock 25 ps ahead of the mean arrival, stand short of that lead because balancing counts it from the latest group; counting it from the mean of all registers (commit 1e981e8) made hold worse and was taken back (`runs/top_clock.rst`).
 - Leaves of 8 to 12 triangles do not follow each other without a gap (`make leaf-gap`, design review S7).
 - After a reset of `hclk` alone that came during a counter read, the slave can end counter reads on the acknowledge of the handshake that the reset cut, so that one read then waits for the `clk` side to catch up (interface "Counters" bounds it). In a scratch simulation of `rti_ahb` and `rti_settings_cdc` (not in the tree) with `hclk` at 2.5 ns, that read was as late as the twelfth after the reset with `clk` at 6.2 ns, and no read returned a count older than the count at its own address phase; no check in the tree covers this.
@@ -79,6 +81,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,513 s on a clean clone of 75e635e with an empty HOME, beside a sign-off run of the top, and 2,605 s on one of 453fffd beside a route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,723 s on a clean clone of d82f6a8 with an empty HOME, beside a sign-off run of the top, and 2,605 s on one of 453fffd beside a route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
-`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. From an empty build folder the top takes about four hours from synthesis to its views on this machine, after the tile's 24 minutes (commit 4181921): its detailed-route stage 3,286 s at twelve threads, and its ECO stage (repair, then the top routed again in full) 1,447 and 3,463 s more; at f02ceb2, with other runs beside it, those stages took 4,799, 1,570 and 4,964 s. At 9289ef2, on a later machine, `make -j3 views` built both levels from an empty build folder in 2 h 43 min: the top's detailed route 2,371 s and its ECO stage 761 and 2,688 s. The slew ECO that follows (9c43169) took about six minutes to extract and buffer and 20 minutes for the try of its route that ended clean, after three tries of about ten minutes that stopped with DRT-1231. The top's synthesis is `flow/synth_top.tcl`, which runs `flow/synth.tcl` with the exact unit's adders mapped as written. `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second timing ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`, with `flow/route_tries.sh` for its retries since 75e635e) was written for the layout of f00ba1e and run at commit 5aae383, and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
+`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). The static drop is judged by sign-off's ir check at each level. From an empty build folder the top takes about four hours from synthesis to its views on this machine, after the tile's 24 minutes (commit 4181921): its detailed-route stage 3,286 s at twelve threads, and its ECO stage (repair, then the top routed again in full) 1,447 and 3,463 s more; at f02ceb2, with other runs beside it, those stages took 4,799, 1,570 and 4,964 s. At 9289ef2, on a later machine, `make -j3 views` built both levels from an empty build folder in 2 h 43 min: the top's detailed route 2,371 s and its ECO stage 761 and 2,688 s. The slew ECO that follows (9c43169) took about six minutes to extract and buffer and 20 minutes for the try of its route that ended clean, after three tries of about ten minutes that stopped with DRT-1231. The skew ECO after it (d82f6a8) took 77 s to extract, 139 s to buffer and 1,004 s for its route, clean in one try. The top's synthesis is `flow/synth_top.tcl`, which runs `flow/synth.tcl` with the exact unit's adders mapped as written. `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second timing ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`, with `flow/route_tries.sh` for its retries since 75e635e) was written for the layout of f00ba1e and run at commit 5aae383, and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
