@@ -2912,6 +2912,75 @@ module rti_tb;
     check_counters();
   endtask
 
+  // The output queue is a ring of eight leaf tags with two buffers for leaves with a hit, so a read
+  // position that a reset leaves behind shows only after a count of leaf ends through the queue that is
+  // not a multiple of eight, or an odd count of hits. Each round fills the ring with leaves without a
+  // hit, lets three through and resets, then queues a leaf with a hit and one without. Five leaf ends
+  // pass between the two resets, so whatever count earlier tests leave, one reset follows an odd count.
+  task automatic test_reset_queue();
+    int through;
+    traffic.load_scene();
+    wait_rays();
+    through = 0;
+    for (int round = 0; round < 2; round++) begin
+      int number;
+      int checked;
+      int closed;
+      int transfers;
+      number = 100 * round;
+
+      // ten leaves without a hit, held behind the first
+      ready_mode = 3;
+      checked = leaves_checked;
+      closed = leaves_closed;
+      transfers = result_transfers;
+      for (int leaf = 0; leaf < 10; leaf++) begin
+        for (int k = 0; k < 4; k++) traffic.add(traffic.miss_triangle(number + 4 * leaf + k, 1000 * (number + leaf + 1) + k), 0);
+        traffic.push_leaf();
+      end
+      while (traffic.fill_queue.size() != 0 || building != null) clk_step();
+      clk_step(100);
+      if (leaves_closed - closed != 10 || result_transfers != transfers || res_valid !== 1'b1)
+        fail($sformatf("test construction: %0d leaves taken and %0d results sent with res_ready low, res_valid %b", leaves_closed - closed,
+                       result_transfers - transfers, res_valid));
+
+      // three leaves sent, and the fourth left in the result register
+      ready_mode = 0;
+      while (leaves_checked - checked < 3) clk_step();
+      ready_mode = 3;
+      clk_step(2);
+      through += leaves_checked - checked;
+      if (leaves_checked - checked != 3 || res_valid !== 1'b1)
+        fail($sformatf("test construction: %0d leaves sent before the reset, res_valid %b", leaves_checked - checked, res_valid));
+      if (through % 2 == 0) fail($sformatf("test construction: %0d leaf ends through the output queue before the reset", through));
+      $display("reset_queue: round %0d, rst_n falls after %0d leaf ends through the output queue", round, through);
+      reset_pulse(0.35, 3);
+      traffic.forget_rays();
+
+      // two leaves with a hit and one without, the last two queued in the emptied queue
+      traffic.load_scene();
+      wait_rays();
+      checked = leaves_checked;
+      closed = leaves_closed;
+      transfers = result_transfers;
+      for (int leaf = 0; leaf < 2; leaf++) begin
+        traffic.depth_leaf(number + 20 + leaf, 32);
+        traffic.push_leaf();
+      end
+      for (int k = 0; k < 4; k++) traffic.add(traffic.miss_triangle(number + 60 + k, 1000 * (number + 60) + k), 0);
+      traffic.push_leaf();
+      while (traffic.fill_queue.size() != 0 || building != null) clk_step();
+      clk_step(200);
+      if (leaves_closed - closed != 3 || result_transfers != transfers || res_valid !== 1'b1)
+        fail($sformatf("test construction: %0d leaves taken after the reset and %0d results sent with res_ready low, res_valid %b",
+                       leaves_closed - closed, result_transfers - transfers, res_valid));
+      ready_mode = 0;
+      wait_done();
+      through = leaves_checked - checked - 1;
+    end
+    check_counters();
+  endtask
+
   // bench settings back to their defaults between chained tests
   task automatic restore_defaults();
     wait_done(30000);
@@ -2949,6 +3018,7 @@ module rti_tb;
       "fill_stage_last": test_fill_stage_last();
       "replay_refill": test_replay_refill();
       "reset_fill": test_reset_fill();
+      "reset_queue": test_reset_queue();
       "ray_after_begun_leaves": test_ray_after_begun_leaves();
       "zero_numerator": test_zero_numerator();
       "leaf_ends_after_burst": test_leaf_ends_after_burst();
