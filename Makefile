@@ -43,6 +43,12 @@ endef
 
 PYTHON_EXE ?= python3
 
+# bad_seen CHECK, LOG, PATTERN: a check's report on its bad input holds the expected failure
+define bad_seen
+	@line=$$(grep -m1 "$(3)" $(2)) || { echo "$(1): no line $(3) in $(2)"; exit 1; }; \
+	echo "$(1) failed on its bad input, as it must: $$line"
+endef
+
 .PHONY: tile-check-bad tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-stitch tile-place tile-timing \
 	tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-check ci-flow \
 	top-synth top-floorplan top-pins top-macros top-pdn top-scan top-global top-stitch top-place top-timing \
@@ -144,11 +150,11 @@ tile-check-bad: $(TILE)/8_stitch.odb
 	env ODB=$< BAD_ODB=$(TILE)/bad_pin_edge.odb $(OPENROAD) tests/cases/bad_pin_edge.tcl > $(TILE)/logs/bad_pin_edge.log 2>&1
 	if env ODB=$(TILE)/bad_pin_edge.odb LEVEL=rti_tile $(OPENROAD) scripts/check_floorplan.tcl > $(TILE)/logs/check_bad.log 2>&1; then \
 	  echo "the floorplan check passed a pin on the west edge"; exit 1; fi
-	grep -q "^FAIL pin_edges" $(TILE)/logs/check_bad.log
+	$(call bad_seen,tile-check,$(TILE)/logs/check_bad.log,^FAIL pin_edges)
 	env ODB=$(TILE)/6_scan.odb BAD_ODB=$(TILE)/utilization_cells_removed.odb $(OPENROAD) tests/cases/utilization_cells_removed.tcl > $(TILE)/logs/utilization_cells_removed.log 2>&1
 	if env ODB=$< FLOORPLAN_ODB=$(TILE)/utilization_cells_removed.odb LEVEL=rti_tile $(OPENROAD) scripts/check_floorplan.tcl > $(TILE)/logs/check_utilization_bad.log 2>&1; then \
 	  echo "the floorplan check passed a floorplan with a tenth of its cells removed"; exit 1; fi
-	grep -q "^FAIL utilization" $(TILE)/logs/check_utilization_bad.log
+	$(call bad_seen,tile-check,$(TILE)/logs/check_utilization_bad.log,^FAIL utilization)
 
 ci-flow: tile-check tile-check-bad
 
@@ -428,35 +434,51 @@ vt-mix-bad: $(TILE)/9_placed.odb
 	env ODB=$< BAD_ODB=$(TILE)/vt_slvt_heavy.odb $(OPENROAD) tests/cases/vt_slvt_heavy.tcl > $(TILE)/logs/vt_slvt_heavy.log 2>&1
 	if env ODB=$(TILE)/vt_slvt_heavy.odb $(OPENROAD) scripts/vt_mix.tcl > $(TILE)/logs/vt_mix_bad.log 2>&1; then \
 	  echo "the Vt mix report passed a tile with a third of its cells SLVT"; exit 1; fi
-	grep -q "^FAIL slvt_share" $(TILE)/logs/vt_mix_bad.log
+	$(call bad_seen,vt-mix,$(TILE)/logs/vt_mix_bad.log,^FAIL slvt_share)
 
 clone-report-bad: $(TOP)/9_placed.odb
 	env ODB=$< BAD_ODB=$(TOP)/clone_three_tiles.odb $(OPENROAD) tests/cases/clone_three_tiles.tcl > $(TOP)/logs/clone_three_tiles.log 2>&1
 	if env ODB=$(TOP)/clone_three_tiles.odb $(OPENROAD) scripts/clone_report.tcl > $(TOP)/logs/clone_report_bad.log 2>&1; then \
 	  echo "the clone report passed a row clone that feeds three tiles"; exit 1; fi
-	grep -q "^FAIL clone_tiles" $(TOP)/logs/clone_report_bad.log
+	$(call bad_seen,clone-report,$(TOP)/logs/clone_report_bad.log,^FAIL clone_tiles)
 
 stage-balance-bad: $(TILE)/9_placed.odb
 	env ODB=$< BAD_ODB=$(TILE)/stage_deep_verdict.odb $(OPENROAD) tests/cases/stage_deep_verdict.tcl > $(TILE)/logs/stage_deep_verdict.log 2>&1
 	if env ODB=$(TILE)/stage_deep_verdict.odb $(OPENROAD) scripts/stage_balance.tcl > $(TILE)/logs/stage_balance_bad.log 2>&1; then \
 	  echo "the stage balance report passed a verdict stage deepened by twelve buffers"; exit 1; fi
-	grep -q "^FAIL balance_" $(TILE)/logs/stage_balance_bad.log
+	$(call bad_seen,stage-balance,$(TILE)/logs/stage_balance_bad.log,^FAIL balance_)
 
 # hand-off views and the full sign-off
 .PHONY: views signoff own-checks
 VIEWS := build/views
 views: $(VIEWS)/rti_tile/read_back.txt $(VIEWS)/rti_top/read_back.txt
 
-own-checks: tile-check top-check vt-mix clone-report stage-balance scan-shift reset-xcheck flat-timing latency leaf-gap \
-	vt-mix-bad clone-report-bad stage-balance-bad scan-shift-bad reset-xcheck-bad flat-timing-bad views-bad
+OWN_CHECKS := tile-check top-check vt-mix clone-report stage-balance scan-shift reset-xcheck flat-timing latency leaf-gap
+OWN_CHECKS_BAD := tile-check-bad vt-mix-bad clone-report-bad stage-balance-bad scan-shift-bad reset-xcheck-bad \
+	flat-timing-bad views-bad
+own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
-# every check runs, and the target fails at the end if any failed
+# Every check runs, and the summary gives each one's result, with the row of signoff/pending that
+# lists a failure. A listed failure is still a failure: the target passes only when both levels
+# give SIGNOFF PASS and every own check passes.
+SIGNOFF_SUMMARY := build/signoff_summary.txt
 signoff: views
-	status=0; \
-	signoff run signoff/rti_tile.toml -j 6 || status=1; \
-	signoff run signoff/rti_top.toml -j 6 || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+	@mkdir -p build/logs
+	@rm -f $(SIGNOFF_SUMMARY)
+	@for level in rti_tile rti_top; do \
+	  signoff run signoff/$$level.toml -j 6 2>&1 | tee build/logs/signoff_$$level.log; \
+	  echo "$$level: $$(tail -1 build/logs/signoff_$$level.log)" >> $(SIGNOFF_SUMMARY); \
+	done
+	@for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
+	  elif row=$$(awk -v key=$$check '$$1 == key { $$1 = ""; print substr($$0, 2) }' signoff/pending) && [ -n "$$row" ]; then \
+	    echo "FAIL $$check, listed in signoff/pending: $$row" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL $$check, not listed in signoff/pending" >> $(SIGNOFF_SUMMARY); fi; \
+	done
+	@echo; echo "sign-off summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY)
+	@if grep -q -v "^rti_[a-z]*: SIGNOFF PASS\|^PASS " $(SIGNOFF_SUMMARY); then \
+	  echo "NOT SIGNED OFF: $$(grep -c -v '^rti_[a-z]*: SIGNOFF PASS\|^PASS ' $(SIGNOFF_SUMMARY)) of the lines above failed"; exit 1; fi
+	@echo "SIGNED OFF: both levels give SIGNOFF PASS and every own check passes"
 
 # scan shift and four-state reset checks of the built levels
 .PHONY: scan-shift reset-xcheck tile-scan-shift top-scan-shift tile-reset-xcheck top-reset-xcheck scan-shift-bad reset-xcheck-bad
@@ -488,7 +510,8 @@ scan-shift-bad: $(TILE)/9_placed.odb
 	  if $(PYTHON_EXE) scripts/scan_shift.py --level rti_tile --design $(TILE)/scan_bad_$$mode/rti_tile.v \
 	    --chains $(TILE)/scan_chains.txt --out $(TILE)/scan_bad_$$mode > $(TILE)/logs/scan_shift_bad_$$mode.log 2>&1; then \
 	    echo "the shift check passed a tile with a chain broken ($$mode)"; exit 1; fi; \
-	  grep -q "^FAIL scan_shift" $(TILE)/logs/scan_shift_bad_$$mode.log || exit 1; \
+	  line=$$(grep -m1 "^FAIL scan_shift" $(TILE)/logs/scan_shift_bad_$$mode.log) || exit 1; \
+	  echo "scan-shift failed on its bad input ($$mode), as it must: $$line"; \
 	done
 
 reset-xcheck-bad: $(TILE)/9_placed.odb
@@ -498,7 +521,7 @@ reset-xcheck-bad: $(TILE)/9_placed.odb
 	if $(PYTHON_EXE) scripts/reset_xcheck.py --level rti_tile --design $(TILE)/xcheck_bad/rti_tile.v \
 	  --out $(TILE)/xcheck_bad > $(TILE)/logs/reset_xcheck_bad.log 2>&1; then \
 	  echo "the reset check passed a verdict flop without reset"; exit 1; fi
-	grep -q "^FAIL reset_xcheck" $(TILE)/logs/reset_xcheck_bad.log
+	$(call bad_seen,reset-xcheck,$(TILE)/logs/reset_xcheck_bad.log,^FAIL reset_xcheck)
 
 # latency from the read address to the candidate queue, and the gap between short leaves
 # The harness wraps the top-level bench and reads the design's own signals, which the sign-off bench may not.
@@ -556,10 +579,10 @@ flat-timing-bad: $(TILE)/final.odb
 	env TILE_DIR=build/rti_tile BAD_DIR=build/flat_timing/missing_net tclsh tests/cases/flat_missing_net.tcl
 	if env LEVEL=rti_tile TILE_DIR=build/flat_timing/missing_net CORNERS=SS MODES=func OUT_DIR=build/flat_timing/missing_net scripts/flat_timing.sh > build/flat_timing/missing_net.log 2>&1; then \
 	  echo "flat timing passed a tile SPEF with a net left out"; exit 1; fi
-	grep -q "^FAIL annotation SS func" build/flat_timing/missing_net.log
+	$(call bad_seen,flat-timing,build/flat_timing/missing_net.log,^FAIL annotation SS func)
 	if env LEVEL=rti_tile CORNERS=SS MODES=shift EXTRA_SDC=tests/cases/flat_shift_port_case.tcl OUT_DIR=build/flat_timing/shift_port_case scripts/flat_timing.sh > build/flat_timing/shift_port_case.log 2>&1; then \
 	  echo "flat timing passed a shift session whose clock gates pass no rising edge"; exit 1; fi
-	grep -q "^FAIL clock_arrival SS shift" build/flat_timing/shift_port_case.log
+	$(call bad_seen,flat-timing,build/flat_timing/shift_port_case.log,^FAIL clock_arrival SS shift)
 
 # hand-off views
 # Each level's folder holds the flow's GDS, LEF, Liberty, netlist, SPEF and scan chain list under the
@@ -616,7 +639,7 @@ define view_bad
 	rm -rf $(VIEWS_BAD)/rti_tile && cp -r $(VIEWS)/rti_tile $(VIEWS_BAD)/rti_tile
 	head -c $$(( $$(stat -c %s $(VIEWS)/rti_tile/$(1)) / 2 )) $(VIEWS)/rti_tile/$(1) > $(VIEWS_BAD)/rti_tile/$(1)
 	if $(2) > $(VIEWS_BAD)/$(1).log 2>&1; then echo "the read-back passed $(1) cut to half its length"; exit 1; fi
-	@echo "$(1) cut to half: $$(tail -1 $(VIEWS_BAD)/$(1).log)"
+	@echo "views-bad: the read-back failed on $(1) cut to half, as it must: $$(tail -1 $(VIEWS_BAD)/$(1).log)"
 endef
 
 views-bad: $(VIEWS)/rti_tile/read_back.txt
@@ -633,4 +656,4 @@ views-bad: $(VIEWS)/rti_tile/read_back.txt
 	  $(VIEWS)/rti_tile/rti_tile_TT.spef > $(VIEWS_BAD)/rti_tile/rti_tile_TT.spef
 	if env LEVEL=rti_tile VIEWS_DIR=$(VIEWS_BAD)/rti_tile CORNER=TT BLOCK_LIBS= $(STA) scripts/views/read_timing.tcl \
 	  > $(VIEWS_BAD)/spef_net.log 2>&1; then echo "the read-back passed a SPEF without the first net's parasitics"; exit 1; fi
-	@echo "rti_tile_TT.spef without the first net's parasitics: $$(tail -1 $(VIEWS_BAD)/spef_net.log)"
+	@echo "views-bad: the read-back failed on rti_tile_TT.spef without the first net's parasitics, as it must: $$(tail -1 $(VIEWS_BAD)/spef_net.log)"
