@@ -550,7 +550,7 @@ leaf-gap:
 	$(VERILATOR_UNIT) --top-module rti_tb --Mdir $(UNIT_DIR)/bench \
 		tb/rti_model_pkg.sv tb/rti_tb.sv $(TOP_RTL) $(TILE_RTL) $(UNIT_MODELS) > $(UNIT_DIR)-bench.log 2>&1
 	$(UNIT_DIR)/bench/Vrti_tb +test=leaf_gap +period_ns=0.943 > $(UNIT_DIR)-leaf-gap.run.log 2>&1; \
-	  tail -3 $(UNIT_DIR)-leaf-gap.run.log; grep -q "^BENCH PASS" $(UNIT_DIR)-leaf-gap.run.log
+	  grep "^leaf_gap\|^BENCH" $(UNIT_DIR)-leaf-gap.run.log; grep -q "^BENCH PASS" $(UNIT_DIR)-leaf-gap.run.log
 
 # the top-level bench's burst test at three exact-unit multipliers (8 cycles a candidate), outside the sign-off list
 # Verilator takes no defparam below the bench's own instances, so the top is compiled from a copy with that default.
