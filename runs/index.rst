@@ -606,3 +606,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 router violations
      - 49,935 (57%)
+   * - `make_signoff <make_signoff.rst>`_ (final layout rebuilt from an empty build folder on a new machine)
+     - 6baff50
+     - both
+     - views; tile and top sign-off SIGNOFF PASS; make signoff summary NOT SIGNED OFF on the listed leaf gap alone
+     - +6.9 (sign-off, SS; SRAM paths estimates)
+     - 0
+     - +11.0 ps SS, +2.9 ps FF
+     - 0
+     - 0 router violations
+     - 49,935 (57%)

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (arithmetic, pipeline, floorplan, clocking a
 
 ## Status
 
-The design is not signed off in the specification's terms: one of the project's own checks fails, the leaf-gap run (`make leaf-gap`), a listed miss that needs an architecture change (design review S7). The rest passes on the final layout, commit d82f6a8 (`runs/top_skew_eco.rst`): the tile's sign-off and the top's full sign-off run each give SIGNOFF PASS, and every other own check passes, flat timing over both levels among them (clock skew 92.0 ps at SS against the specification's 100 ps).
+The design is not signed off in the specification's terms: one of the project's own checks fails, the leaf-gap run (`make leaf-gap`), a listed miss that needs an architecture change (design review S7). The rest passes on the final layout, commit d82f6a8 (`runs/top_skew_eco.rst`): the tile's sign-off and the top's full sign-off run each give SIGNOFF PASS, and every other own check passes, flat timing over both levels among them (clock skew 92.0 ps at SS against the specification's 100 ps). Rebuilt from an empty build folder on a new machine at commit 6baff50, the flow repeated every figure of that layout, both levels again gave SIGNOFF PASS, and `make signoff` ended `NOT SIGNED OFF` on the leaf-gap check alone (`runs/make_signoff.rst`).
 
 The top's final layout is the one of 9289ef2 (`runs/top_margins.rst`) with two ECO stages on its route, each routing only the nets that it changes: the slew ECO (`make top-eco-slew`, 9c43169, `runs/top_slew_eco.rst`) buffers four nets that the full reroute had taken over or near the slew limit, and the skew ECO (`make top-eco-skew`, d82f6a8) puts one clock buffer behind the clock gate of 57 input registers of the ray setup, which the tree reached up to 8.3 ps ahead of every other group and 100.4 ps ahead of the latest flop. The top's full sign-off run on it gave SIGNOFF PASS with 29 checks: setup +6.9 ps at SS, hold +11.0 ps at SS, +16.8 ps at TT and +2.9 ps at FF (paths through the SRAMs, and the power and drop, are estimates on the SRAM's typical-only view), slew at most 283.1 ps at SS against 320 ps, the port skew of `clk` 36.0 ps at SS against 47.15 ps, and ir 0.99% on VDD and 1.41% on VSS.
 
@@ -33,8 +33,8 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15), again from an empty build folder on a new machine at 9289ef2 (the tile of the top's final layout); at b4bdcd6, on another machine, setup +40.8 ps and hold +1.8 ps | tile sign-off, 37fac3e; again from empty build folders at 6f3c6b3, b4bdcd6 and 9289ef2, and at 2e6d2c5 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, size, design, structure, bench, equiv, coverage, gatesim, rtl, mutants, lvs, drc on 180 of 896 windows, parasitics, electrical, corners, slack, crossings, exceptions, constrained, clocks, sdc, power, placement, grid, macros, ir, routing, levels, goals) (`runs/top_skew_eco.rst`) | full top sign-off run, final layout of d82f6a8 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the figures of 37fac3e (`record` 15 of 15), again from an empty build folder on a new machine at 9289ef2 (the tile of the top's final layout); at b4bdcd6, on another machine, setup +40.8 ps and hold +1.8 ps | tile sign-off, 37fac3e; again from empty build folders at 6f3c6b3, b4bdcd6, 9289ef2 and 6baff50, and at 2e6d2c5 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, size, design, structure, bench, equiv, coverage, gatesim, rtl, mutants, lvs, drc on 180 of 896 windows, parasitics, electrical, corners, slack, crossings, exceptions, constrained, clocks, sdc, power, placement, grid, macros, ir, routing, levels, goals) (`runs/top_skew_eco.rst`) | full top sign-off run, final layout of d82f6a8; again from an empty build folder at 6baff50 (8,026 s) |
 | compute clock, top | 943 ps at SS | setup +6.9 ps at SS; hold +11.0 ps at SS, +16.8 ps at TT, +2.9 ps at FF, in both modes (sign-off's slack check; paths through the SRAMs are estimates) | final layout, sign-off run, d82f6a8 |
 | compute clock, tile | 943 ps at SS | setup slack +34.0 ps, hold +3.0 ps (FF), routed | tile sign-off, 37fac3e and 9289ef2 |
 | insertion, `clk` pin to any flop, both levels | at most 595 ps (540 ps at placement) | 518.8 ps at SS flat over both levels, mean 467.8 ps (`make flat-timing`); 460.4 ps at SS after the tree with placement parasitics | final layout of d82f6a8, and placed top of 9289ef2 |
@@ -55,7 +55,7 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 | static drop, top, fed at bumps on a 50 um grid | 2.0% | 0.99% on VDD (6.96 mV at `u_tile5`), 1.41% on VSS (9.87 mV at `u_tile0`), the M8 and M9 straps a pair every 5.4 um (sign-off's ir check). Before: 2.30% on VSS on the final layout of f00ba1e, straps a pair every 10.8 um | final layout, sign-off run, d82f6a8 (the same figures at 9289ef2 and 9c43169); f00ba1e |
 | stage balance, tile | within 236 ps | 696.4, 710.7 and 840.6 ps, largest difference 144.3 ps (`make stage-balance`) | routed tile, build of 6f3c6b3 |
 | mutants caught, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | tile sign-off, 37fac3e |
-| mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, f02ceb2; the same four survivors in the runs of 6bd013d, 9289ef2, 9c43169 and d82f6a8 |
+| mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, f02ceb2; the same four survivors in the runs of 6bd013d, 9289ef2, 9c43169, d82f6a8 and 6baff50 |
 | coverage, lines and branches | 90% each | 100% and 100% | tile sign-off, 37fac3e |
 | row clones of the broadcast | each reaches at most 2 tiles | 916 clones in 4 rows, each reaching the 2 tiles of its row, farthest tile pin 130.0 um (row 0); all tile `tri_in` and `tri_valid` pins reached (`make clone-report`) | final layout, 9289ef2, 9c43169 and d82f6a8 |
 | scan shift and reset, top | every chain shifts; outputs known after reset | 96 chains shift through both levels, longest 427 flops, in 683 cycles; outputs known after reset (`make scan-shift reset-xcheck`) | final layout, 9289ef2, 9c43169 and d82f6a8 |
@@ -81,6 +81,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,723 s on a clean clone of d82f6a8 with an empty HOME, beside a sign-off run of the top, and 2,605 s on one of 453fffd beside a route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,202 s on a clean clone of 6baff50 with an empty HOME, beside the top's build, and 2,605 s on one of 453fffd beside a route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
-`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). It ends with a summary (`build/signoff_summary.txt`) that gives the verdict of each level and the result of each own check, with the row of `signoff/pending` that lists a failed check, and it exits with an error unless both levels give SIGNOFF PASS and every own check passes. While the leaf-gap miss stands, it therefore ends with `NOT SIGNED OFF` and exits with 2. A bad-input run passes when the check that it feeds fails as it must, and it prints that check's failure (for example `vt-mix failed on its bad input, as it must: FAIL slvt_share: ...`), so the lines that start with `FAIL` in those messages belong to the bad inputs and not to the design. The static drop is judged by sign-off's ir check at each level. From an empty build folder the top takes about four hours from synthesis to its views on this machine, after the tile's 24 minutes (commit 4181921): its detailed-route stage 3,286 s at twelve threads, and its ECO stage (repair, then the top routed again in full) 1,447 and 3,463 s more; at f02ceb2, with other runs beside it, those stages took 4,799, 1,570 and 4,964 s. At 9289ef2, on a later machine, `make -j3 views` built both levels from an empty build folder in 2 h 43 min: the top's detailed route 2,371 s and its ECO stage 761 and 2,688 s. The slew ECO that follows (9c43169) took about six minutes to extract and buffer and 20 minutes for the try of its route that ended clean, after three tries of about ten minutes that stopped with DRT-1231. The skew ECO after it (d82f6a8) took 77 s to extract, 139 s to buffer and 1,004 s for its route, clean in one try. The top's synthesis is `flow/synth_top.tcl`, which runs `flow/synth.tcl` with the exact unit's adders mapped as written. `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second timing ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`, with `flow/route_tries.sh` for its retries since 75e635e) was written for the layout of f00ba1e and run at commit 5aae383, and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
+`make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, leaf gap, and the bad-input run of each). It ends with a summary (`build/signoff_summary.txt`) that gives the verdict of each level and the result of each own check, with the row of `signoff/pending` that lists a failed check, and it exits with an error unless both levels give SIGNOFF PASS and every own check passes. While the leaf-gap miss stands, it therefore ends with `NOT SIGNED OFF` and exits with 2. A bad-input run passes when the check that it feeds fails as it must, and it prints that check's failure (for example `vt-mix failed on its bad input, as it must: FAIL slvt_share: ...`), so the lines that start with `FAIL` in those messages belong to the bad inputs and not to the design. The static drop is judged by sign-off's ir check at each level. From an empty build folder the top takes about four hours from synthesis to its views on this machine, after the tile's 24 minutes (commit 4181921): its detailed-route stage 3,286 s at twelve threads, and its ECO stage (repair, then the top routed again in full) 1,447 and 3,463 s more; at f02ceb2, with other runs beside it, those stages took 4,799, 1,570 and 4,964 s. At 9289ef2, on a later machine, `make -j3 views` built both levels from an empty build folder in 2 h 43 min: the top's detailed route 2,371 s and its ECO stage 761 and 2,688 s. At 6baff50, on another machine, it built them with the slew and skew ECO stages in 3 h 36 min (`runs/make_signoff.rst`). The slew ECO that follows (9c43169) took about six minutes to extract and buffer and 20 minutes for the try of its route that ended clean, after three tries of about ten minutes that stopped with DRT-1231. The skew ECO after it (d82f6a8) took 77 s to extract, 139 s to buffer and 1,004 s for its route, clean in one try. The top's synthesis is `flow/synth_top.tcl`, which runs `flow/synth.tcl` with the exact unit's adders mapped as written. `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second timing ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`, with `flow/route_tries.sh` for its retries since 75e635e) was written for the layout of f00ba1e and run at commit 5aae383, and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
