@@ -48,7 +48,7 @@
       "+test=overload,replay_refill",
       "+test=settings",
       "+test=short_leaves",
-      "+test=reset_clk,reset_fill,reset_queue",
+      "+test=reset_clk,reset_fill,reset_queue,reset_sweep",
       "+test=reset_hclk,fabric_reset_short",
       "+test=backpressure,fill_stall,fill_stage_last",
       "+test=ray_order,ray_after_begun_leaves",

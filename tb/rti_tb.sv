@@ -63,7 +63,7 @@ module rti_tb;
   endfunction
 
   logic         clk = 0;
-  logic         rst_n = 0;
+  logic         rst_n = 1;
   logic         hclk = 0;
   logic         hresetn = 0;
   logic         ray_valid = 0;
@@ -1195,12 +1195,14 @@ module rti_tb;
   int first_fill_edge [$];
   int first_result_edge [$];
   int result_edge_of [int];
+  int last_result_edge_of [int];
   int leaves_closed = 0;
   int leaves_checked = 0;
   int result_transfers = 0;
   int fill_transfers = 0;
   int last_fill_edge = -1;
   int last_ray_edge = -1;
+  int rays_behind_leaf = 0;
 
   // hit, ID and t of every result, at 8 x leaf + slot
   logic [64:0] result_of [int];
@@ -1218,6 +1220,8 @@ module rti_tb;
   longint unsigned model_ambiguous = 0;
 
   bit result_held = 0;
+  bit ray_ready_seen = 0;
+  bit ray_taken_seen = 0;
   logic [67:0] held_result;
 
   int reset_fall_cycle = 0;
@@ -1279,6 +1283,7 @@ module rti_tb;
     building.loaded = loaded_now;
     building.origins = origins_now;
     building.dirs = dirs_now;
+    rays_behind_leaf = 0;
     first_fill_edge.push_back(cycle + 1);
   endfunction
 
@@ -1327,13 +1332,33 @@ module rti_tb;
       model_tests = 0;
       model_ambiguous = 0;
       for (int s = 0; s < 8; s++) loaded_now[s] = 0;
+      ray_ready_seen = 0;
     end else if (cycle >= 2) begin
+      // ray_ready falls only with a transfer, and is high at the fourth edge after a release
+      if (ray_ready_seen && !ray_taken_seen && ray_ready !== 1'b1 && cycle > reset_fall_cycle + 1)
+        fail("ray_ready fell at an edge without a ray transfer");
+      ray_ready_seen = ray_ready === 1'b1;
+      ray_taken_seen = ray_valid && ray_ready;
+
+      if (cycle == reset_rise_cycle + 3 && (ray_ready !== 1'b1 || fill_ready !== 1'b1))
+        fail($sformatf("ray_ready %b and fill_ready %b at the fourth edge after rst_n rose, where both are due high", ray_ready,
+                       fill_ready));
+
       if (ray_valid && ray_ready) begin
         rays_now[ray_slot] = model_ray(ray_origin, ray_dir, ray_tmax);
         loaded_now[ray_slot] = 1;
         origins_now[ray_slot] = ray_origin;
         dirs_now[ray_slot] = ray_dir;
         last_ray_edge = cycle + 1;
+
+        // A ray taken after the first fill transfer of a leaf still being filled is loaded only after that
+        // leaf has left the exact unit, so at most two such rays can be accepted before its last transfer.
+        if (building != null) begin
+          rays_behind_leaf++;
+          if (rays_behind_leaf > 2)
+            fail($sformatf("%0d rays taken after the first fill transfer of leaf %0d and before its last one, where at most two may wait",
+                           rays_behind_leaf, building.index));
+        end
       end
 
       // a ray on the same edge as a first fill transfer is the older
@@ -1373,6 +1398,7 @@ module rti_tb;
           result_of[8 * pending[0].index + result_position] = {res_hit, res_id, res_t};
           result_position++;
           if (result_position == 8) begin
+            last_result_edge_of[pending[0].index] = cycle + 1;
             check_leaf(pending.pop_front());
             leaves_checked++;
             result_position = 0;
@@ -1566,6 +1592,8 @@ module rti_tb;
 
   // common sequences
   task automatic start_up();
+    // rst_n starts high and falls at time zero, so that the synchronizer is cleared before the first clk edge
+    rst_n = 0;
     versions.push_back(RESET_SETTINGS);
     hclk_step(4);
     hresetn = 1;
@@ -1574,6 +1602,15 @@ module rti_tb;
     reset_rise_cycle = cycle;
     clk_step(4);
     settle_settings();
+
+    // status and counters from power-up, before any counter read
+    ahb_requests.push_back('{write: 1'b0, address: STATUS, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: TEST_COUNT, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: AMBIG_COUNT, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_run();
+    if (ahb_read_data[0][2] !== 1'b0) fail("STATUS.COUNT_ZEROED set after power-up before any counter read");
+    if (ahb_read_data[1] !== 32'h0 || ahb_read_data[2] !== 32'h0)
+      fail($sformatf("TEST_COUNT %0d and AMBIG_COUNT %0d after power-up, before any leaf", ahb_read_data[1], ahb_read_data[2]));
   endtask
 
   task automatic wait_done(int limit = 20000);
@@ -2981,6 +3018,284 @@ module rti_tb;
     check_counters();
   endtask
 
+  // reset sweep set-ups, each with one leaf whose life the resets cover
+  localparam int SWEEP_RAY = 0;
+  localparam int SWEEP_WAITING = 1;
+  localparam int SWEEP_REPLAY = 2;
+  localparam int SWEEP_HELD = 3;
+  localparam int SWEEP_KINDS = 4;
+  localparam int SWEEP_HOLD = 60;
+
+  string sweep_names [SWEEP_KINDS] = '{"ray in setup", "rays behind a paused leaf", "replay", "results held"};
+
+  // a ray of the scene's grid, moved along z by shift so that a triangle meets it at another t than a stale ray
+  function automatic void sweep_ray(int slot, real shift);
+    traffic.place_ray(slot, point(-3.0 + 2.0 * (slot % 4), -1.0 + 2.0 * (slot / 4), -8.0 + shift),
+                      point(0.02 * (slot % 4) - 0.03, 0.015 * (slot / 4) - 0.0075, 1.0), to_fp32(100.0));
+  endfunction
+
+  function automatic int loaded_slot(int count);
+    int slots [$];
+    for (int s = 0; s < 8; s++)
+      if (traffic.scene_loaded[s]) slots.push_back(s);
+    if (slots.size() == 0) begin
+      fail("test construction: no slot holds a ray for the reset sweep");
+      return 0;
+    end
+    return slots[count % slots.size()];
+  endfunction
+
+  task automatic sweep_begin(int kind, int number, output int leaf);
+    int unsigned base;
+    base = 2000000 + 1000 * number;
+    leaf = first_fill_edge.size();
+    case (kind)
+      SWEEP_RAY: begin
+        // the ray and the first word are offered together, so that both are taken on one edge
+        sweep_ray((number + 1) % 8, 1.5);
+        traffic.add(traffic.miss_triangle(number, base), 0);
+        traffic.add(traffic.cover_triangle(2.5, base + 1));
+        traffic.add(traffic.hit_triangle((number + 1) % 8, 1.5, 0.5, 0.1 * number, base + 2), 1);
+        traffic.add(traffic.miss_triangle(number + 1, base + 3), 0);
+        traffic.add(traffic.cover_triangle(4.0, base + 4));
+        traffic.add(traffic.hit_triangle(loaded_slot(number), 2.0, 0.5, 0.2, base + 5), 1);
+        traffic.add(traffic.miss_triangle(number + 2, base + 6), 0);
+        traffic.add(traffic.miss_triangle(number + 3, base + 7), 0);
+        traffic.push_leaf();
+      end
+      SWEEP_WAITING: begin
+        traffic.add(traffic.cover_triangle(3.0, base));
+        traffic.add(traffic.miss_triangle(number, base + 1), 0);
+        traffic.push_leaf();
+        leaf++;
+        traffic.add(traffic.hit_triangle(loaded_slot(number), 2.5, 0.5, 0.3, base + 10), 1);
+        traffic.add(traffic.cover_triangle(4.5, base + 11));
+        traffic.add(traffic.miss_triangle(number + 1, base + 12), 0);
+        traffic.space(2, 20);
+        traffic.push_leaf();
+      end
+      SWEEP_REPLAY: begin
+        // Single candidates on 30 triangles in a row fill the candidate queue. The misses behind them make
+        // the leaf long enough that a replay delays its last read, and with it the refill of its bank.
+        traffic.add(traffic.miss_triangle(number, base), 0);
+        traffic.add(traffic.miss_triangle(number + 1, base + 1), 0);
+        for (int k = 0; k < 30; k++)
+          traffic.add(traffic.hit_triangle(loaded_slot(k), 2.0 + 0.7 * (k % 7), 0.4, 0.5 * k, base + 10 + k), 1);
+        for (int k = 0; k < 12; k++) traffic.add(traffic.miss_triangle(number + 40 + k, base + 50 + k), 0);
+        traffic.push_leaf();
+        traffic.add(traffic.miss_triangle(number + 2, base + 100), 0);
+        traffic.push_leaf();
+        for (int k = 0; k < 32; k++) traffic.add(traffic.miss_triangle(number + 3 + k, base + 200 + k), 0);
+        traffic.push_leaf();
+      end
+      default: begin
+        // ten leaves of one to three words behind results that are not taken, four of them with a hit
+        ready_mode = 3;
+        for (int k = 0; k < 10; k++) begin
+          if (k % 2 == 0 && k < 8) traffic.add(traffic.hit_triangle(loaded_slot(k), 2.0 + 0.5 * k, 0.5, k, base + 10 * k), 1);
+          else traffic.add(traffic.miss_triangle(number + k, base + 10 * k), 0);
+          for (int w = 1; w <= k % 3; w++) traffic.add(traffic.miss_triangle(number + k + 20 * w, base + 10 * k + w), 0);
+          traffic.push_leaf();
+        end
+      end
+    endcase
+  endtask
+
+  // set-up traffic at the given cycle after the first fill transfer of the swept leaf
+  function automatic void sweep_continue(int kind, int number, int offset);
+    if (kind == SWEEP_RAY && offset == 1) sweep_ray((number + 4) % 8, 1.5);
+    if (kind == SWEEP_WAITING && offset == 1) begin
+      sweep_ray((number + 2) % 8, 1.5);
+      sweep_ray((number + 5) % 8, 1.5);
+    end
+    if (kind == SWEEP_HELD && offset == SWEEP_HOLD) ready_mode = 0;
+  endfunction
+
+  task automatic wait_leaf_within(int index, int limit, string what);
+    int start;
+    start = cycle;
+    while (first_fill_edge.size() <= index && cycle - start < limit) clk_step();
+    if (first_fill_edge.size() <= index) fail($sformatf("%s not taken within %0d cycles", what, limit));
+  endtask
+
+  // A set-up from an idle block, then rst_n low in cycle F + delay, where F is the edge of the swept leaf's
+  // first fill transfer. Traffic offered across the release alternates between a leaf alone and a ray with
+  // a leaf. A negative delay runs the set-up without reset and gives the leaf's life up to its last result.
+  task automatic sweep_round(int kind, int delay, int number, output int life);
+    int unsigned base;
+    int leaf;
+    int first;
+    int results;
+    int closed;
+    int longest;
+    int low;
+    int release_cycle;
+    int start;
+    int behind;
+    int slots [3];
+    int ray_edges [$];
+    real phase;
+    real shift;
+    bit with_ray;
+    life = 0;
+    wait_done(3000);
+    for (int k = 0; k < 100 && (ray_ready !== 1'b1 || fill_ready !== 1'b1); k++) clk_step();
+    if (ray_ready !== 1'b1 || fill_ready !== 1'b1)
+      fail($sformatf("ray_ready %b and fill_ready %b for 100 cycles with the block idle", ray_ready, fill_ready));
+
+    // traffic queued after the falling edge is offered by both drivers from the same edge
+    @(negedge clk);
+    #(0.1);
+    results = result_transfers;
+    closed = leaves_closed;
+    longest = 0;
+    sweep_begin(kind, number, leaf);
+    wait_leaf_within(leaf, 200, $sformatf("the first word of the %s set-up", sweep_names[kind]));
+    if (first_fill_edge.size() <= leaf) return;
+    first = first_fill_edge[leaf];
+    if (kind == SWEEP_RAY && last_ray_edge != first)
+      fail($sformatf("test construction: ray taken at edge %0d and the first fill at edge %0d, meant to be one edge", last_ray_edge,
+                     first));
+
+    // reference round
+    if (delay < 0) begin
+      while ((!last_result_edge_of.exists(leaf) || cycle < first + SWEEP_HOLD) && cycle < first + 2000) begin
+        sweep_continue(kind, number, cycle - first);
+        if (kind == SWEEP_REPLAY && words_taken(leaf + 2) > 0 && stall_run > longest) longest = stall_run;
+        if (kind == SWEEP_HELD && cycle == first + SWEEP_HOLD - 1
+            && (result_transfers != results || res_valid !== 1'b1 || leaves_closed - closed != 10))
+          fail($sformatf("test construction: %0d results sent and %0d leaves taken with res_ready low, res_valid %b",
+                         result_transfers - results, leaves_closed - closed, res_valid));
+        clk_step();
+      end
+      wait_done(3000);
+      if (kind == SWEEP_WAITING && rays_behind_leaf != 2)
+        fail($sformatf("test construction: %0d rays taken while the paused leaf was filled, where two were to wait",
+                       rays_behind_leaf));
+
+      // without a replay the refill waits for one pass of reads, about as many cycles as the leaf has words
+      if (kind == SWEEP_REPLAY && longest < 48)
+        fail($sformatf("test construction: the refill of the bank of a leaf of 44 triangles waited at most %0d cycles, too short for a replay",
+                       longest));
+      if (last_result_edge_of.exists(leaf)) life = last_result_edge_of[leaf] - first;
+      $display("reset_sweep: %s, %0d cycles from the first fill transfer to the last result%s", sweep_names[kind], life,
+               (kind == SWEEP_REPLAY) ? $sformatf(", refill held %0d cycles by the replay", longest) : "");
+      return;
+    end
+
+    // rst_n falls at the given phase of the cycle
+    phase = clk_period * (0.05 + 0.9 * ((number * 3) % 8) / 7.0);
+    low = 2 + number % 5;
+    while (cycle < first + delay - 1) begin
+      sweep_continue(kind, number, cycle - first);
+      clk_step();
+    end
+    if (cycle < first + delay) begin
+      sweep_continue(kind, number, cycle - first);
+      @(posedge clk);
+      #(phase);
+    end else begin
+      // the first fill transfer is seen only at the drive point after its edge, so an earlier phase waits for it
+      #((phase > clk_drive) ? phase - clk_drive : 0.0);
+    end
+    rst_n = 0;
+    reset_fall_cycle = cycle;
+    reset_rise_cycle = 1 << 30;
+    ready_mode = 0;
+    clk_step(2);
+
+    // Offered across the release: a one-word leaf, with or without a ray before it, then a leaf whose last
+    // word comes late. The one-word leaf keeps fill_last high at the port for the whole reset.
+    traffic.forget_rays();
+    base = 2000000 + 1000 * number;
+    with_ray = number % 2;
+    shift = with_ray ? 0.5 : 1.0;
+    slots = '{number % 8, (number + 3) % 8, (number + 6) % 8};
+    if (with_ray) sweep_ray(slots[0], shift);
+    first = first_fill_edge.size();
+    traffic.add(traffic.cover_triangle(3.5, base + 500), with_ray);
+    traffic.push_leaf();
+    traffic.add(traffic.hit_triangle(slots[0], 2.0, 0.5, 0.0, base + 501), with_ray);
+    traffic.add(traffic.cover_triangle(5.0, base + 502), with_ray);
+    traffic.space(1, 22);
+    traffic.push_leaf();
+    clk_step(low - 2);
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    release_cycle = cycle;
+
+    wait_leaf_within(first + 1, 40, "the first two leaves after the reset");
+    if (first_fill_edge.size() <= first + 1) return;
+    if (first_fill_edge[first] != release_cycle + 4)
+      fail($sformatf("first fill transfer after the release at edge %0d, due at edge 4", first_fill_edge[first] - release_cycle));
+    if (with_ray && last_ray_edge != release_cycle + 4)
+      fail($sformatf("ray offered across the release taken at edge %0d, due at edge 4 with the first fill transfer",
+                     last_ray_edge - release_cycle));
+    if (!with_ray && last_ray_edge > release_cycle) fail("test construction: a ray was taken after the release before the first leaf");
+
+    // rays behind the second leaf, the second one 8 cycles after the first while only that one waits
+    ray_edges.delete();
+    if (with_ray) ray_edges.push_back(last_ray_edge);
+    for (int k = with_ray; k < 3; k++) sweep_ray(slots[k], shift);
+    start = cycle;
+    while ((ray_edges.size() < 2 || (rays_behind_leaf < 2 && building != null)) && cycle - start < 100) begin
+      clk_step();
+      if (ray_edges.size() + traffic.ray_queue.size() < 3) ray_edges.push_back(last_ray_edge);
+    end
+    if (ray_edges.size() < 2) begin
+      fail($sformatf("%0d rays taken in the 100 cycles after the second leaf began, ray_ready %b", ray_edges.size(), ray_ready));
+      return;
+    end
+    if (ray_edges[1] != ray_edges[0] + 8)
+      fail($sformatf("the second ray after the reset was taken %0d cycles after the first, due after 8 with one ray waiting",
+                     ray_edges[1] - ray_edges[0]));
+    behind = rays_behind_leaf;
+
+    // a one-word leaf begun behind the waiting rays, which may not start before they are loaded
+    traffic.add(traffic.hit_triangle(slots[1], 2.5, 0.5, 0.7, base + 600), 1);
+    traffic.push_leaf();
+    wait_rays_within(300, "the third ray after the reset");
+    if (traffic.ray_queue.size() != 0) return;
+    traffic.add(traffic.cover_triangle(2.0 + 0.25 * (number % 4), base + 700), 3);
+    traffic.add(traffic.hit_triangle(slots[1], 1.5, 0.5, 0.4, base + 701), 1);
+    traffic.add(traffic.miss_triangle(number + 6, base + 702), 0);
+    traffic.push_leaf();
+    wait_done(3000);
+    if (behind < 2)
+      fail($sformatf("test construction: %0d rays taken while the second leaf after the reset was filled, where two were to wait",
+                     behind));
+  endtask
+
+  // Every set-up is run once without reset for the life of its leaf, then once for each cycle of that
+  // life with rst_n falling in it. The first failing round ends the test.
+  task automatic test_reset_sweep();
+    int failed;
+    int number;
+    int rounds;
+    failed = fail_count;
+    number = 0;
+    rounds = 0;
+    for (int k = 0; k < 3; k++) sweep_ray(3 * k, 1.0);
+    wait_rays();
+    for (int kind = 0; kind < SWEEP_KINDS && fail_count == failed; kind++) begin
+      int life;
+      int unused;
+      sweep_round(kind, -1, number, life);
+      number++;
+      for (int delay = 0; delay <= life && fail_count == failed; delay++) begin
+        test_start = cycle;
+        sweep_round(kind, delay, number, unused);
+        if (fail_count != failed)
+          $display("reset_sweep: failed after rst_n fell in cycle %0d of the leaf in the %s set-up, low for %0d cycles", delay,
+                   sweep_names[kind], 2 + number % 5);
+        number++;
+        rounds++;
+      end
+    end
+    $display("reset_sweep: %0d resets", rounds);
+    if (fail_count == failed) check_counters();
+  endtask
+
   // bench settings back to their defaults between chained tests
   task automatic restore_defaults();
     wait_done(30000);
@@ -3019,6 +3334,7 @@ module rti_tb;
       "replay_refill": test_replay_refill();
       "reset_fill": test_reset_fill();
       "reset_queue": test_reset_queue();
+      "reset_sweep": test_reset_sweep();
       "ray_after_begun_leaves": test_ray_after_begun_leaves();
       "zero_numerator": test_zero_numerator();
       "leaf_ends_after_burst": test_leaf_ends_after_burst();
