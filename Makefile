@@ -343,7 +343,8 @@ flow-clean:
 # whose routed views it reads. The exact unit's bench takes about ten minutes to compile at each M,
 # and the top's own layout about an hour, so both are run by hand (make unit-exact, make signoff).
 .PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early ci-own-checks
-ci: ci-top-function ci-tile-function ci-top-early ci-own-checks unit-tile unit-stream unit-control latency
+ci: ci-top-function ci-tile-function ci-top-early ci-own-checks unit-tile unit-stream unit-control latency \
+	bench-starts bench-starts-bad
 
 ci-top-function:
 	signoff run signoff/rti_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/top-function
@@ -453,9 +454,10 @@ stage-balance-bad: $(TILE)/9_placed.odb
 VIEWS := build/views
 views: $(VIEWS)/rti_tile/read_back.txt $(VIEWS)/rti_top/read_back.txt
 
-OWN_CHECKS := tile-check top-check vt-mix clone-report stage-balance scan-shift reset-xcheck flat-timing latency leaf-gap
+OWN_CHECKS := tile-check top-check vt-mix clone-report stage-balance scan-shift reset-xcheck flat-timing latency bench-starts \
+	leaf-gap
 OWN_CHECKS_BAD := tile-check-bad vt-mix-bad clone-report-bad stage-balance-bad scan-shift-bad reset-xcheck-bad \
-	flat-timing-bad views-bad
+	flat-timing-bad views-bad bench-starts-bad
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 # Every check runs, and the summary gives each one's result, with the row of signoff/pending that
@@ -543,6 +545,24 @@ latency:
 	awk '/^LATENCY FAIL/ { bad = 1 } /^LATENCY min/ { if (!seen || $$3 < low) low = $$3; if (!seen || $$5 > high) high = $$5; seen = 1 } \
 	  END { printf "latency from read address to candidate queue: min %d, max %d cycles\n", low, high; \
 	  exit bad || !seen || low != high || high > 13 }' $(UNIT_DIR)-latency.run.log
+
+# the sign-off bench's runs with every flop started at one and at random values, from fixed seeds
+# The sign-off command simulates the RTL from zeros only, where a reset lost at power-up does not show.
+.PHONY: bench-starts bench-starts-bad
+BENCH_STARTS := $(UNIT_DIR)/bench_starts/Vrti_tb
+
+$(BENCH_STARTS): $(call stamp,tb/rti_model_pkg.sv tb/rti_tb.sv $(TOP_RTL) $(TILE_RTL) $(UNIT_MODELS))
+	@mkdir -p $(UNIT_DIR)
+	$(VERILATOR_UNIT) --x-assign unique --x-initial unique --top-module rti_tb --Mdir $(UNIT_DIR)/bench_starts \
+		tb/rti_model_pkg.sv tb/rti_tb.sv $(TOP_RTL) $(TILE_RTL) $(UNIT_MODELS) > $(UNIT_DIR)-bench-starts.log 2>&1
+
+bench-starts: $(BENCH_STARTS)
+	scripts/bench_starts.sh $< design.json $(UNIT_DIR)-bench-starts.run.log
+
+bench-starts-bad: $(BENCH_STARTS)
+	if scripts/bench_starts.sh $< tests/cases/bench_unknown_run.json $(UNIT_DIR)-bench-starts-bad.run.log > /dev/null; then \
+	  echo "the start runs passed a run list with an unknown test"; exit 1; fi
+	$(call bad_seen,bench-starts,$(UNIT_DIR)-bench-starts-bad.run.log,test=no_such_test.*FAIL)
 
 # back-to-back leaves of 8 to 12 triangles; this run fails today and is listed as open
 leaf-gap:
