@@ -616,3 +616,13 @@ Each run that decided something has a record beside this table. Figures are at S
      - 0
      - 0 router violations
      - 49,935 (57%)
+   * - `reset_sweep <reset_sweep.rst>`_ (the bench against each reset assignment left out in turn)
+     - e49116d
+     - top RTL
+     - bench; lost resets caught from zeros 74 of 166 (48 before), from any start 80
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
