@@ -3296,6 +3296,731 @@ module rti_tb;
     if (fail_count == failed) check_counters();
   endtask
 
+  // reset crossing set-ups
+  localparam int CROSS_WRITE = 0;
+  localparam int CROSS_COUNT = 1;
+  localparam int CROSS_CUT = 2;
+  localparam int CROSS_NESTED = 3;
+  localparam int CROSS_KINDS = 4;
+
+  string cross_names [CROSS_KINDS] = '{"settings writes", "counter reads", "counter read cut by rst_n", "rst_n held across hresetn"};
+
+  // rst_n is low while the set-up or the swept reset holds it
+  bit reset_by_setup = 0;
+  bit reset_by_sweep = 0;
+  int setup_resets = 0;
+  realtime compute_fall_time = 0.0;
+  realtime compute_rise_time = 0.0;
+  longint unsigned fall_tests = 0;
+  longint unsigned fall_ambiguous = 0;
+
+  // hresetn in this round, which ends the set-up's own transfers
+  bit fabric_fell = 0;
+  bit setup_live = 0;
+  bit fabric_cut_read = 0;
+  bit sweep_fell = 0;
+  int fabric_version = 0;
+  longint unsigned fabric_tests = 0;
+  longint unsigned fabric_ambiguous = 0;
+
+  // settings changes and STATUS reads of a round, in clk cycles
+  int change_cycle [$];
+  int status_cycle [$];
+  bit status_busy [$];
+
+  // leaf D held by CONTROL.ENABLE, and the cycle of the write that sets it again
+  int held_leaf = -1;
+  int enable_cycle = 0;
+  int tmin_cycle = 0;
+
+  // hclk cycle of the nested set-up in which rst_n falls, early or late in the cycle
+  localparam int NESTED_FALL = 5;
+  bit nested_late = 0;
+
+  // the write in the first cycle after hresetn
+  int first_write_version = 0;
+  int first_write_cycle = 0;
+
+  // counter reads: bounds in force, COUNT_ZEROED due (-1 unknown) and an open pair
+  bit cut_bound_due = 0;
+  bit fabric_bound_due = 0;
+  int zeroed_due = 0;
+  bit pair_open = 0;
+  bit pair_zeroed = 0;
+  longint unsigned pair_low = 0;
+  longint unsigned pair_high = 0;
+  int edge_waits = 0;
+
+  task automatic hold_compute_reset(bit sweep, bit low);
+    bit was_low;
+    was_low = reset_by_setup || reset_by_sweep;
+    if (sweep) reset_by_sweep = low;
+    else reset_by_setup = low;
+    if (!sweep && low) setup_resets++;
+    if (!was_low && low) begin
+      rst_n = 0;
+      compute_fall_time = $realtime;
+      count_ceiling(fall_tests, fall_ambiguous);
+      fabric_tests = 0;
+      fabric_ambiguous = 0;
+      held_leaf = -1;
+      reset_fall_cycle = cycle;
+      reset_rise_cycle = 1 << 30;
+    end else if (was_low && !reset_by_setup && !reset_by_sweep) begin
+      rst_n = 1;
+      compute_rise_time = $realtime;
+      reset_rise_cycle = cycle;
+    end
+  endtask
+
+  function automatic bit compute_low_for(realtime span);
+    return rst_n === 1'b0 && $realtime - compute_fall_time >= span;
+  endfunction
+
+  function automatic bit compute_high_for(realtime span);
+    return rst_n === 1'b1 && $realtime - compute_rise_time >= span && $realtime - compute_fall_time >= span;
+  endfunction
+
+  function automatic int count_bound(bit cut, bit fabric);
+    int sync4;
+    int sync6;
+    int bound;
+    sync4 = int'($floor(4.0 * clk_period / hclk_period));
+    sync6 = int'($ceil(6.0 * clk_period / hclk_period));
+    bound = 6 + sync4;
+    if (cut && bound < 4 + sync4 + ((sync6 > 2) ? sync6 : 2)) bound = 4 + sync4 + ((sync6 > 2) ? sync6 : 2);
+    if (fabric && bound < 6 + sync4 + ((sync6 > 1) ? sync6 : 1)) bound = 6 + sync4 + ((sync6 > 1) ? sync6 : 1);
+    return bound;
+  endfunction
+
+  // the most that a snapshot can hold: the model's count with every open leaf at all tiles enabled
+  function automatic void count_ceiling(output longint unsigned tests, output longint unsigned ambiguous);
+    longint unsigned open_tests;
+    tests = model_tests;
+    ambiguous = model_ambiguous;
+    foreach (pending[k]) pending[k].count(RESET_SETTINGS, tests, ambiguous);
+    open_tests = 0;
+    if (building != null)
+      for (int s = 0; s < 8; s++)
+        if (building.loaded[s] && !building.rays[s].void_ray) open_tests += building.size;
+    tests += open_tests;
+    ambiguous += open_tests;
+  endfunction
+
+  function automatic bit leaf_waiting(int index);
+    foreach (pending[k])
+      if (pending[k].index == index) return 1;
+    return building != null && building.index == index;
+  endfunction
+
+  // the read data of STATUS is sampled about two clk cycles before the transfer returns
+  task automatic cross_status(output logic [31:0] data, output bit done);
+    int waits;
+    ahb_read(STATUS, data, waits);
+    done = !ahb_aborted;
+    if (!done) return;
+    status_cycle.push_back(cycle);
+    status_busy.push_back(data[0]);
+  endtask
+
+  task automatic cross_settle(bit in_setup = 0);
+    logic [31:0] status;
+    bit done;
+    for (int k = 0; k < 400; k++) begin
+      if (in_setup && !setup_live) return;
+      cross_status(status, done);
+      if (!done) return;
+      if (!status[0]) begin
+        version_floor = versions.size() - 1;
+        return;
+      end
+    end
+    fail("STATUS.SETTINGS_BUSY never cleared");
+  endtask
+
+  // a change takes effect at its data edge, at most two cycles before the transfer returns
+  task automatic cross_write(logic [7:0] address, logic [31:0] data);
+    ahb_write(address, data);
+    if (ahb_aborted) return;
+    change_cycle.push_back(cycle - 2);
+  endtask
+
+  // CONTROL and TMIN on consecutive cycles, so that both go in one copy
+  task automatic cross_write_control_tmin(logic [31:0] control, logic [31:0] tmin);
+    ahb_requests.push_back('{write: 1'b1, address: CONTROL, data: control, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b1, address: TMIN, data: tmin, size: 3'd2, other: 1'b0, stall: 4'd0});
+    written.enable = control[0];
+    new_version(written);
+    written.tmin = tmin;
+    new_version(written);
+    ahb_run();
+    if (ahb_aborted) return;
+    if (ahb_waits[0] != 0 || ahb_waits[1] != 0) fail("a write to CONTROL or TMIN took wait states");
+    change_cycle.push_back(cycle - 4);
+  endtask
+
+  // A counter read lies between the model's count when it began, or when hresetn fell in the round, and the
+  // ceiling at its end. While rst_n has been low for three hclk cycles it returns zero at once, and near a
+  // compute reset edge either outcome is allowed. AMBIG_COUNT after TEST_COUNT keeps that snapshot's bounds.
+  task automatic cross_count(logic [7:0] address, output logic [31:0] data, output int waits);
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned low_ambiguous;
+    longint unsigned high_ambiguous;
+    realtime begun;
+    bit in_reset;
+    bit clear;
+    bit reused;
+    int bound;
+    begun = $realtime;
+    in_reset = compute_low_for(3.0 * hclk_period);
+    reused = address == AMBIG_COUNT && pair_open;
+    low = fabric_fell ? fabric_tests : model_tests;
+    low_ambiguous = fabric_fell ? fabric_ambiguous : model_ambiguous;
+    ahb_requests.push_back('{write: 1'b0, address: address, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_run();
+    data = ahb_read_data[0];
+    waits = ahb_waits[0];
+    if (ahb_aborted) return;
+    in_reset = in_reset && compute_low_for(0.0);
+    clear = compute_high_for($realtime - begun + 3.0 * hclk_period);
+    count_ceiling(high, high_ambiguous);
+    bound = count_bound(cut_bound_due, fabric_bound_due);
+
+    // a snapshot from before a compute reset that the read overlapped
+    if (compute_fall_time > begun - 3.0 * hclk_period) begin
+      low = 0;
+      low_ambiguous = 0;
+      if (high < fall_tests) high = fall_tests;
+      if (high_ambiguous < fall_ambiguous) high_ambiguous = fall_ambiguous;
+    end
+    if (address == AMBIG_COUNT) begin
+      low = reused ? pair_low : low_ambiguous;
+      high = reused ? pair_high : high_ambiguous;
+    end
+
+    if (in_reset || (reused && pair_zeroed)) begin
+      if (data !== 32'h0 || waits != 0)
+        fail($sformatf("counter read %02x during the compute reset gave %08x after %0d wait states, where zero is due at once", address,
+                       data, waits));
+    end else if (reused) begin
+      if (waits != 0) fail($sformatf("AMBIG_COUNT read after TEST_COUNT took %0d wait states, where it reuses the snapshot", waits));
+    end else if (clear && waits > bound)
+      fail($sformatf("counter read %02x took %0d wait states, bound %0d", address, waits, bound));
+    else if (!clear && waits > edge_waits) edge_waits = waits;
+    if (!in_reset && data !== 32'h0 && (data < low || data > high))
+      fail($sformatf("counter read %02x gave %0d, where the model allows %0d to %0d", address, data, low, high));
+    if (clear && !(reused && pair_zeroed) && data === 32'h0 && low != 0)
+      fail($sformatf("counter read %02x gave zero with rst_n high, where the model counts at least %0d", address, low));
+
+    // state after a read that takes its own snapshot
+    if (!reused) begin
+      if (clear || data !== 32'h0) begin
+        zeroed_due = 0;
+        if (!fabric_cut_read || waits > 6 + int'($floor(4.0 * clk_period / hclk_period))) fabric_bound_due = 0;
+      end else zeroed_due = in_reset ? 1 : -1;
+      cut_bound_due = !clear;
+      pair_zeroed = data === 32'h0 && !clear;
+      pair_low = low_ambiguous;
+      pair_high = high_ambiguous;
+    end
+    pair_open = address == TEST_COUNT;
+  endtask
+
+  task automatic check_status(logic [31:0] data, string when);
+    if (compute_high_for(4.0 * hclk_period) && data[1] !== 1'b0)
+      fail($sformatf("STATUS %08x %s, with rst_n high for four hclk cycles", data, when));
+    if (compute_low_for(4.0 * hclk_period) && data[1] !== 1'b1)
+      fail($sformatf("STATUS %08x %s, with rst_n low for four hclk cycles", data, when));
+    if (zeroed_due >= 0 && data[2] !== 1'(zeroed_due))
+      fail($sformatf("STATUS %08x %s, where COUNT_ZEROED is due %0d", data, when, zeroed_due));
+  endtask
+
+  task automatic expect_settings(settings_t value, string when);
+    ahb_requests.push_back('{write: 1'b0, address: CONTROL, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: TILE_ENABLE, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_requests.push_back('{write: 1'b0, address: TMIN, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    ahb_run();
+    if (ahb_read_data[0] !== 32'(value.enable) || ahb_read_data[1] !== 32'(value.tiles) || ahb_read_data[2] !== value.tmin)
+      fail($sformatf("%s: CONTROL %08x TILE_ENABLE %08x TMIN %08x, where %08x %08x %08x are due", when, ahb_read_data[0], ahb_read_data[1],
+                     ahb_read_data[2], 32'(value.enable), 32'(value.tiles), value.tmin));
+  endtask
+
+  // Leaf index of size words is in flight from R - size to F + 2 size, with F its first fill edge and R its
+  // first result edge, because it streams after its last transfer and takes at least size cycles. A change
+  // made in that span cannot be applied before it ends, so STATUS.SETTINGS_BUSY must read 1 until then.
+  function automatic void check_busy_in_flight(int index, int size, string what);
+    int low;
+    int high;
+    if (!result_edge_of.exists(index) || first_fill_edge.size() <= index) return;
+    low = result_edge_of[index] - size;
+    high = first_fill_edge[index] + 2 * size;
+    foreach (status_cycle[r])
+      if (!status_busy[r] && status_cycle[r] <= high)
+        foreach (change_cycle[c])
+          if (change_cycle[c] >= low && change_cycle[c] < status_cycle[r] - 2) begin
+            fail($sformatf("%s: STATUS.SETTINGS_BUSY clear at cycle %0d after a change at cycle %0d, with leaf %0d in flight from %0d to %0d",
+                           what, status_cycle[r], change_cycle[c], index, low, high));
+            return;
+          end
+  endfunction
+
+  // An edge passing close to four of the rays, then depth triangles whose hits lie in the first 64. The
+  // words are built once for each of six variants and size, since building a triangle costs more than
+  // simulating it.
+  logic [511:0] cross_words [int][$];
+
+  function automatic void cross_leaf(int number, int size);
+    int key;
+    key = 1000 * (number % 6) + size;
+    if (!cross_words.exists(key)) begin
+      for (int k = 0; k < 4; k++)
+        cross_words[key].push_back(traffic.edge_triangle((number + 2 * k) % 8, 3.0 + k, (k % 2) ? 2.0e-5 : -2.0e-5,
+                                                         1000 * (number % 6 + 1) + 900 + k));
+      traffic.depth_leaf(number % 6, size - 4);
+      foreach (traffic.words[k]) cross_words[key].push_back(traffic.words[k]);
+      traffic.words.delete();
+      traffic.expected.delete();
+      traffic.gaps.delete();
+    end
+    foreach (cross_words[key][k]) traffic.add(cross_words[key][k]);
+    traffic.push_leaf();
+  endfunction
+
+  function automatic void cross_ray(int slot);
+    traffic.place_ray(slot, point(-3.0 + 2.0 * (slot % 4), -1.0 + 2.0 * (slot / 4), -8.0),
+                      point(0.02 * (slot % 4) - 0.03, 0.015 * (slot / 4) - 0.0075, 1.0), to_fp32(100.0));
+  endfunction
+
+  // rays in slots 0, 3, 5 and 6, or in slot 0 alone, loaded again only where a compute reset has emptied them
+  task automatic cross_rays(bit one = 0);
+    int slots [4];
+    slots = '{0, 3, 5, 6};
+    foreach (slots[k])
+      if (!traffic.scene_loaded[slots[k]] && (k == 0 || !one)) cross_ray(slots[k]);
+    while (traffic.ray_queue.size() != 0) clk_step();
+  endtask
+
+  // While D and E wait in both banks, F has its first word in the input buffer and takes its second only
+  // when D starts.
+  function automatic void check_held(int held);
+    if (held_leaf >= 0 && words_taken(held + 2) > 1) begin
+      fail($sformatf("leaf %0d took its second word with CONTROL.ENABLE clear and leaves %0d and %0d in the banks", held + 2, held,
+                     held + 1));
+      held_leaf = -1;
+    end
+  endfunction
+
+  // The set-ups from T0, each transfer only while hresetn has not fallen in the round. The writes change TMIN
+  // and clear CONTROL.ENABLE while leaf A streams, then change TILE_ENABLE behind that copy. Leaves D and E
+  // wait behind A until ENABLE is set again.
+  task automatic cross_setup(int kind, int number, int start, int held, bit reference);
+    logic [31:0] data;
+    logic [31:0] status;
+    int waits;
+    bit done;
+    case (kind)
+      CROSS_WRITE: begin
+        if (setup_live) cross_write_control_tmin(32'h0, to_fp32((number % 2) ? 4.0 : 1.0));
+        if (change_cycle.size() != 0) tmin_cycle = change_cycle[change_cycle.size() - 1];
+        if (setup_live) hclk_step(4);
+        if (setup_live) cross_write(TILE_ENABLE, (number % 2) ? 32'h5A : 32'hA5);
+        cross_settle(1);
+        if (!setup_live) return;
+        if (reset_fall_cycle < start && rst_n === 1'b1 && leaf_waiting(held)) begin
+          held_leaf = held;
+          limit_leaf(held, versions.size() - 1, versions.size() - 1);
+          if (reference && words_taken(held + 2) != 1)
+            fail($sformatf("test construction: leaf %0d has %0d words in, where one waits behind the held leaves", held + 2,
+                           words_taken(held + 2)));
+        end
+        repeat (4) begin
+          check_held(held);
+          clk_step();
+        end
+        if (!setup_live) return;
+        check_held(held);
+        cross_write(CONTROL, 32'h1);
+        if (!ahb_aborted) enable_cycle = cycle;
+        cross_settle(1);
+      end
+      CROSS_COUNT: begin
+        if (setup_live) cross_count(TEST_COUNT, data, waits);
+        if (setup_live) hclk_step(3);
+        if (setup_live) cross_count(AMBIG_COUNT, data, waits);
+        if (setup_live) hclk_step();
+        if (setup_live) cross_count(AMBIG_COUNT, data, waits);
+      end
+      // Released with hresetn high, rst_n takes the settings written while it was low, the TMIN write
+      // after hresetn included once it is four hclk cycles old. A ray and a leaf of one triangle that it
+      // hits near t 2 are offered across the release, so that the leaf starts as early as it can.
+      CROSS_NESTED: begin
+        hclk_step(NESTED_FALL);
+        if (nested_late) #(hclk_period - HCLK_DRIVE - 0.2);
+        hold_compute_reset(0, 1);
+        clk_step(2);
+        traffic.forget_rays();
+        cross_ray(0);
+        traffic.add(traffic.hit_triangle(0, 2.0, 0.5, 0.3, 4000000 + number), 1);
+        traffic.push_leaf();
+        while (cycle < reset_fall_cycle + 32) clk_step();
+        if (first_write_cycle != 0 && first_write_cycle + 4.0 * hclk_period / clk_period < cycle && hresetn === 1'b1)
+          version_floor = first_write_version;
+        hold_compute_reset(0, 0);
+      end
+      default: begin
+        fork
+          cross_count(TEST_COUNT, data, waits);
+          begin
+            hclk_step(3);
+            if (setup_live) begin
+              hold_compute_reset(0, 1);
+              clk_step(2);
+              traffic.forget_rays();
+            end
+          end
+        join
+        if (setup_live && !ahb_aborted && !sweep_fell && data !== 32'h0)
+          fail($sformatf("TEST_COUNT read cut by rst_n gave %08x", data));
+        if (reference && waits < 3)
+          fail($sformatf("test construction: the TEST_COUNT read had waited %0d cycles when rst_n cut it, where 3 were meant", waits));
+        if (setup_live) begin
+          cross_status(status, done);
+          if (done) check_status(status, "after the cut counter read");
+        end
+        if (setup_live) cross_count(TEST_COUNT, data, waits);
+        if (setup_live) cross_count(AMBIG_COUNT, data, waits);
+        if (reset_by_setup) begin
+          while (cycle < reset_fall_cycle + 24) clk_step();
+          hold_compute_reset(0, 0);
+        end
+        if (!setup_live) return;
+        cross_rays();
+        cross_leaf(number + 50, 8);
+        while (!compute_high_for(3.0 * hclk_period)) clk_step();
+        if (setup_live) cross_count(TEST_COUNT, data, waits);
+        if (setup_live) begin
+          cross_status(status, done);
+          if (done) check_status(status, "after the read that followed the cut one");
+        end
+      end
+    endcase
+  endtask
+
+  // the first transfer after hresetn, taken in its first cycle: a write, a settings read or a counter read
+  task automatic fabric_first_transfer(int kind, int number, int release_hcycle);
+    logic [7:0] address;
+    logic [31:0] data;
+    bit write;
+    int waits;
+    write = 0;
+    address = CONTROL;
+    if (kind == CROSS_COUNT) address = (number % 2) ? AMBIG_COUNT : TEST_COUNT;
+    else if (kind == CROSS_CUT) address = (number % 2) ? STATUS : TILE_ENABLE;
+    else if (kind == CROSS_NESTED) write = 1;
+    else if (number % 3 == 0) write = 1;
+    else if (number % 3 == 1) address = TEST_COUNT;
+    pair_open = 0;
+    fabric_bound_due = 1;
+    zeroed_due = 0;
+    ahb_aligned = 1;
+    if (write) begin
+      cross_write(TMIN, to_fp32((kind == CROSS_NESTED) ? 4.0 : 2.5));
+      address = TMIN;
+      first_write_version = versions.size() - 1;
+      first_write_cycle = cycle;
+    end else if (address == TEST_COUNT || address == AMBIG_COUNT)
+      cross_count(address, data, waits);
+    else begin
+      ahb_requests.push_back('{write: 1'b0, address: address, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+      ahb_run();
+      data = ahb_read_data[0];
+      if (address == CONTROL && data !== 32'h1) fail($sformatf("CONTROL reads %08x in the first cycle after hresetn", data));
+      if (address == TILE_ENABLE && data !== 32'hFF) fail($sformatf("TILE_ENABLE reads %08x in the first cycle after hresetn", data));
+      if (address == STATUS) begin
+        status_cycle.push_back(cycle);
+        status_busy.push_back(data[0]);
+        if (data[0] !== 1'b1 || data[2] !== 1'b0)
+          fail($sformatf("STATUS %08x in the first cycle after hresetn, where SETTINGS_BUSY 1 and COUNT_ZEROED 0 are due", data));
+      end
+    end
+    if (ahb_taken[0] != release_hcycle)
+      fail($sformatf("first transfer after hresetn rose, to %02x, taken %0d hclk cycles late", address, ahb_taken[0] - release_hcycle));
+  endtask
+
+  // hresetn falls in hclk cycle delay of the set-up, at a phase that moves with number, and is low at 2 to 6
+  // edges. The first transfer after it rises is driven at once.
+  task automatic fabric_pulse(int kind, int delay, int number);
+    real phase;
+    int low;
+    int release_hcycle;
+    phase = HCLK_DRIVE + 0.15 + (hclk_period - HCLK_DRIVE - 0.3) * ((number * 3) % 7) / 6.0;
+    low = 2 + number % 5;
+    if (delay == 0) #(phase - HCLK_DRIVE);
+    else begin
+      repeat (delay) @(posedge hclk);
+      #(phase);
+    end
+    fabric_fell = 1;
+    setup_live = 0;
+    fabric_cut_read = ahb_batches != ahb_batches_done && ahb_requests.size() == 1 && !ahb_requests[0].write
+                      && (ahb_requests[0].address == TEST_COUNT || ahb_requests[0].address == AMBIG_COUNT);
+    fabric_tests = (rst_n !== 1'b1 || cycle < reset_fall_cycle + 3) ? 0 : model_tests;
+    fabric_ambiguous = (rst_n !== 1'b1 || cycle < reset_fall_cycle + 3) ? 0 : model_ambiguous;
+    hresetn = 0;
+    written = RESET_SETTINGS;
+    new_version(written);
+    fabric_version = versions.size() - 1;
+    change_cycle.push_back(cycle);
+
+    // a leaf that CONTROL.ENABLE holds starts with the reset values
+    if (held_leaf >= 0 && enable_cycle == 0) begin
+      limit_leaf(held_leaf, fabric_version, fabric_version);
+      held_leaf = -1;
+    end
+    repeat (low) @(posedge hclk);
+    #(HCLK_DRIVE);
+    if (ahb_batches != ahb_batches_done) fail("test construction: an AHB-Lite transfer still runs at the release of hresetn");
+    hresetn = 1;
+    release_hcycle = hcycle;
+    fabric_first_transfer(kind, number, release_hcycle);
+  endtask
+
+  // rst_n falls in clk cycle delay of the set-up at a phase that moves with number and is low for 2 to 6
+  // cycles. A leaf, with a ray on odd rounds, is offered across the release and is due on its fourth edge.
+  task automatic compute_pulse(int delay, int number);
+    real phase;
+    int low;
+    int first;
+    int rise;
+    int resets;
+    bit with_ray;
+    int unsigned base;
+    phase = clk_period * (0.05 + 0.9 * ((number * 3) % 8) / 7.0);
+    low = 2 + number % 5;
+    repeat (delay + 1) @(posedge clk);
+    #(phase);
+    sweep_fell = 1;
+    resets = setup_resets;
+    hold_compute_reset(1, 1);
+    clk_step(2);
+    traffic.forget_rays();
+    with_ray = number % 2;
+    base = 3000000 + 1000 * number;
+    if (with_ray) cross_ray(3);
+    first = first_fill_edge.size();
+    traffic.add(traffic.cover_triangle(3.5, base), with_ray);
+    traffic.add(traffic.miss_triangle(number, base + 1), 0);
+    traffic.push_leaf();
+    clk_step(low - 2);
+    hold_compute_reset(1, 0);
+    while (rst_n !== 1'b1) clk_step();
+
+    // unless the set-up's own reset, which drops the offered traffic, fell in the meantime
+    rise = reset_rise_cycle;
+    while ((first_fill_edge.size() <= first || (with_ray && last_ray_edge <= rise)) && cycle < rise + 40 && rst_n === 1'b1) clk_step();
+    if (setup_resets != resets) return;
+    if (first_fill_edge.size() <= first) fail("the leaf offered across the release of rst_n was not taken within 40 cycles");
+    else if (first_fill_edge[first] != rise + 4)
+      fail($sformatf("first fill transfer after rst_n rose at edge %0d, due at edge 4", first_fill_edge[first] - rise));
+    if (with_ray && last_ray_edge != rise + 4)
+      fail($sformatf("ray offered across the release of rst_n taken at edge %0d, due at edge 4", last_ray_edge - rise));
+  endtask
+
+  // One set-up from an idle block. A negative delay runs it without reset and gives its life in clk and hclk
+  // cycles. Otherwise hresetn (fabric) or rst_n falls at that delay from T0.
+  task automatic crossing_round(int kind, bit fabric, int delay, int number, bit turn, output int life, output int hlife);
+    int start;
+    int hstart;
+    int first;
+    int held;
+    logic [31:0] status;
+    bit done;
+    longint unsigned tests;
+    longint unsigned ambiguous;
+    life = 0;
+    hlife = 0;
+    wait_done(3000);
+    fabric_fell = 0;
+    setup_live = 1;
+    fabric_cut_read = 0;
+    sweep_fell = 0;
+    first_write_cycle = 0;
+    change_cycle.delete();
+    status_cycle.delete();
+    status_busy.delete();
+    held_leaf = -1;
+    enable_cycle = 0;
+
+    // an unchanged TMIN on odd rounds, or on even ones when turned, so that the copy toggles meet the
+    // resets at both parities
+    if (number % 2 != turn) begin
+      cross_write(TMIN, written.tmin);
+      cross_settle();
+    end
+    cross_rays(kind == CROSS_NESTED);
+
+    // leaf A of 80 triangles with D, E and F behind it, or two leaves of 32 for the counter reads
+    first = first_fill_edge.size();
+    held = first + 1;
+    if (kind == CROSS_WRITE) begin
+      cross_leaf(number, 80);
+      cross_leaf(number + 1, 8);
+
+      // E and F cross slots 0 and 3, so that their results tell the tile enables apart
+      traffic.add(traffic.row_triangle(0, 2.0, 5000000 + 10 * number));
+      traffic.push_leaf();
+      traffic.add(traffic.row_triangle(0, 3.0, 5000000 + 10 * number + 1));
+      traffic.add(traffic.miss_triangle(number, 5000000 + 10 * number + 2), 0);
+      traffic.push_leaf();
+      wait_leaf_closed(first);
+      clk_step(40);
+    end else begin
+      for (int k = 0; k < ((kind == CROSS_NESTED) ? 1 : 2); k++) cross_leaf(number + k, (kind == CROSS_NESTED) ? 8 : 32);
+      wait_leaf_closed(first);
+      clk_step(4);
+    end
+    if (kind == CROSS_COUNT && delay < 0) begin
+      count_ceiling(tests, ambiguous);
+      if (tests == model_tests) fail("test construction: no leaf is open at the counter reads");
+    end
+
+    hclk_step();
+    start = cycle;
+    hstart = hcycle;
+    fork
+      cross_setup(kind, number, start, held, delay < 0);
+      if (delay >= 0) begin
+        if (fabric) fabric_pulse(kind, delay, number);
+        else compute_pulse(delay, number);
+      end
+    join
+    if (delay < 0) begin
+      life = cycle - start;
+      hlife = hcycle - hstart;
+    end
+
+    // after hresetn: STATUS, the reset values and their copy
+    if (fabric_fell) begin
+      cross_status(status, done);
+      check_status(status, "after hresetn");
+      expect_settings(written, "after hresetn");
+      cross_settle();
+    end
+
+    // after rst_n: the settings last written and STATUS
+    if (!fabric && delay >= 0) begin
+      expect_settings(written, "after rst_n");
+      while (!compute_high_for(4.0 * hclk_period)) clk_step();
+      cross_status(status, done);
+      check_status(status, "after rst_n");
+    end
+
+    wait_done(3000);
+    if (kind == CROSS_WRITE) check_busy_in_flight(first, 80, cross_names[kind]);
+    if (kind == CROSS_WRITE && delay < 0) begin
+      if (!result_edge_of.exists(first) || tmin_cycle < result_edge_of[first] - 80 || tmin_cycle > first_fill_edge[first] + 160)
+        fail($sformatf("test construction: the TMIN write at cycle %0d came outside the flight of leaf A", tmin_cycle));
+      $display("reset_crossing: leaf A in flight from cycle %0d to %0d, TMIN written at %0d", result_edge_of[first] - 80,
+               first_fill_edge[first] + 160, tmin_cycle);
+      if (held_leaf < 0) fail("test construction: leaf D was not held by CONTROL.ENABLE");
+    end
+    // counters at rest
+    begin
+      logic [31:0] data;
+      int waits;
+      cross_count(TEST_COUNT, data, waits);
+      cross_count(AMBIG_COUNT, data, waits);
+    end
+    cut_bound_due = 0;
+    fabric_bound_due = 0;
+    pair_open = 0;
+    zeroed_due = 0;
+  endtask
+
+  // counts past 2^16 before the compute resets, so that a reset must clear the high halves
+  task automatic cross_counts_up();
+    int leaves;
+    if (model_tests >= 32'h10000) return;
+    traffic.load_scene();
+    while (traffic.ray_queue.size() != 0) clk_step();
+    traffic.stream_candidates.delete();
+    traffic.stream_ends.delete();
+    leaves = (32'h10000 - model_tests) / 2048 + 1;
+    for (int leaf = 0; leaf < leaves; leaf++) begin
+      traffic.long_leaf(leaf, 256);
+      traffic.push_leaf();
+    end
+    traffic.check_window_rule();
+    wait_done(30000);
+    check_counters();
+    if (model_tests < 32'h10000) fail($sformatf("test construction: %0d tests do not reach the upper half of TEST_COUNT", model_tests));
+  endtask
+
+  // Every set-up is run once without reset for its life, then with hresetn falling in every hclk cycle and
+  // with rst_n falling in every clk cycle of it. The first failing round ends the test.
+  //
+  // The nested set-up sweeps hresetn alone, four times. A synchronizer that kept its value through rst_n
+  // would show only when a clk edge next to the fall of rst_n samples hresetn low while the copy request
+  // is still 1. So rst_n falls early in its hclk cycle in two passes and late in the other two, and each pass
+  // starts at a round whose hresetn falls early in that same cycle. Each pair of passes follows a round
+  // with hresetn, which leaves the request at one value, and the second pass turns the extra copies over.
+  task automatic test_reset_crossing();
+    int failed;
+    int number;
+    int rounds;
+    failed = fail_count;
+    number = 0;
+    rounds = 0;
+    cross_counts_up();
+
+    // the rays of the set-ups, and void rays in the other slots, whatever an earlier test left
+    for (int s = 0; s < 8; s++)
+      if (s == 0 || s == 3 || s == 5 || s == 6) cross_ray(s);
+      else traffic.queue_ray(s, '0, '0, INFINITY);
+    while (traffic.ray_queue.size() != 0) clk_step();
+
+    for (int kind = 0; kind < CROSS_KINDS && fail_count == failed; kind++) begin
+      int life;
+      int hlife;
+      int unused;
+      test_start = cycle;
+      crossing_round(kind, 0, -1, number, 0, life, hlife);
+      $display("reset_crossing: %s, life %0d hclk and %0d clk cycles", cross_names[kind], hlife, life);
+      number++;
+      for (int fabric = 1; fabric >= 0; fabric--) begin
+        int last;
+        int passes;
+        last = fabric ? hlife : life;
+        if (!fabric && kind == CROSS_NESTED) last = -1;
+        passes = (fabric && kind == CROSS_NESTED) ? 4 : 1;
+        for (int pass = 0; pass < passes && fail_count == failed; pass++) begin
+          int first;
+          bit turn;
+          first = number;
+          if (passes > 1)
+            while ((first + NESTED_FALL) % 7 != 0) first++;
+          nested_late = pass / 2;
+          turn = pass % 2;
+          if (passes > 1) begin
+            test_start = cycle;
+            crossing_round(kind, 1, last, first + last, 0, unused, unused);
+          end
+          for (int delay = 0; delay <= last && fail_count == failed; delay++) begin
+            test_start = cycle;
+            crossing_round(kind, fabric, delay, first + delay, turn, unused, unused);
+            if (fail_count != failed)
+              $display("reset_crossing: failed after %s fell in cycle %0d of the %s set-up, low for %0d cycles", fabric ? "hresetn" : "rst_n",
+                       delay, cross_names[kind], 2 + (first + delay) % 5);
+            rounds++;
+          end
+          if (pass % 2 == 1 || passes == 1) number = first + last + 1;
+        end
+      end
+    end
+    $display("reset_crossing: %0d resets, counter reads near a compute reset edge took up to %0d wait states", rounds, edge_waits);
+  endtask
+
   // bench settings back to their defaults between chained tests
   task automatic restore_defaults();
     wait_done(30000);
@@ -3335,6 +4060,7 @@ module rti_tb;
       "reset_fill": test_reset_fill();
       "reset_queue": test_reset_queue();
       "reset_sweep": test_reset_sweep();
+      "reset_crossing": test_reset_crossing();
       "ray_after_begun_leaves": test_ray_after_begun_leaves();
       "zero_numerator": test_zero_numerator();
       "leaf_ends_after_burst": test_leaf_ends_after_burst();
