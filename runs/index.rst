@@ -619,7 +619,7 @@ Each run that decided something has a record beside this table. Figures are at S
    * - `reset_sweep <reset_sweep.rst>`_ (the bench against each reset assignment left out in turn)
      - e49116d
      - top RTL
-     - bench; lost resets caught from zeros 74 of 166 (48 before), from any start 80
+     - bench; lost resets caught from zeros 85 of 166 (48 before), from any start 87 (with reset_crossing, 1a8df0d)
      - -
      - -
      - -

@@ -184,10 +184,19 @@ Run time
 
 The reset run went from 0.2 s to about 5 s, and the twelve runs together from about 4.7 s to about 10 s on this machine. ``reset_sweep`` alone took 3.6 to 7.9 s with other runs beside it.
 
+The crossing sweep
+------------------
+
+``reset_crossing`` (commit 1a8df0d, chained in the run ``+test=long_leaves,leaf_ends_after_burst,reset_crossing``) pulls ``hresetn`` low in every ``hclk`` cycle and ``rst_n`` in every ``clk`` cycle of four set-ups: settings writes crossing to ``clk`` while leaves wait on CONTROL.ENABLE, a counter read pair, a counter read cut by a ``clk`` reset, and ``rst_n`` held low across an ``hresetn`` sweep (516 resets). After each release it checks the first transfers, the registers, STATUS, the counter values and their wait states, and the settings that each leaf uses. It takes about 4.5 s.
+
+Run again for the 93 assignments that e49116d did not catch from zeros, it raises the count caught from zeros to 85 of 166 and from any start to 87. Among them are ``rti_sync`` ``stage1`` and ``stage2``, ``tmin``, ``count_fresh``, ``high``, ``settle``, ``copy_wanted``, ``copy_request``, ``copy_needed`` and ``count_acknowledge``. The catches of the two synchronizer flops and of ``copy_request`` depend on the alignment of the two clocks, so a change to the bench can lose them. Of the crossing, AHB-Lite and sequencer assignments that it does not catch, 30 were argued from the RTL to be unable to show at the ports (for example ``test_held``, which every TEST_COUNT read loads, and the handshake flops, whose toggle protocol recovers). ``low_carry`` shows only from all ones. CI passed on a clean clone of 1a8df0d in 1,026 s.
+
+The sweep found the RTL departing from the interface. After a reset of ``clk`` alone the ``clk`` side takes the copy staged on the ``hclk`` side again, and not the AHB registers, so the first leaf after the reset can start with settings older than a completed write. The bench accepts only the settings that STATUS bit 0 has confirmed for those leaves. It is listed open. The sweep also saw a counter read overlapping an ``rst_n`` pulse of 2 to 6 cycles complete normally, once with a snapshot from before the reset, where "Counters" says it completes at once with zero. The bench accepts either outcome within three ``hclk`` cycles of a reset edge.
+
 Not caught
 ----------
 
-- 86 assignments fail no run from any start. Most lie in the settings and counter crossing (``rti_settings_cdc``, ``rti_ahb``, the sequencer's settings registers), the rest in the tiles' valid flops, the candidate queue's flags, the broadcast unit, and the exact unit's plan and load registers. They were not read one by one, so which of them cannot show at the ports under the interface's rules is not known.
+- With the crossing sweep, 79 assignments fail no run from any start. The 49 outside the crossing, the AHB-Lite slave and the sequencer lie in the tiles' valid flops, the candidate queue's flags, the broadcast unit, the read issue, tracking and the exact unit's plan and load registers, and were not read one by one, so which of them cannot show at the ports is not known.
 - ``remaining`` shows only as a ray loaded late, which the interface bounds by no time, so only a test-construction check fails on it.
 - The start runs catch ``at_top_q`` from one seed and ``low_carry`` from all ones alone. The registers that copy the reset to each unit have no reset, so at power-up each unit can run an edge on its starting values.
 - The harnesses that wrap the bench pass with it: the latency runs (all seven, in CI on a clean clone of 96155da) and ``make bench-exact3``. ``make leaf-gap`` was not run again.

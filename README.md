@@ -68,7 +68,8 @@ RTL changes after the first full pass end at commit 9628f3f (the two-entry fill 
 - Leaves of 8 to 12 triangles do not follow each other without a gap (`make leaf-gap`, design review S7).
 - After a reset of `hclk` alone that came during a counter read, the slave can end counter reads on the acknowledge of the handshake that the reset cut, so that one read then waits for the `clk` side to catch up (interface "Counters" bounds it). In a scratch simulation of `rti_ahb` and `rti_settings_cdc` (not in the tree) with `hclk` at 2.5 ns, that read was as late as the twelfth after the reset with `clk` at 6.2 ns, and no read returned a count older than the count at its own address phase; no check in the tree covers this.
 - The tile's input group is clocked one buffer level ahead of the mean to meet the inputs' hold, which raises the tile's own skew from 21.1 to 46.2 ps.
-- Of the 166 assignments in the RTL's reset branches, 86 can each be left out with every bench run passing from zeros, from all ones and from random values (`runs/reset_sweep.rst`, bench of e49116d). Most of them lie in the settings and counter crossing, the others in the tiles' valid flops, the candidate queue's flags, the broadcast unit and the exact unit's plan and load registers. Which of them cannot show at the ports has not been read.
+- Of the 166 assignments in the RTL's reset branches, 79 can each be left out with every bench run passing from zeros, from all ones and from random values (`runs/reset_sweep.rst`, bench of 1a8df0d). In the settings and counter crossing, the AHB-Lite slave and the sequencer, 30 of them were argued from the RTL to be unable to show at the ports. The rest, in the tiles' valid flops, the candidate queue's flags, the broadcast unit, the read issue, tracking and the exact unit, have not been read.
+- After a reset of `clk` alone the `clk` side takes the copy staged on the `hclk` side again, not the AHB registers, so a write completed before the reset whose copy had not started follows as an ordinary change, and the first leaf after the reset can start with the older settings (seen with CONTROL written 0 before `rst_n` fell). This departs from the interface ("Order of requests"); the bench holds those leaves only to the settings that STATUS bit 0 has confirmed.
 - Mutants that survive: in the tile's own run on this machine (tile inputs as at 4181921), a carry-propagate term of an edge adder stuck at 1 (`rtl/tile/rti_tile_adder.sv`, `edge_test[2].u_edge.u_upper`); at the top (RTL of f02ceb2, 6bd013d and 9289ef2), a counter carry term stuck at 0 (`rtl/control/rti_ray_setup_adder.sv`), a counter bit inverted (`u_counters.counter[0].high_up[14]`), an enable of the exact unit's correction gate stuck at 1 and a tile's input valid held high under reset. No better test has been written for them yet.
 - Rebuilding the tile from an identical netlist and floorplan gave a different detail placement, so a tile rebuilt on another machine needs its sign-off again.
 - The two reset synchronizer flops of the top (`u_reset_sync.stage1_reg`, `compute_rst_n_reg`) have an asynchronous reset and no scan twin, so they are on no chain.
@@ -82,6 +83,6 @@ The project needs these installed tools, used where they lie: `signoff` (the pro
 
     make ci
 
-runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,143 s on a clean clone of 96155da with an empty HOME, and 2,605 s on one of 453fffd beside a route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the top-level bench's twelve runs with every flop started at one and at random values from two seeds (`make bench-starts`, because the sign-off simulates the RTL from zeros only), the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
+runs what CI runs (`.ci/run` calls it under `make -j 4`, in 1,026 s on a clean clone of 1a8df0d with an empty HOME, and 2,605 s on one of 453fffd beside a route): the lock, design, bench, coverage and mutant checks of `signoff` at both levels, the tile, stream and control unit benches, the latency from read address to queue, the top-level bench's twelve runs with every flop started at one and at random values from two seeds (`make bench-starts`, because the sign-off simulates the RTL from zeros only), the tile's flow through routing and its views, with the floorplan and scan check (and that check failing on a tile with a misplaced pin), the early constraint checks of the placed tile and the synthesized top, and the own checks of the routed tile (stage balance, scan shift, four-state reset) with each own check seen to fail on a bad input, and each reader of the tile's hand-off views seen to fail on a bad view (`make views-bad`).
 
 `make signoff` rebuilds both levels to GDS with their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode in `build/views/LEVEL/`, each read back by the tool that takes it), runs `signoff` on the tile and then the top, and runs the own checks (`make own-checks`: floorplan and utilization, Vt mix, clone report, stage balance, scan shift, four-state reset, flat timing in both modes, latency, the bench from one and random starts, leaf gap, and the bad-input run of each). It ends with a summary (`build/signoff_summary.txt`) that gives the verdict of each level and the result of each own check, with the row of `signoff/pending` that lists a failed check, and it exits with an error unless both levels give SIGNOFF PASS and every own check passes. While the leaf-gap miss stands, it therefore ends with `NOT SIGNED OFF` and exits with 2. A bad-input run passes when the check that it feeds fails as it must, and it prints that check's failure (for example `vt-mix failed on its bad input, as it must: FAIL slvt_share: ...`), so the lines that start with `FAIL` in those messages belong to the bad inputs and not to the design. The static drop is judged by sign-off's ir check at each level. From an empty build folder the top takes about four hours from synthesis to its views on this machine, after the tile's 24 minutes (commit 4181921): its detailed-route stage 3,286 s at twelve threads, and its ECO stage (repair, then the top routed again in full) 1,447 and 3,463 s more; at f02ceb2, with other runs beside it, those stages took 4,799, 1,570 and 4,964 s. At 9289ef2, on a later machine, `make -j3 views` built both levels from an empty build folder in 2 h 43 min: the top's detailed route 2,371 s and its ECO stage 761 and 2,688 s. At 6baff50, on another machine, it built them with the slew and skew ECO stages in 3 h 36 min (`runs/make_signoff.rst`). The slew ECO that follows (9c43169) took about six minutes to extract and buffer and 20 minutes for the try of its route that ended clean, after three tries of about ten minutes that stopped with DRT-1231. The skew ECO after it (d82f6a8) took 77 s to extract, 139 s to buffer and 1,004 s for its route, clean in one try. The top's synthesis is `flow/synth_top.tcl`, which runs `flow/synth.tcl` with the exact unit's adders mapped as written. `make unit-exact` runs the exact unit's bench at M = 3 and 6, which takes about ten minutes to compile at each M, and `make bench-exact3` runs the top-level bench's burst test (`leaf_ends_after_burst`) on a copy of the top with three multipliers. `scripts/queue_depth.py` is the cycle model that sized the output queue (plan, section "Throttle and replay"). The second timing ECO stage (`make top-eco-fix`, `flow/eco_fix*.tcl`, with `flow/route_tries.sh` for its retries since 75e635e) was written for the layout of f00ba1e and run at commit 5aae383, and is not in the chain of the final database. Stages rebuild when the content of their sources changes; `build/` may be a link to a kept folder.
