@@ -148,6 +148,13 @@ module rti_settings_cdc (
   end
 
   // settings copy, clk side
+  // After a reset of clk the clk side takes no copy until its request synchronizer has refilled. In
+  // the three edges after the release it takes the synchronized request as seen and acknowledged, so
+  // a copy that the hclk side had started before then is dropped, and copy_needed asks for a new one.
+  // The hclk side loads the source at the edge of each toggle, so every copy taken afterwards holds
+  // the AHB registers of a later edge than the release, or the reset values while hresetn is low.
+  logic [1:0] copy_settle;
+  logic       copy_settled;
   logic copy_seen;
   logic copy_captured;
   logic capture;
@@ -157,11 +164,14 @@ module rti_settings_cdc (
   logic take_request;
   logic take_reset;
 
-  assign take_request = (copy_request_sync != copy_seen) & ~capture;
-  assign take_reset = ((copy_needed & fabric_reset_sync) | (fabric_reset_sync & ~fabric_reset_seen)) & ~capture;
+  assign copy_settled = copy_settle == 2'd3;
+  assign take_request = copy_settled & (copy_request_sync != copy_seen) & ~capture;
+  assign take_reset = copy_settled & ((copy_needed & fabric_reset_sync) | (fabric_reset_sync & ~fabric_reset_seen)) &
+                      ~capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      copy_settle <= 2'd0;
       copy_seen <= 1'b0;
       copy_captured <= 1'b0;
       copy_acknowledge <= 1'b0;
@@ -174,7 +184,10 @@ module rti_settings_cdc (
       fabric_reset_seen <= fabric_reset_sync;
       capture <= take_request | take_reset;
       capture_reset_values <= take_reset | fabric_reset_sync;
-      if (take_request) begin
+      if (!copy_settled) begin
+        copy_settle <= copy_settle + 2'd1;
+        copy_seen <= copy_request_sync;
+      end else if (take_request) begin
         copy_seen <= copy_request_sync;
       end
 
@@ -186,7 +199,9 @@ module rti_settings_cdc (
         settings_pending <= 1'b0;
       end
 
-      if (settings_apply) begin
+      if (!copy_settled) begin
+        copy_acknowledge <= copy_request_sync;
+      end else if (settings_apply) begin
         copy_acknowledge <= copy_captured;
       end
     end
