@@ -1258,6 +1258,34 @@ module rti_tb;
     foreach (pending[k]) pending[k].version_high = versions.size() - 1;
   endfunction
 
+  // The time at which each version reached the AHB registers: the end of its write's data phase, or the fall of
+  // hresetn for the reset values. After a clk reset the settings are copied from the registers, so the first
+  // leaf after the release must use every version in them when rst_n fell or rose.
+  realtime landed_time [int];
+  int write_landing = -1;
+
+  always @(posedge hclk) begin
+    if (write_landing >= 0 && hresetn === 1'b1) landed_time[write_landing] = $realtime;
+    write_landing = -1;
+  end
+
+  function automatic void fabric_reset_values();
+    written = RESET_SETTINGS;
+    new_version(written);
+    landed_time[versions.size() - 1] = $realtime;
+  endfunction
+
+  function automatic void floor_from_registers();
+    for (int v = versions.size() - 1; v > version_floor; v--)
+      if (landed_time.exists(v)) begin
+        version_floor = v;
+        return;
+      end
+  endfunction
+
+  always @(negedge rst_n) floor_from_registers();
+  always @(posedge rst_n) floor_from_registers();
+
   function automatic void limit_leaf(int index, int low, int high);
     foreach (pending[k])
       if (pending[k].index == index) begin
@@ -1422,6 +1450,7 @@ module rti_tb;
   } ahb_request_t;
 
   ahb_request_t ahb_requests [$];
+  int ahb_write_version [int];
   logic [31:0] ahb_read_data [$];
   int ahb_waits [$];
   int ahb_taken [$];
@@ -1472,6 +1501,7 @@ module rti_tb;
         end
         if (ahb_hready === 1'b1) begin
           if (current >= 0) ahb_read_data[current] = ahb_hrdata;
+          if (current >= 0 && ahb_write_version.exists(current)) write_landing = ahb_write_version[current];
           if (issued < count) ahb_taken[issued] = hcycle;
           current = (issued < count) ? issued : -1;
           if (issued < count) issued++;
@@ -1491,6 +1521,7 @@ module rti_tb;
       other_data_phase = 0;
       other_hreadyout = 1;
       ahb_requests.delete();
+      ahb_write_version.delete();
       ahb_aligned = 0;
       ahb_batches_done++;
     end
@@ -1515,6 +1546,7 @@ module rti_tb;
       if (address == TILE_ENABLE) written.tiles = data[7:0];
       if (address == TMIN) written.tmin = data;
       new_version(written);
+      ahb_write_version[ahb_requests.size() - 1] = versions.size() - 1;
     end
     ahb_run();
     if (!ahb_aborted && ahb_waits[0] != 0) fail($sformatf("write to %02x took %0d wait states", address, ahb_waits[0]));
@@ -2021,8 +2053,7 @@ module rti_tb;
       begin
         hclk_step(3);
         hresetn = 0;
-        written = RESET_SETTINGS;
-        new_version(written);
+        fabric_reset_values();
       end
     join
     wait_leaf_closed(0);
@@ -2571,8 +2602,7 @@ module rti_tb;
       @(posedge hclk);
       #(0.1);
       hresetn = 0;
-      written = RESET_SETTINGS;
-      new_version(written);
+      fabric_reset_values();
       @(posedge hclk);
       #(0.1);
       hresetn = 1;
@@ -3337,10 +3367,6 @@ module rti_tb;
   localparam int NESTED_FALL = 5;
   bit nested_late = 0;
 
-  // the write in the first cycle after hresetn
-  int first_write_version = 0;
-  int first_write_cycle = 0;
-
   // counter reads: bounds in force, COUNT_ZEROED due (-1 unknown) and an open pair
   bit cut_bound_due = 0;
   bit fabric_bound_due = 0;
@@ -3451,8 +3477,10 @@ module rti_tb;
     ahb_requests.push_back('{write: 1'b1, address: TMIN, data: tmin, size: 3'd2, other: 1'b0, stall: 4'd0});
     written.enable = control[0];
     new_version(written);
+    ahb_write_version[ahb_requests.size() - 2] = versions.size() - 1;
     written.tmin = tmin;
     new_version(written);
+    ahb_write_version[ahb_requests.size() - 1] = versions.size() - 1;
     ahb_run();
     if (ahb_aborted) return;
     if (ahb_waits[0] != 0 || ahb_waits[1] != 0) fail("a write to CONTROL or TMIN took wait states");
@@ -3652,8 +3680,8 @@ module rti_tb;
         if (setup_live) cross_count(AMBIG_COUNT, data, waits);
       end
       // Released with hresetn high, rst_n takes the settings written while it was low, the TMIN write
-      // after hresetn included once it is four hclk cycles old. A ray and a leaf of one triangle that it
-      // hits near t 2 are offered across the release, so that the leaf starts as early as it can.
+      // after hresetn included, and with hresetn low the reset values. A ray and a leaf of one triangle that
+      // it hits near t 2 are offered across the release, so that the leaf starts as early as it can.
       CROSS_NESTED: begin
         hclk_step(NESTED_FALL);
         if (nested_late) #(hclk_period - HCLK_DRIVE - 0.2);
@@ -3664,8 +3692,6 @@ module rti_tb;
         traffic.add(traffic.hit_triangle(0, 2.0, 0.5, 0.3, 4000000 + number), 1);
         traffic.push_leaf();
         while (cycle < reset_fall_cycle + 32) clk_step();
-        if (first_write_cycle != 0 && first_write_cycle + 4.0 * hclk_period / clk_period < cycle && hresetn === 1'b1)
-          version_floor = first_write_version;
         hold_compute_reset(0, 0);
       end
       default: begin
@@ -3727,8 +3753,6 @@ module rti_tb;
     if (write) begin
       cross_write(TMIN, to_fp32((kind == CROSS_NESTED) ? 4.0 : 2.5));
       address = TMIN;
-      first_write_version = versions.size() - 1;
-      first_write_cycle = cycle;
     end else if (address == TEST_COUNT || address == AMBIG_COUNT)
       cross_count(address, data, waits);
     else begin
@@ -3768,8 +3792,7 @@ module rti_tb;
     fabric_tests = (rst_n !== 1'b1 || cycle < reset_fall_cycle + 3) ? 0 : model_tests;
     fabric_ambiguous = (rst_n !== 1'b1 || cycle < reset_fall_cycle + 3) ? 0 : model_ambiguous;
     hresetn = 0;
-    written = RESET_SETTINGS;
-    new_version(written);
+    fabric_reset_values();
     fabric_version = versions.size() - 1;
     change_cycle.push_back(cycle);
 
@@ -3845,7 +3868,6 @@ module rti_tb;
     setup_live = 1;
     fabric_cut_read = 0;
     sweep_fell = 0;
-    first_write_cycle = 0;
     change_cycle.delete();
     status_cycle.delete();
     status_busy.delete();
@@ -4021,6 +4043,132 @@ module rti_tb;
     $display("reset_crossing: %0d resets, counter reads near a compute reset edge took up to %0d wait states", rounds, edge_waits);
   endtask
 
+  // A clk reset while one settings copy waits at clk to be applied and a later write waits behind it. Leaves
+  // held at the result port keep a leaf in flight, so the copy cannot be applied before the reset. The leaf
+  // offered across the release must use the later write, which the AHB registers hold.
+  localparam int COPY_KINDS = 4;
+
+  string copy_names [COPY_KINDS] = '{"CONTROL cleared", "TMIN 1e30", "tile 7 enabled", "tile 7 disabled"};
+
+  task automatic copy_round(int kind, int number);
+    logic [7:0] staged_address [COPY_KINDS];
+    logic [31:0] staged_data [COPY_KINDS];
+    logic [7:0] later_address [COPY_KINDS];
+    logic [31:0] later_data [COPY_KINDS];
+    bit hit_due [COPY_KINDS];
+    int low;
+    int leaf;
+    int results;
+    int release_cycle;
+    int failed;
+    real phase;
+    staged_address = '{TILE_ENABLE, TMIN, TILE_ENABLE, TILE_ENABLE};
+    staged_data = '{32'hFF, 32'h0, 32'h7F, 32'hFF};
+    later_address = '{CONTROL, TMIN, TILE_ENABLE, TILE_ENABLE};
+    later_data = '{32'h0, 32'h7149F2CA, 32'hFF, 32'h7F};
+    hit_due = '{1, 0, 1, 0};
+    low = 2 + number % 5;
+    phase = hclk_period * (0.05 + 0.9 * ((number * 5) % 8) / 7.0);
+    test_start = cycle;
+    failed = fail_count;
+
+    // reset values in force, with one more copy on odd rounds so that the rst_n falls meet both request values
+    if (written.enable !== 1'b1) ahb_write(CONTROL, 32'h1);
+    if (written.tiles !== 8'hFF) ahb_write(TILE_ENABLE, 32'hFF);
+    if (written.tmin !== 32'h0) ahb_write(TMIN, 32'h0);
+    settle_settings();
+    if (number % 2) begin
+      ahb_write(TMIN, 32'h0);
+      settle_settings();
+    end
+
+    // six leaves that every ray hits, held at the result port
+    traffic.load_scene();
+    wait_rays();
+    ready_mode = 3;
+    for (int k = 0; k < 6; k++) begin
+      traffic.add(traffic.cover_triangle(2.0 + k, 6000000 + 10 * number + k), 8);
+      traffic.push_leaf();
+    end
+    clk_step(200);
+
+    // one copy staged at clk, and a write behind it that cannot be copied yet
+    ahb_write(staged_address[kind], staged_data[kind]);
+    hclk_step(10);
+    ahb_write(later_address[kind], later_data[kind]);
+
+    // rst_n alone, at a phase of hclk that moves with number, then a ray to slot 7 and a leaf offered across
+    // the release
+    @(posedge hclk);
+    #(phase);
+    rst_n = 0;
+    reset_fall_cycle = cycle;
+    reset_rise_cycle = 1 << 30;
+    clk_step(2);
+    traffic.forget_rays();
+    ready_mode = 0;
+    traffic.queue_ray(7, fp_vector(traffic.origin[7]), fp_vector(traffic.dir[7]), INFINITY);
+    leaf = first_fill_edge.size();
+    results = result_transfers;
+    traffic.add(traffic.cover_triangle(3.0, 6100000 + number), 1);
+    traffic.push_leaf();
+    clk_step(low - 2);
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    release_cycle = cycle;
+
+    // CONTROL.ENABLE is clear in the register, so the leaf waits until it is set
+    if (kind == 0) begin
+      clk_step(300);
+      hclk_step(12);
+      if (result_transfers != results)
+        fail($sformatf("%0d results came after rst_n rose at cycle %0d, where CONTROL.ENABLE was cleared before the reset and is still clear",
+                       result_transfers - results, release_cycle));
+      ahb_write(CONTROL, 32'h1);
+    end
+    wait_done(3000);
+    if (!result_of.exists(8 * leaf + 7)) fail($sformatf("no result for slot 7 of leaf %0d, offered across the release of rst_n", leaf));
+    else if (result_of[8 * leaf + 7][64] !== hit_due[kind])
+      fail($sformatf("leaf %0d after rst_n rose at cycle %0d: slot 7 hit %0d, where the registers hold %s and hit %0d is due", leaf,
+                     release_cycle, result_of[8 * leaf + 7][64], copy_names[kind], hit_due[kind]));
+    if (fail_count != failed)
+      $display("reset_copy: failed with %s at hclk %0.1f ns, rst_n falling %0.3f ns after an hclk edge in round %0d, low for %0d cycles",
+               copy_names[kind], hclk_period, phase, number, low);
+  endtask
+
+  // Each kind at hclk 2.5, 10 and 25 ns, with rst_n low for 2 to 6 cycles. At 2.5 ns a copy requested after the
+  // release can overtake a stale one before the leaf starts, so that period gets twice the rounds. The first
+  // failing round ends its group.
+  task automatic test_reset_copy();
+    real periods [3];
+    int rounds [3];
+    int failed;
+    int number;
+    periods = '{2.5, 10.0, 25.0};
+    rounds = '{16, 8, 8};
+    failed = fail_count;
+    number = 0;
+    foreach (periods[p]) begin
+      hclk_period = periods[p];
+      hclk_step(2);
+      for (int kind = 0; kind < COPY_KINDS; kind++) begin
+        int group_failed;
+        int done;
+        group_failed = fail_count;
+        done = 0;
+        for (int round = 0; round < rounds[p] && fail_count == group_failed; round++) begin
+          copy_round(kind, number);
+          number++;
+          done++;
+        end
+        $display("reset_copy: %s at hclk %0.1f ns, %0d rounds", copy_names[kind], periods[p], done);
+      end
+    end
+    hclk_period = HCLK_PERIOD;
+    hclk_step(2);
+    if (fail_count == failed) check_counters();
+  endtask
+
   // bench settings back to their defaults between chained tests
   task automatic restore_defaults();
     wait_done(30000);
@@ -4061,6 +4209,7 @@ module rti_tb;
       "reset_queue": test_reset_queue();
       "reset_sweep": test_reset_sweep();
       "reset_crossing": test_reset_crossing();
+      "reset_copy": test_reset_copy();
       "ray_after_begun_leaves": test_ray_after_begun_leaves();
       "zero_numerator": test_zero_numerator();
       "leaf_ends_after_burst": test_leaf_ends_after_burst();
