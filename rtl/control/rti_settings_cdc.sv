@@ -124,7 +124,10 @@ module rti_settings_cdc (
     end
   end
 
-  assign settings_busy = settings_write | copy_wanted | ~copy_idle;
+  // copy_needed_sync holds the bit from the start of a reset of clk alone until the copy that the
+  // reset needs has been captured; copy_wanted and the handshake hold it from there until the copy is
+  // applied, with no cycle between them in which a dropped copy's acknowledge leaves it clear.
+  assign settings_busy = settings_write | copy_wanted | ~copy_idle | copy_needed_sync;
 
   // The source is clocked at every edge in reset, so that it holds the reset values from the
   // edge at which a fabric reset drops the request, which the clk side may take as a new copy.
