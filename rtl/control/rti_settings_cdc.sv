@@ -124,10 +124,12 @@ module rti_settings_cdc (
     end
   end
 
-  // copy_needed_sync holds the bit from the start of a reset of clk alone until the copy that the
-  // reset needs has been captured; copy_wanted and the handshake hold it from there until the copy is
-  // applied, with no cycle between them in which a dropped copy's acknowledge leaves it clear.
-  assign settings_busy = settings_write | copy_wanted | ~copy_idle | copy_needed_sync;
+  // From a reset of clk alone the bit holds until the copy that the reset needs is applied.
+  // compute_reset holds it from the cycle in which COMPUTE_RESET reads set, because copy_needed takes
+  // its reset only at the next clk edge. copy_needed_sync holds it until that copy is captured, and
+  // copy_wanted and the handshake from there until it is applied, since the acknowledge of a copy
+  // dropped after the release comes a cycle before copy_wanted is set.
+  assign settings_busy = settings_write | copy_wanted | ~copy_idle | copy_needed_sync | compute_reset;
 
   // The source is clocked at every edge in reset, so that it holds the reset values from the
   // edge at which a fabric reset drops the request, which the clk side may take as a new copy.
