@@ -52,7 +52,7 @@
       "+test=reset_hclk,fabric_reset_short",
       "+test=backpressure,fill_stall,fill_stage_last",
       "+test=ray_order,ray_after_begun_leaves",
-      "+test=long_leaves,leaf_ends_after_burst,reset_crossing,reset_copy",
+      "+test=long_leaves,leaf_ends_after_burst,reset_crossing,reset_copy,status_copy",
       "+test=random,fill_gaps",
       "+test=ties,zero_numerator"
     ]

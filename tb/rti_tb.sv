@@ -4169,6 +4169,177 @@ module rti_tb;
     if (fail_count == failed) check_counters();
   endtask
 
+  // STATUS is read in every hclk cycle across a reset of clk alone, with hresetn high and no write in the
+  // window. From the first read with COMPUTE_RESET set, SETTINGS_BUSY must read 1 up to a single fall and
+  // then stay 0. It must fall within 12 hclk and 16 clk cycles of the rise of rst_n. That bound is the
+  // release and settle window (6 clk), the acknowledge of a copy dropped there (3 hclk), the start of the
+  // new copy (3 hclk), its request (3 clk), capture and apply in an idle block (4 clk), its acknowledge
+  // (3 hclk) and one read, with each synchronizer taken as three edges and the sum rounded up.
+  string parity_names [3] = '{"even", "odd", "unknown"};
+
+  task automatic status_round(int parity, int number, int low, output bit failed);
+    logic [1:0] reads [$];
+    int early_reads;
+    int bound;
+    int clear_reads;
+    int count;
+    int fall_hcycle;
+    int rise_hcycle;
+    int fall_read;
+    int rise_read;
+    int first_set;
+    int first_clear;
+    realtime fall_time;
+    realtime rise_time;
+    real phase;
+    string fault;
+    string rises;
+    string trace;
+    early_reads = 4;
+    bound = 12 + int'($ceil(16.0 * clk_period / hclk_period));
+    clear_reads = int'($ceil(60.0 * clk_period / hclk_period));
+    if (clear_reads < 40) clear_reads = 40;
+    count = early_reads + low + 2 + bound + clear_reads;
+    phase = hclk_period * (0.05 + 0.9 * ((number * 5) % 8) / 7.0);
+    test_start = cycle;
+    failed = 0;
+
+    // nothing in flight, and one more copy on odd parity
+    settle_settings();
+    if (parity == 1) begin
+      ahb_write(TMIN, written.tmin);
+      settle_settings();
+    end
+
+    // back-to-back reads, with rst_n low across part of them
+    for (int k = 0; k < count; k++)
+      ahb_requests.push_back('{write: 1'b0, address: STATUS, data: '0, size: 3'd2, other: 1'b0, stall: 4'd0});
+    fork
+      ahb_run();
+      begin
+        repeat (early_reads) @(posedge hclk);
+        #(phase);
+        rst_n = 0;
+        fall_time = $realtime;
+        fall_hcycle = hcycle;
+        reset_fall_cycle = cycle;
+        reset_rise_cycle = 1 << 30;
+        traffic.forget_rays();
+        repeat (low) @(posedge hclk);
+        clk_step();
+        rst_n = 1;
+        rise_time = $realtime;
+        rise_hcycle = hcycle;
+        reset_rise_cycle = cycle;
+      end
+    join
+
+    // a read counts as after an edge of rst_n when its data phase starts after that edge
+    fall_read = count;
+    rise_read = count;
+    trace = "";
+    foreach (ahb_read_data[k]) begin
+      reads.push_back(ahb_read_data[k][1:0]);
+      if (fall_read == count && ahb_taken[k] + 1 > fall_hcycle) begin
+        fall_read = k;
+        trace = {trace, "|"};
+      end
+      if (rise_read == count && ahb_taken[k] + 1 > rise_hcycle) begin
+        rise_read = k;
+        trace = {trace, "|"};
+      end
+      trace = {trace, $sformatf("%0d", ahb_read_data[k][1:0])};
+    end
+
+    // busy from the first COMPUTE_RESET read up to one fall, then clear to the end
+    first_set = -1;
+    first_clear = -1;
+    fault = "";
+    rises = "";
+    foreach (reads[k]) begin
+      if (k < fall_read && reads[k] != 2'b00 && fault == "") fault = $sformatf("STATUS read %0d before the fall of rst_n", reads[k]);
+      if (first_set < 0 && reads[k][1]) first_set = k;
+      if (first_set >= 0 && first_clear < 0 && !reads[k][0]) first_clear = k;
+      if (first_clear >= 0 && reads[k][0] && !reads[k - 1][0]) begin
+        if (rises != "") rises = {rises, ", "};
+        rises = {rises, $sformatf("%0d", k)};
+      end
+    end
+    if (fault == "" && rises != "")
+      fault = $sformatf("SETTINGS_BUSY read 0 first in read %0d and then 1 again from read %s", first_clear, rises);
+    if (fault == "") begin
+      if (ahb_aborted || reads.size() != count) fault = "test construction: the STATUS reads were cut short";
+      else if (first_set < 0) fault = "test construction: COMPUTE_RESET never read 1";
+      else if (first_clear < 0) fault = "SETTINGS_BUSY never read 0 after COMPUTE_RESET read 1";
+      else if (ahb_taken[first_clear] + 1 - rise_hcycle > bound)
+        fault = $sformatf("SETTINGS_BUSY first read 0 %0d hclk cycles after rst_n rose, where the bound is %0d",
+                          ahb_taken[first_clear] + 1 - rise_hcycle, bound);
+      else if (count - first_clear < clear_reads)
+        fault = $sformatf("test construction: %0d reads after SETTINGS_BUSY read 0, where %0d were meant", count - first_clear, clear_reads);
+      else if (reads[count - 1] != 2'b00) fault = $sformatf("STATUS read %0d at the end of the window", reads[count - 1]);
+    end
+
+    if (fault != "") begin
+      failed = 1;
+      fail($sformatf("status_copy at hclk %0.1f ns, %s parity, round %0d, rst_n low from %0.3f to %0.3f ns: %s; reads (| at the fall and the rise) %s",
+                     hclk_period, parity_names[parity], number, fall_time, rise_time, fault, trace));
+    end
+  endtask
+
+  // The copy request toggles once for each copy, and every round leaves it at even parity. From odd parity a
+  // reset of clk needs one copy. From even parity a reset longer than 6 hclk cycles starts a copy while clk is
+  // in reset, which is dropped, and then one more. Even rounds are therefore held low for 7 to 12 hclk cycles,
+  // odd rounds write TMIN with its own value first and are held low for 3 to 12, and a first long reset
+  // brings the request to even parity from whatever the earlier tests left. The first failing round of a
+  // period and parity ends that group.
+  task automatic test_status_copy();
+    real periods [3];
+    int rounds [3];
+    int failed;
+    int number;
+    bit round_failed;
+    periods = '{2.5, 10.0, 25.0};
+    rounds = '{8, 4, 6};
+    failed = fail_count;
+    number = 0;
+    foreach (periods[p]) begin
+      bit group_failed [2];
+      int done [2];
+      hclk_period = periods[p];
+      hclk_step(2);
+      if (p == 0) begin
+        status_round(2, number, 8, round_failed);
+        number++;
+      end
+      group_failed = '{0, 0};
+      done = '{0, 0};
+      for (int round = 0; round < 2 * rounds[p]; round++) begin
+        int parity;
+        int low;
+        parity = round % 2;
+        if (group_failed[parity]) continue;
+        low = parity ? 3 + (number * 5) % 10 : 7 + (number * 3) % 6;
+        status_round(parity, number, low, round_failed);
+        group_failed[parity] = round_failed;
+        done[parity]++;
+
+        // a short leaf against eight rays
+        traffic.load_scene();
+        wait_rays();
+        traffic.add(traffic.cover_triangle(2.0 + number % 4, 7000000 + number), 8);
+        traffic.push_leaf();
+        wait_done(3000);
+        number++;
+      end
+      for (int parity = 0; parity < 2; parity++)
+        $display("status_copy: %s parity at hclk %0.1f ns, %0d rounds, %0d failed", parity_names[parity], periods[p], done[parity],
+                 group_failed[parity]);
+    end
+    hclk_period = HCLK_PERIOD;
+    hclk_step(2);
+    if (fail_count == failed) check_counters();
+  endtask
+
   // bench settings back to their defaults between chained tests
   task automatic restore_defaults();
     wait_done(30000);
@@ -4210,6 +4381,7 @@ module rti_tb;
       "reset_sweep": test_reset_sweep();
       "reset_crossing": test_reset_crossing();
       "reset_copy": test_reset_copy();
+      "status_copy": test_status_copy();
       "ray_after_begun_leaves": test_ray_after_begun_leaves();
       "zero_numerator": test_zero_numerator();
       "leaf_ends_after_burst": test_leaf_ends_after_burst();
