@@ -7,7 +7,7 @@ rti_tile,excepted_endpoints,0
 rti_tile,exceptions,2
 rti_tile,hold_slack_ns,0.002962
 rti_tile,period_ns,0.943
-rti_tile,power_mw,4.36662
+rti_tile,power_mw,4.27819
 rti_tile,setup_slack_ns,0.034021
 rti_tile,synth_cells,9537
 rti_tile,timed_endpoints,3528

@@ -122,3 +122,16 @@ The machine was replaced again and its build folder lost. The tile was built fro
     SIGNOFF PASS rti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Its ir check reads 0.162% (1.13 mV) on VDD and on VSS. This is the tile of the top's layout in ``runs/top_margins.rst``.
+
+The bench's workload after the reset changes
+--------------------------------------------
+
+On a new machine the tile was built from an empty folder at commit 5753d1c, whose tile sources and flow scripts are those of 2e6d2c5 (``make -j3 views``, six threads). ``signoff run signoff/rti_tile.toml -j 3`` failed on ``record`` alone, every other check passing::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail power_mw: 4.2782, recorded as 4.3666 (within 0.0873)
+
+Every other figure equals the record, so the layout is that of 37fac3e. The power check takes its activity from the top-level bench's workload run, which has changed since the record was written. ``signoff --only power`` on the same tile views gave 4.3666 mW with the bench and RTL of 6baff50 and 4.2782 mW with those of 8da3169, before the settings crossing was changed for the ``clk`` reset, so the move comes from the bench's reset changes between them (``rst_n`` falls at time zero since e49116d). The full run was repeated with ``--record`` (1,424 s) and gave SIGNOFF PASS with 27 checks and ``record`` writing the tile's figures::
+
+    figures: bench_leaf_overhead_cycles=0 synth_cells=9537 die_area_um2=2519.3 core_area_um2=2405.5 cell_area_um2=1494.1 wire_length_um=44635 power_mw=4.2782 period_ns=0.943 setup_slack_ns=0.034021 hold_slack_ns=0.002962 timed_endpoints=3528 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS rti_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
