@@ -102,6 +102,17 @@ proc group_arrivals {block_insertion} {
   return $groups
 }
 
+proc drives_block {pins} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -213,6 +224,13 @@ proc balance_round {block_insertion tolerance} {
         }
       }
       if {$count == 0} continue
+
+      # no delay ahead of a hardened block
+      # A buffer ahead of the clock pins of a row of tiles drives their pin load over the row's
+      # long wires, and it added 66 ps at SS where a step is taken as 34 ps, so that row became
+      # the latest group by 28 ps and every other group was raised to it.
+      if {$kind eq "leaf" && [drives_block [lindex $entry 1]]} continue
+
       if {$kind eq "gate"} {
         set inst [$block findInst $name]
         set loads [list $name/CLK]
