@@ -626,3 +626,23 @@ Each run that decided something has a record beside this table. Figures are at S
      - -
      - -
      - -
+   * - `settings_reset_copy <settings_reset_copy.rst>`_ (the settings copy and STATUS bit 0 after a reset of clk alone)
+     - 5753d1c
+     - top RTL
+     - bench; reset_copy fails in all 12 groups before the mend and passes after; status_copy fails in every group at f9f89f3 and in 4 of 6 at 8cbc6c7, and passes at 5753d1c
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top_settings_mend <top_settings_mend.rst>`_ (the top with the settings mends, from an empty build folder; balancing leaves block clock pins alone)
+     - 02a74d1
+     - top
+     - slew ECO routed clean; skew ECO, finish, views and sign-off not reached
+     - +4.4 (flow extraction after the full reroute; SRAM paths estimates)
+     - -
+     - +8.0 ps (flow extraction, SS and FF loaded)
+     - 0
+     - 0 router violations
+     - -
